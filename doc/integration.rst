@@ -1,0 +1,134 @@
+Integration notes
+=================
+
+The streamer ``nds_top`` sits in one ray-tracing core between the core's four traversal units, its L1 (over AXI4) and its control
+bus (over AXI4-Lite), and carries the texture unit's return bus across itself. It is delivered as a hard block of about 352 um x 408 um
+with four identical hardened partitions inside. The ports, registers and their behaviour are specified in the
+Interface of nds_top.
+
+
+Clocks
+------
+
+``clk`` is the only clock port, 943 ps in function and 10 ns in shift. The AXI4-Lite master runs on the core's 530 MHz clock, divided
+from ``clk`` and rising with it on every second edge. The block cannot see that clock, so the core drives ``clk_lite_en`` to give its
+phase. ``clk_lite_en`` must be high in the ``clk`` cycle that begins at each rising edge of the 530 MHz clock and low in the next. In
+other words it is the 530 MHz clock sampled as data on ``clk``. The block registers it and gates ``clk`` with it, so its internal
+``lite_clk`` rises exactly with the 530 MHz clock, and the AXI4-Lite ports are timed to that clock with 940 ps of external delay.
+
+``clk_lite_en`` must toggle whenever the lite domain is used, including while ``rst_lite_n`` is asserted and released, because the lite
+reset is released on ``lite_clk``. A ``clk_lite_en`` one cycle out of phase leaves the lite paths at the ports about 3 ps and must be
+avoided. In shift mode ``lite_clk`` follows ``clk`` and ``clk_lite_en`` is ignored.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``rst_lite_n`` the AXI4-Lite domain. Both may be asserted asynchronously. Each must stay low for
+at least 8 cycles of its own clock with the clock running.
+
+- The interconnect's read path from the block to the L1 must be reset with ``rst_n``. A core reset abandons every AXI4 read in flight
+  and reuses the IDs at once, so a beat of a burst from before the reset can land in a new burst's line.
+- A core reset drops every reader request in flight without a response and withdraws a response being offered. The traversal units
+  must be reset with ``rst_n`` as well, or drop their outstanding requests.
+- The AXI4-Lite master should be reset with ``rst_lite_n``, because an access in flight at a lite reset gets no response.
+- A lite reset clears CTRL.ENABLE and BASE. Software then writes BASE, starts an invalidate, waits for STATUS.INV_BUSY to read 0 and
+  sets ENABLE again. A core reset keeps them and starts with the current BASE.
+- Neither reset disturbs the texture bus or stops ``lite_clk``.
+
+
+Pins and abutment
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Budget
+   * - north
+     - ``rd0_`` (west half), ``rd1_`` (east half)
+     - 1,630
+     - 380 ps
+   * - south
+     - ``rd2_`` (west half), ``rd3_`` (east half)
+     - 1,630
+     - 380 ps
+   * - west
+     - ``axi_``, ``lite_``, ``tex_in``, ``clk``, ``clk_lite_en``, ``rst_n``, ``rst_lite_n``, scan
+     - 1,180
+     - 470 ps, 940 ps, 425 ps
+   * - east
+     - ``tex_out``
+     - 528
+     - 425 ps
+
+Every west and east pin lies in the middle 97 um of the edge, between the partitions. Port timing assumes a BUFx2 driver and a 3 fF
+load at every port.
+
+Each traversal unit abuts the block over its own reader port. ``rd0_`` and ``rd1_`` go straight to the partitions at the north edge
+and ``rd2_`` and ``rd3_`` to those at the south edge, with no logic of the top between the pin and the partition's registers. The
+partitions under ``rd1_`` and ``rd3_`` are mirrored left to right, so the bit order of those ports along the edge is the mirror of
+``rd0_`` and ``rd2_``. The pin order for each edge is delivered with the LEF and must be matched by the traversal units. Each reader
+pin sits where its partition's pin is, so a traversal unit placed against the edge connects by abutment.
+
+
+Texture bus
+-----------
+
+``tex_out`` equals ``tex_in`` delayed by exactly two cycles of ``clk``, every cycle, with no valid, stall or reset. The texture unit
+must count these two cycles in its own return latency. The first stage stands at the west edge and the second at the east edge, and
+each side has a 425 ps budget. The bus carries scan data in shift mode.
+
+
+Power
+-----
+
+The block's grid ends in M8 and M9 straps, and the block is fed at bumps on a 50 um pitch, each modelled as a 16 um pad on the M9
+straps. The static drop limit of 3% of the supply holds from those pads down to the cells, 2.2% in the top's grid and 0.8% in each
+partition's. The drop in the core's grid above the pads comes on top of it. We expect about 250 mW on 0.144 mm2 (estimate). The
+measured power and drop are to be measured.
+
+
+Scan
+----
+
+The block has 104 scan chains on ``scan_in[103:0]`` and ``scan_out[103:0]``. Partition p holds chains 24p to 24p+23, and the top's own
+flops chains 96 to 103. Shift runs at 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` both 1. In shift every clock gate passes,
+``lite_clk`` follows ``clk`` and the resets come straight from the ports. The reset synchronizers and the SRAM macros are not scanned.
+Chain lengths are to be measured after scan insertion and are delivered with the netlist. Only the functional and shift modes are
+timed.
+
+
+Hand-off views
+--------------
+
+The views are built by make from a clean checkout for the base revision and for the ECO revision. None has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Content
+     - Status
+   * - GDS
+     - merged layout of the top with the four partitions
+     - planned
+   * - LEF
+     - abstract of ``nds_top`` with pins, pin order, obstructions and power pins
+     - planned
+   * - Liberty
+     - timing model of ``nds_top``, one per corner (SS 0.63 V 100 C, FF)
+     - planned
+   * - netlist
+     - Verilog netlists of ``nds_top`` and ``nds_part`` after scan insertion and routing
+     - planned
+   * - SPEF
+     - parasitics of the top and of the partition, per corner
+     - planned
+   * - SDC
+     - constraints of the top, per mode (functional, shift)
+     - planned

@@ -1,0 +1,456 @@
+Coquina-NDS specification
+=========================
+
+Coquina-NDS is the compressed-node streamer of one GPU ray-tracing core. It feeds the core's four traversal units with decoded
+bounding-volume nodes. A traversal unit asks for a node by its 26-bit index, and its partition returns the node from a decoded-node
+cache when it holds it. Otherwise the partition sends a miss to the top. The top finds the 64-byte compressed block in its shared
+line cache or reads it over AXI4, and broadcasts it on the fill bus. The partition's unpacker expands the block into a 768-bit node
+with outward-rounded FP18 bounds, writes it into the cache and wakes the readers parked on it.
+
+The design has two levels. ``nds_part`` is hardened once and placed four times (``u_part0`` to ``u_part3``). ``nds_top`` holds the
+four instances, the AXI4 read master, the line cache, the fill tracker, the fill bus, the registers and the texture pass-through.
+Every macro is an ASAP7 fakeram, 37 in all. What is seen at the ports and registers, the block format and the decode are specified
+in the Interface of nds_top, and this document does not repeat them.
+
+.. list-table:: Numbers we design to
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - ``clk``
+     - 943 ps at SS, 0.63 V, 100 C, 5% OCV, setup uncertainty 28 ps, hold uncertainty 8 ps, hold also at FF
+   * - ``lite_clk``
+     - 1886 ps, ``clk`` gated every second cycle
+   * - scan shift
+     - 10 ns on ``clk``
+   * - reader throughput on hits
+     - one node per cycle per port, four per cycle in all
+   * - hit latency
+     - 4 cycles, limit 5
+   * - fill-to-wake latency
+     - limit 11 cycles, 12 with two children per cycle
+   * - fill bus
+     - 256 bits, one block every two cycles
+   * - unpacker
+     - ``CHILDREN_PER_CYCLE`` = 3, or 2 if the first synthesis needs the area
+   * - cells (estimate)
+     - about 28,000 per partition and 17,000 in the top, 129,000 placed in all
+
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``nds_reader_port``
+     - two-entry request buffer, four-entry response queue whose head register drives the port
+   * - ``nds_bank_arb``
+     - one bank access per cycle, chosen among the unpacker's write, a new read and a woken replay
+   * - ``nds_node_cache``
+     - 64 sets of two ways. Tags (20 bits) in two 64x21 macros, data in six 64x256 macros (way 0 in macros 0 to 2, way 1 in 3 to
+       5). Valid, decoding and LRU bits in flops. A 16-entry decoding table {node, set, way}. Tag compare and 768-bit way select.
+   * - ``nds_pend_table``
+     - 16 entries {node, reader tag, line or none, ready, error}, a 16x16 age matrix and the wake match
+   * - ``nds_miss_tx``
+     - four-entry miss buffer driving the miss request
+   * - ``nds_fill_rx``
+     - fill bus registers for one block
+   * - ``nds_unpack``
+     - ``CHILDREN_PER_CYCLE`` child decoders of six directed-rounding adders each, and the assembly of the node
+
+Pipeline
+~~~~~~~~
+
+Every bank access passes three stages, one cycle each.
+
+- A, arbitrate. The base rule gives the bank to the unpacker's write first, then to a new read, then to a replay. A new read is
+  granted only while the response queue, the pending table and the miss buffer each have a free slot for it and for every access
+  already in B and C. A replay needs slots in the response queue and the miss buffer only, because its own pending entry serves as its
+  reservation there. Slots are taken at A and returned when freed, so C never stalls.
+- B, access. Both tag macros and all six data macros are read at set ``node[5:0]``. The unpacker's write goes to one way, tag and data
+  together.
+- C, resolve. The node is first matched against the decoding table, and a match parks the reader on that line. Otherwise the tag
+  compare counts only ways that are valid and not decoding, with the flags as they stand in this cycle. A hit selects the way and
+  writes the response queue. A miss allocates the LRU way, or the other way when the LRU way is decoding. The line's valid flag is
+  cleared, its decoding flag set and its entry written into the decoding table, all in flops at once, and the miss enters the miss
+  buffer while the reader parks on the line. When both ways are decoding the reader parks with no line.
+
+Allocation writes no tag. The tag macro is written only by the fill, so a read in B never sees a tag that the flags and the decoding
+table in C have not already overruled. A replay that hits frees its pending entry in C, and one that misses parks again in its own
+entry and keeps its age.
+
+The decoding table never overflows. Every decoding line has at least the reader that allocated it parked on it until its fill arrives,
+so there are never more decoding lines than pending entries, which are 16.
+
+Fill, park and wake
+~~~~~~~~~~~~~~~~~~~
+
+``nds_fill_rx`` registers the two beats of a block, and in the cycle after beat 1 the unpacker captures the whole block, because the
+next block's beat 0 overwrites the registers. The unpacker has a fixed latency and never stalls. It has the first claim on the bank and
+writes one block in one bank access, so the fill bus needs no flow control.
+
+The fill node is matched against the decoding table to find its line. In the cycle the write is in B, the tag and data are written, the
+valid flag is set, the decoding flag cleared and the table entry freed. In the same cycle every pending entry parked on that line, and
+every entry parked with no line in that set, is marked ready, including one that parks in that very cycle. Each cycle the oldest ready
+entry is offered to A. A replay is a full lookup of its node, so a line lost in the meantime simply misses again.
+
+A fill with the error flag writes nothing. It clears the decoding flag and frees the decoding-table entry in the same cycle, and marks
+the entries parked on the line ready with their error bit set, including one parking in that cycle. Entries with no line in that set
+are woken as for a write. An error entry returns ``rd_rsp_error`` through the response queue without a bank access. A fill that matches
+no decoding entry is dropped.
+
+The revised rule of the bank arbiter, delivered as the ECO revision, adds a 4-bit count of consecutive new-read grants while a replay is
+ready and grants the replay once the count reaches eight. Its exact behaviour is given in the Interface of nds_top, section Where
+requests meet. The RTL of the base revision holds the base rule.
+
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``nds_miss_arb``
+     - round robin over the four miss requests, one per cycle
+   * - ``nds_line_cache``
+     - 256 lines, direct mapped at set ``node[7:0]``. 18-bit tags in the 256x32 macro (upper bits written 0), valid flags in flops,
+       the 512-bit line across four 256x128 macros.
+   * - ``nds_fill_tracker``
+     - 16 entries {node, partition mask, beats received, error}
+   * - ``nds_axi_rd``
+     - AR requests with ARID equal to the tracker entry, R beat handling, stray-beat drop
+   * - ``nds_fill_bus``
+     - sends a block as two beats to a partition mask
+   * - ``nds_csr``
+     - AXI4-Lite slave, control, node base, status, error capture and counters
+   * - ``nds_tex_stage`` (two)
+     - one 528-bit register each, stage 1 at the west edge and stage 2 at the east edge
+
+Miss handling
+~~~~~~~~~~~~~
+
+The arbiter takes one miss per cycle and handles it in this order.
+
+- A valid line whose tag equals the node is a line-cache hit. The block is read from the four data macros and sent to that partition.
+- A tracker entry for the same node whose mask is not frozen takes the miss by OR-ing the partition into its mask. The mask freezes
+  when beat 0 of the entry's block is committed to the fill bus. A miss for a node whose entry is frozen waits until the entry closes
+  and then looks up the line cache again.
+- A miss whose set equals that of a different node in flight waits, and so does a miss when the tracker is full.
+- Otherwise a tracker entry is allocated and its AR is sent.
+
+A waiting miss stays at the arbiter with ``miss_ready`` low for its partition, and the other partitions go on.
+
+Beat k of a burst is written into data macros 2k and 2k+1 of the entry's line. A burst whose two beats arrive back to back is also
+forwarded straight to the fill bus, and only a burst split by another ID's beat is read back from the line cache once complete. This
+keeps the single-port macros free of a read-back for the common case. A line is written valid, tag and flag, when both beats arrived
+without error. After an error the line stays invalid, and the block goes out with ``fill_error`` set. A line being filled is not valid,
+so it can never be hit before its data is complete.
+
+The fill bus sender takes one block at a time from the forward path, the read-back or a line-cache hit, and keeps a partition to one
+block every two cycles (three with two children per cycle). When the sender cannot take a forwarded block, ``axi_rready`` is lowered.
+
+Invalidate is a mode change. The hold makes each partition stop accepting requests. A partition reports idle only once it has seen the
+hold and its request buffer, stages A to C, miss buffer, fill registers, unpacker, pending table and response queue are all empty. When
+all four are idle and the tracker, the fill bus and the AXI master are empty, every valid flag at both levels is cleared in one cycle,
+the active base is loaded and the pending flag clears.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the only clock port. ``lite_clk`` is an ``nds_icg`` gate on ``clk`` whose enable is ``clk_lite_en`` registered once on
+``clk``. It is a generated clock of ``clk``, so no path between the two domains is a crossing. The enable register has no functional
+reset, so a core reset never stops ``lite_clk``. The phase of ``clk_lite_en`` and the waveform are in the Interface of nds_top.
+
+``rst_n`` resets the core domain and ``rst_lite_n`` the AXI4-Lite domain. Each is asserted asynchronously and released through an
+``nds_sync`` on its own clock, and every other flop takes the synchronized reset as a synchronous input, because the kit's scan flops
+have no reset pin. The partition receives the top's synchronized core reset. The valid flags are flops, so a reset leaves no line
+valid whatever the macros hold. The texture stages, the ``clk_lite_en`` register and datapath registers have no functional reset.
+
+A core reset alone keeps the lite-domain registers, and a lite reset alone keeps the caches and the active base. The AXI4 port is reset
+with ``rst_n``, and the interconnect's read path must be reset with it, because IDs are reused at once after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 12 61
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Effect
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - every clock gate passes the clock (test enable is ``scan_en``, the lite gate's enable is forced as well), ``lite_clk`` equals
+       ``clk``, the logic's reset comes straight from the port
+
+Every flop except the synchronizers' own is on a chain. The synchronizer flops are non-scan with an asynchronous reset, so shifting
+never resets a domain.
+
+
+Sizes and margins
+-----------------
+
+Response queue
+~~~~~~~~~~~~~~
+
+A read takes its response queue credit at A and returns it when its response leaves the port. The pop at edge e frees a slot for A
+in the cycle that starts at e. A hit therefore holds its credit through A, B, C and the cycle at the head, four cycles, and one grant
+per cycle needs four credits. With three the port would reach 0.75 nodes per cycle. Each entry holds 768 + 8 + 1 bits, so the queue is
+3,108 flops per partition.
+
+Miss buffer
+~~~~~~~~~~~
+
+A miss-buffer slot is reserved at A and returned in C when the access hits, three cycles later, or when the miss leaves the buffer,
+at the earliest one cycle after C. Four slots keep one grant per cycle going when every access misses and the top accepts at once.
+
+Hit latency
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge or cycle
+     - Step
+   * - e0
+     - request accepted into the request buffer
+   * - e0 to e1
+     - A, arbitrate and register the B stage
+   * - e1 to e2
+     - B, the B registers drive all eight macro addresses, the macros capture at e2
+   * - e2 to e3
+     - C, macro read data, tag compare on the flags, way select, decoding-table match, response queue written at e3
+   * - e3 to e4
+     - the queue head drives the port, and the reader samples ``rd_rsp_valid`` at e4
+
+The hit latency is 4 against the limit of 5, one cycle of margin.
+
+Fill-to-wake
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge or cycle
+     - Step
+   * - f0
+     - ``nds_fill_rx`` registers beat 0
+   * - f1
+     - beat 1 registered, the whole block is in ``nds_fill_rx``
+   * - f2
+     - the unpacker captures the block
+   * - f2 + L
+     - decoded node registered, L = 3 at most (4 with two children per cycle)
+   * - f5 to f6
+     - A, the write wins the bank (times from here on are for L = 3)
+   * - f6 to f7
+     - B, tag and data written at f7, flags updated, parked entries marked ready at f7
+   * - f7 to f8
+     - A, the oldest ready entry is offered and granted
+   * - f8 to f9
+     - B, lookup of the replay
+   * - f9 to f10
+     - C, hit, response queue written at f10
+   * - f10 to f11
+     - the head drives the port, and the reader samples ``rd_rsp_valid`` at f11
+
+The schedule meets the limit of 11 exactly when the unpacker takes its full latency of 3, and with two children per cycle it meets 12
+exactly. There is no margin, so every cycle of this path is fixed in the RTL, and the wake match of 16 entries with the oldest pick
+stays in one cycle.
+
+Fill bus and unpacker rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill bus carries one 256-bit beat per cycle, 32 bytes per cycle or 33.9 GB/s at 1.06 GHz, the same as the AXI4 R channel. A block
+is two beats, so the bus delivers one block every two cycles. Six children at three per cycle take two cycles, which matches. At two
+per cycle the unpacker needs three cycles per block, and the top then spaces blocks to one partition by three cycles.
+
+Fill tracker
+~~~~~~~~~~~~
+
+Sixteen entries allow 16 bursts in flight, one per ID. At one burst every two cycles they keep the R channel busy for a round trip up to
+32 cycles (estimate of the need, since the memory latency is the interconnect's). A longer round trip lowers the miss bandwidth, not
+the correctness.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Item
+     - Partition
+     - Top
+   * - outline
+     - 170 um x 155.52 um
+     - 352 um x 408 um
+   * - area
+     - 26,438 um2
+     - 143,616 um2
+   * - macros
+     - 6 x 1,556.1 + 2 x 61.7 = 9,460 um2
+     - 4 x 1,404.5 + 351.1 = 5,969 um2
+   * - standard cells at 52% (estimate)
+     - 13,748 - 9,460 = 4,288 um2
+     -
+   * - cells (estimate)
+     - 28,000
+     - 17,000
+   * - cells (measured)
+     - to be measured
+     - to be measured
+   * - cell limit of the sign-off configuration
+     - 56,000
+     - 34,000
+
+The 64x256 macro is 33.25 um x 46.8 um, the 64x21 5.51 um x 11.2 um, the 256x128 16.72 um x 84 um and the 256x32 8.36 um x 42 um. At
+52% utilization the first-cut partition leaves 4,288 um2 for standard cells, 0.153 um2 per cell for 28,000 cells. A scan flop of the
+kit is 0.36 um2, so the share of flops decides whether this holds. The first synthesis sets the width as (macro area + cell area) /
+(0.52 x 155.52 um) with the height fixed.
+
+The partition height is 288 row pairs of 0.54 um (155.52 um), so that mirrored instances keep their rails. The top height is two
+partitions and the spine, 2 x 155.52 + 96.96 = 408 um. The top width is two partitions, the 8 um channel between them and 2 um at each
+side, 352 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - top north
+     - ``rd0_``, ``rd1_``
+     - 1,630
+     - 815 per partition edge of 170 um
+   * - top south
+     - ``rd2_``, ``rd3_``
+     - 1,630
+     - 815 per partition edge of 170 um
+   * - top west
+     - ``axi_`` 332, ``lite_`` 106, ``tex_in`` 528, scan 210, clock and resets 4
+     - 1,180
+     - 96.96 um of spine
+   * - top east
+     - ``tex_out``
+     - 528
+     - 96.96 um of spine
+   * - partition north
+     - reader port
+     - 815
+     - 170 um
+   * - partition south
+     - miss 28, fill 285, control 4, events 4, clock and reset 2, scan 50
+     - 373
+     - 170 um
+
+A reader port is 815 pins. On a 170 um edge that is one pin per 0.209 um, and one pin on every fourth M5 track (0.192 um) fills 156.5 um
+of the edge. The partitions abut the north and south die edges, so each top reader pin sits on its partition pin. The top cannot route
+below M7 over a partition, so every west and east pin must lie in the spine's 96.96 um. The west edge then carries 12.2 pins per um,
+against 20.8 M4 and 15.6 M6 tracks per um, one pin on about every third track of both layers. This is the densest edge of the design.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The first cut is about 170 um x 155.52 um. The six 64x256 macros stand in two columns of three against the west edge, with their pins
+facing a channel of about 30 um between the columns. Way 0 stands in the west column mirrored (FN) so that its pins face east, and
+way 1 in the east column unmirrored (N), facing west. Macro k of both ways sits at the same height, so bit i of both ways meets in the
+channel, which holds the tag compare, the way select and the write data. The columns stand against the south-west corner and are
+140.4 um tall plus halos. The two tag macros sit at the north end of the channel.
+
+The response queue runs along the north edge above and east of the channel, under the reader pins. The unpacker fills the east side
+next to the fill pins on the south edge. The bank arbiter and the pending table sit between the channel's north end and the reader
+port, with the region reserved for the ECO.
+
+Top
+~~~
+
+The first cut is about 352 um x 408 um. ``u_part0`` (N) and ``u_part1`` (FN) stand along the north edge with an 8 um channel between
+them. ``u_part2`` (FS) and ``u_part3`` (S) stand along the south edge, mirrored top to bottom so that their reader pins face south.
+The spine of 96.96 um between the rows holds, from west to east, texture stage 1 at the west edge, the AXI4 master, the tracker and the
+registers, the line cache with the fill bus sender beside it in the middle, and texture stage 2 at the east edge.
+
+The five line-cache macros stand in one row in the middle of the spine. Data macros 0 and 1 (beat 0) face each other across a channel,
+macro 0 mirrored (FN) and macro 1 unmirrored (N), and macros 2 and 3 (beat 1) do the same. The tag macro stands at the west end next
+to the tracker. The fill bus sender sits between the two pairs and drives the shared fill wires north and south to the partitions'
+south edges.
+
+The texture bus crosses the spine in one cycle from stage 1 to stage 2, 348 um of wire with buffers. It shares the spine with the
+AXI4 read data and the fill bus, and the spine is sized for their tracks rather than its cells (estimate: 900 horizontal tracks needed
+against about 3,500 on M4 and M6).
+
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its pins on M6. The top has M7 straps over the partitions joined to
+their M6 pins, an M8 and M9 mesh, and bumps on a 50 um pitch, each modelled as a 16 um pad on the M9 straps.
+
+The drops of the two levels add, so the 3% static limit is shared out as 0.8% in the partition (5.0 mV at 0.63 V) and 2.2% in the top
+(13.9 mV). The top takes the larger share because its current flows from the bumps to every partition. We expect about 250 mW on
+0.144 mm2, 1.7 W/mm2 (estimate). Macro power for the drop is 2.0 mW for each 64x256 and 256x128 macro and 0.5 mW for each tag macro,
+13 mW per partition and 8.5 mW in the top. The measured drops are to be measured.
+
+
+Macro clock
+-----------
+
+The 64x256 macros need 50 ps of hold against about 34 ps of flop clock-to-output at FF, on about 850 input nets per partition. We clock
+the macros about 60 ps ahead of the flops that drive them. The hold check then sits 10 ps before the flops' edge, so a flop's data
+meets it with 44 ps to spare before uncertainty, which removes the hold buffers, and the C stage gets 60 ps back at the macro outputs.
+The B stage gives up those 60 ps, but it is a register driving the macro inputs. The C path (240 ps derated macro clock-to-output,
+20-bit compare, select fanout to 768 multiplexers, setup) is estimated at about 880 ps of the 915 ps left after uncertainty, and the
+first placement reports it before any other path. Macro-input hold slack and the C-stage slack are to be measured.
+
+
+ECO provision
+-------------
+
+The bank arbiter is its own module with stable register names. Around it we keep about 400 um2 at half density with eight spare flops
+(clock pins on the local leaf, on a chain) and 32 spare gates. The revised rule needs a 4-bit count and a few gates, well within the
+300 cells that may be added or moved per partition, with the clock tree and the macros untouched. The ECO is a script on the routed
+database, with the RTL change as a patch in eco/, proved equivalent to the changed RTL and signed off again with the same limits. Cells
+added or moved are to be measured.
+
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol before its RTL. One models the messages (misses, merges, out-of-order AXI beats, the fill bus,
+park and wake) and treats an unexpected message as an error. The other models the partition pipeline A to C cycle by cycle with its
+tables and the stalls and bypasses stated here. Both check ownership, data, order and deadlock at the smallest size at which requests
+collide. Their findings, the choices their writer made and what they leave out are to be recorded here once they have run.
+
+
+Open decisions
+--------------
+
+- ``CHILDREN_PER_CYCLE``, 3 or 2, is set by the first synthesis of the unpacker against the area.
+- The partition width, and with it the top width, follow from the first synthesis at 52% utilization with the height fixed at 288 row
+  pairs.
+- The spine height is set by the west pin density and the spine tracks, in whole row pairs.
+- The C-stage slack with the 60 ps macro clock advance is to be measured at the first placement.
