@@ -689,6 +689,10 @@ its negative (0x3FDFF) rounds to minus infinity when rounding down and to 0x3FDF
      - Decoded bounds
    * - Exact result zero
      - +0 (0x00000) for lower and upper bounds alike, whatever the signs of origin and product
+   * - Negative result that rounds up to zero
+     - -0 (0x20000), as IEEE rounding toward plus infinity gives (for example origin -2^-149 with q = 0, upper bound)
+   * - Exponent byte 255
+     - an ordinary scale of 2^128, so most nonzero q overflow and round as above
    * - Origin FP32 subnormal
      - used at its exact value, never flushed
    * - Origin plus or minus infinity
