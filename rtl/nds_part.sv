@@ -321,7 +321,8 @@ module nds_part (
   // IDLE AND EVENTS
   logic idle_next;
 
-  assign idle_next = hold_q & port_empty & !b_write & !b_read & !b_replay & cache_empty & pend_empty &
+  // The port's ready flop may still be high in the cycle after the hold arrives, so idle waits for it to fall.
+  assign idle_next = hold_q & !rd_req_ready & port_empty & !b_write & !b_read & !b_replay & cache_empty & pend_empty &
                      miss_empty & fill_empty & (unpack_count == 2'd0) & !unpack_valid;
 
   always_ff @(posedge clk) begin
