@@ -1,0 +1,85 @@
+PYTHON ?= python3
+SYN_DIR ?= build/syn
+BENCH_DIR ?= build/bench
+SIGNOFF_DIR ?= build/signoff
+SIGNOFF_JOBS ?= 4
+
+design_field = $(shell $(PYTHON) -c 'import functools, json, sys; value = functools.reduce(dict.get, sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else value)' $(1) $(2))
+
+RTL_FILES = $(call design_field,design.json,files)
+MACRO_MODELS = $(wildcard tb/macros/*.sv)
+BENCH_TOP = $(call design_field,design.json,bench top)
+BENCH_FILES = $(call design_field,design.json,bench files)
+BENCH_PERIOD_NS = 0.943
+
+# Netlists that the early sign-off reads. The layout flow may point these at its placed DEF.
+EARLY_PART ?= $(SYN_DIR)/nds_part/synth.v
+EARLY_TOP ?= $(SYN_DIR)/nds_top/synth.v
+
+# Targets that the layout flow adds to CI.
+FLOW_CI ?=
+
+include tools/tools.mk
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model bench signoff-ci signoff-early ci
+
+all: synth
+
+# RTL
+rtl: lint
+
+lint: synth-lint
+	verilator --lint-only --top-module nds_top $(RTL_FILES) $(MACRO_MODELS)
+
+# SYNTHESIS
+synth: synth-part synth-top slvt
+
+synth-part: $(SYN_DIR)/nds_part/synth.v
+
+synth-top: $(SYN_DIR)/nds_top/synth.v
+
+slvt: $(SYN_DIR)/nds_part/synth.v $(SYN_DIR)/nds_top/synth.v
+	$(PYTHON) scripts/slvt_share.py $(SYN_DIR)/nds_part/synth.v
+	$(PYTHON) scripts/slvt_share.py $(SYN_DIR)/nds_top/synth.v
+
+# EQUIVALENCE
+equiv: equiv-part equiv-top
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model/murphi
+
+# TESTBENCH
+# Every run of the design file's bench, as sign-off runs it: the last line before the simulator's own
+# report must read BENCH PASS.
+bench:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_DIR)/obj_dir -o bench $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	status=0; \
+	while read -r args; do \
+	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -d '+' | tr ' =' ',_').log; \
+	  timeout 120 $(BENCH_DIR)/obj_dir/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass $$args"; \
+	  else \
+	    echo "FAIL $$args ($$log)"; status=1; \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$status
+
+# SIGN-OFF
+signoff-ci:
+	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/nds_part.ci
+	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/nds_top.ci
+
+signoff-early: $(EARLY_PART) $(EARLY_TOP)
+	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
+	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
+
+ci: signoff-ci synth equiv signoff-early $(FLOW_CI)

@@ -1,0 +1,93 @@
+# SHIFT CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+
+# AXI4-LITE CLOCK
+# In shift the scan enable opens the lite clock gate, so lite_clk follows every edge of clk. It is created on
+# the gate's output pin because the timer passes no rising edge through a gate whose test pin is held at 1.
+create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 1 [get_pins u_clk_rst.u_lite_gate.u_cell/GCLK]
+
+set_clock_uncertainty -setup 28 [get_clocks {clk lite_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk lite_clk}]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram views exist at the typical corner only, so their delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# MODE
+# Shift mode: the scan enable is held high, so every flop loads from its chain and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: test_mode is held high, so both resets bypass their synchronizers and come from the ports.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT GROUPS
+set reader_inputs [get_ports {rd?_req_valid rd?_req_node[*] rd?_req_tag[*] rd?_rsp_ready}]
+set reader_outputs [get_ports {rd?_req_ready rd?_rsp_valid rd?_rsp_node[*] rd?_rsp_tag[*] rd?_rsp_error}]
+set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast}]
+set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready}]
+set lite_inputs [get_ports {lite_awvalid lite_awaddr[*] lite_wvalid lite_wdata[*] lite_wstrb[*] lite_bready lite_arvalid lite_araddr[*] lite_rready}]
+set lite_outputs [get_ports {lite_awready lite_wready lite_bvalid lite_bresp[*] lite_arready lite_rvalid lite_rdata[*] lite_rresp[*]}]
+set reset_inputs [get_ports {rst_n rst_lite_n}]
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reader_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $axi_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {tex_in[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $lite_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_lite_en]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
+set_load 3.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set lite [at_mean_arrival lite_clk]
+
+# READER PORTS
+set_input_delay {*}$core -max 380 $reader_inputs
+set_input_delay {*}$core -min 0 $reader_inputs
+set_output_delay {*}$core -max 380 $reader_outputs
+set_output_delay {*}$core -min 0 $reader_outputs
+
+# AXI4 READ MASTER
+set_input_delay {*}$core -max 470 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 470 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# TEXTURE PASS-THROUGH BUS
+set_input_delay {*}$core -max 425 [get_ports {tex_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {tex_in[*]}]
+set_output_delay {*}$core -max 425 [get_ports {tex_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {tex_out[*]}]
+
+# AXI4-LITE SLAVE
+set_input_delay {*}$lite -max 940 $lite_inputs
+set_input_delay {*}$lite -min 0 $lite_inputs
+set_output_delay {*}$lite -max 940 $lite_outputs
+set_output_delay {*}$lite -min 0 $lite_outputs
+
+# LITE CLOCK PHASE
+set_input_delay {*}$core -max 470 [get_ports clk_lite_en]
+set_input_delay {*}$core -min 0 [get_ports clk_lite_en]
+
+# RESETS
+# In shift both resets bypass their synchronizers and reach every register's reset logic. The tester holds
+# them inactive while it shifts, so half the shift period bounds that tree.
+set_max_delay 5000 -ignore_clock_latency -from $reset_inputs
+# The tester changes the resets only between shifts, so no hold relation applies.
+set_false_path -hold -from $reset_inputs
+
+# SCAN
+# The tester keeps 3 ns of the shift period at the scan ports.
+set_input_delay {*}$core -max 3000 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
