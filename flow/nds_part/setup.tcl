@@ -1,0 +1,51 @@
+set block_macros {fakeram7_64x256 fakeram7_64x21}
+set block_abstracts {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ROUTING
+# M1 carries the cell pins and rails, so signal routing starts on M2.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_pin_layer M6
+
+# OUTLINE
+set site_name asap7sc7p5t
+set row_pairs 288
+set core_inset 0.54
+set target_utilization 0.52
+set outline_grid 1.728
+
+# MACROS
+set data_macro fakeram7_64x256
+set tag_macro fakeram7_64x21
+set macros_per_way 3
+set channel_width 30.0
+set macro_grid 0.048
+set macro_halo 2.0
+
+# PINS
+set reader_ports {rd_*}
+set fill_ports {fill_* miss_*}
+set control_ports {clk rst_n ctl_* evt_* scan_en test_mode scan_in* scan_out*}
+
+# ECO REGION
+set eco_area 400.0
+set eco_density 50
+set arb_pattern {*u_bank_arb*}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flop_count 8
+set spare_gates {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L XOR2x1_ASAP7_75t_L}
+set spare_gates_each 4
+set clock_port clk
+
+# SCAN
+set scan_chains 24
+set scan_first_chain 0
+set scan_exclude {}
+set scan_band_height 4.32
+set tie_low TIELOx1_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.55

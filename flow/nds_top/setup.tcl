@@ -1,0 +1,63 @@
+set block_macros {fakeram_256x128 fakeram7_256x32}
+set block_abstracts [list [file join [file dirname $out] nds_part nds_part.lef]]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ROUTING
+# M8 and M9 carry the supply mesh alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set supply_pin_layer M9
+
+# OUTLINE
+set site_name asap7sc7p5t
+set partition_master nds_part
+set partition_channel 8.0
+set spine_height 96.12
+set edge_margin_x 2.16
+set edge_margin_y 2.16
+set core_inset 0.54
+set outline_grid 0.432
+
+# PARTITIONS
+# In name order: column, row and orientation of each copy.
+set partition_places {
+  {west north R0}
+  {east north MY}
+  {west south MX}
+  {east south R180}
+}
+
+# LINE CACHE MACROS
+# From the west: the tag macro, then data macros 0 and 1 (beat 0) facing each other across a
+# channel, room for the fill bus sender, and data macros 2 and 3 (beat 1) likewise.
+set line_macros {fakeram7_256x32 fakeram_256x128}
+set line_cache_plan {
+  {0.0 R0}
+  {8.64 MY}
+  {10.8 R0}
+  {21.6 MY}
+  {10.8 R0}
+}
+set macro_grid 0.048
+set macro_halo 1.08
+
+# PINS
+set reader_pins {north {rd0_* rd1_*} south {rd2_* rd3_*}}
+set west_ports {axi_* lite_* tex_in* clk clk_lite_en rst_n rst_lite_n scan_en test_mode scan_in* scan_out*}
+set east_ports {tex_out*}
+
+# TEXTURE STAGES
+set texture_depth 6.0
+
+# SCAN
+set scan_chains 8
+set scan_first_chain 96
+# The synchronizers' flops stay off the chains, so that shifting never resets a domain.
+set scan_exclude {u_clk_rst.u_*_sync.*}
+set scan_band_height 4.32
+set clock_port clk
+
+# PLACEMENT
+set place_density 0.55
