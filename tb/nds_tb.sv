@@ -1,0 +1,1922 @@
+module nds_tb;
+
+  import nds_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic        clk;
+  logic        lite_clock;           // the integrator's 530 MHz clock
+  logic        clk_lite_en;
+  logic        rst_n;
+  logic        rst_lite_n;
+  real         period_ns;
+  int          period_ps;
+  logic [31:0] seed;
+  string       test_name;
+  longint      max_edges;
+
+  // READER PORTS
+  logic         req_valid [PORTS];
+  logic         req_ready [PORTS];
+  logic [25:0]  req_node [PORTS];
+  logic [7:0]   req_tag [PORTS];
+  logic         rsp_valid [PORTS];
+  logic         rsp_ready [PORTS];
+  logic [767:0] rsp_node [PORTS];
+  logic [7:0]   rsp_tag [PORTS];
+  logic         rsp_error [PORTS];
+
+  // AXI4 READ
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [47:0]  axi_araddr;
+  logic [3:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // AXI4-LITE
+  logic         lite_awvalid;
+  logic         lite_awready;
+  logic [11:0]  lite_awaddr;
+  logic         lite_wvalid;
+  logic         lite_wready;
+  logic [31:0]  lite_wdata;
+  logic [3:0]   lite_wstrb;
+  logic         lite_bvalid;
+  logic         lite_bready;
+  logic [1:0]   lite_bresp;
+  logic         lite_arvalid;
+  logic         lite_arready;
+  logic [11:0]  lite_araddr;
+  logic         lite_rvalid;
+  logic         lite_rready;
+  logic [31:0]  lite_rdata;
+  logic [1:0]   lite_rresp;
+
+  // TEXTURE AND SCAN
+  logic         test_mode;
+  logic [527:0] tex_in;
+  logic [527:0] tex_out;
+  logic [103:0] scan_out;
+
+  // DESIGN
+  nds_top dut (
+    .clk            (clk),
+    .clk_lite_en    (clk_lite_en),
+    .rst_n          (rst_n),
+    .rst_lite_n     (rst_lite_n),
+    .rd0_req_valid  (req_valid[0]),
+    .rd0_req_ready  (req_ready[0]),
+    .rd0_req_node   (req_node[0]),
+    .rd0_req_tag    (req_tag[0]),
+    .rd0_rsp_valid  (rsp_valid[0]),
+    .rd0_rsp_ready  (rsp_ready[0]),
+    .rd0_rsp_node   (rsp_node[0]),
+    .rd0_rsp_tag    (rsp_tag[0]),
+    .rd0_rsp_error  (rsp_error[0]),
+    .rd1_req_valid  (req_valid[1]),
+    .rd1_req_ready  (req_ready[1]),
+    .rd1_req_node   (req_node[1]),
+    .rd1_req_tag    (req_tag[1]),
+    .rd1_rsp_valid  (rsp_valid[1]),
+    .rd1_rsp_ready  (rsp_ready[1]),
+    .rd1_rsp_node   (rsp_node[1]),
+    .rd1_rsp_tag    (rsp_tag[1]),
+    .rd1_rsp_error  (rsp_error[1]),
+    .rd2_req_valid  (req_valid[2]),
+    .rd2_req_ready  (req_ready[2]),
+    .rd2_req_node   (req_node[2]),
+    .rd2_req_tag    (req_tag[2]),
+    .rd2_rsp_valid  (rsp_valid[2]),
+    .rd2_rsp_ready  (rsp_ready[2]),
+    .rd2_rsp_node   (rsp_node[2]),
+    .rd2_rsp_tag    (rsp_tag[2]),
+    .rd2_rsp_error  (rsp_error[2]),
+    .rd3_req_valid  (req_valid[3]),
+    .rd3_req_ready  (req_ready[3]),
+    .rd3_req_node   (req_node[3]),
+    .rd3_req_tag    (req_tag[3]),
+    .rd3_rsp_valid  (rsp_valid[3]),
+    .rd3_rsp_ready  (rsp_ready[3]),
+    .rd3_rsp_node   (rsp_node[3]),
+    .rd3_rsp_tag    (rsp_tag[3]),
+    .rd3_rsp_error  (rsp_error[3]),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arid       (axi_arid),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rid        (axi_rid),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .tex_in         (tex_in),
+    .tex_out        (tex_out),
+    .lite_awvalid   (lite_awvalid),
+    .lite_awready   (lite_awready),
+    .lite_awaddr    (lite_awaddr),
+    .lite_wvalid    (lite_wvalid),
+    .lite_wready    (lite_wready),
+    .lite_wdata     (lite_wdata),
+    .lite_wstrb     (lite_wstrb),
+    .lite_bvalid    (lite_bvalid),
+    .lite_bready    (lite_bready),
+    .lite_bresp     (lite_bresp),
+    .lite_arvalid   (lite_arvalid),
+    .lite_arready   (lite_arready),
+    .lite_araddr    (lite_araddr),
+    .lite_rvalid    (lite_rvalid),
+    .lite_rready    (lite_rready),
+    .lite_rdata     (lite_rdata),
+    .lite_rresp     (lite_rresp),
+    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_in        (104'd0),
+    .scan_out       (scan_out)
+  );
+
+  // READERS AND MEMORY
+  for (genvar port = 0; port < PORTS; port++) begin : g_reader
+    nds_tb_reader #(.PORT(port)) u_reader (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .seed      (seed),
+      .direct_reset (test_mode),
+      .req_valid (req_valid[port]),
+      .req_ready (req_ready[port]),
+      .req_node  (req_node[port]),
+      .req_tag   (req_tag[port]),
+      .rsp_valid (rsp_valid[port]),
+      .rsp_ready (rsp_ready[port]),
+      .rsp_node  (rsp_node[port]),
+      .rsp_tag   (rsp_tag[port]),
+      .rsp_error (rsp_error[port])
+    );
+  end
+
+  nds_tb_mem u_mem (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .seed    (seed),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arid    (axi_arid),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rid     (axi_rid),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  // RUN END
+
+  task automatic finish_run();
+    $display("SUMMARY test %s seed %0d edges %0d reads %0d responses %0d errors %0d AR %0d", test_name, seed, cycle,
+             accepted[0] + accepted[1] + accepted[2] + accepted[3], responded[0] + responded[1] + responded[2] + responded[3],
+             count_rsp_error, count_ar);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // CLOCK GENERATION
+  // Both clocks come from one process, so the 530 MHz clock rises together with clk on the even edges.
+  initial begin
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    clk = 0;
+    lite_clock = 0;
+    #(low_ps * 1ps);
+    forever begin
+      cycle++;
+      clk = 1;
+      lite_clock = cycle % 2 == 0;
+      #(high_ps * 1ps);
+      clk = 0;
+      #(low_ps * 1ps);
+      if (cycle >= max_edges) begin
+        fail($sformatf("watchdog: test still running after %0d edges", max_edges));
+        finish_run();
+      end
+    end
+  end
+
+  // clk_lite_en is the 530 MHz clock sampled as data on clk.
+  always @(posedge clk)
+    clk_lite_en <= cycle % 2 == 0;
+
+  // TEXTURE BUS
+  logic [527:0] tex_seen_1;
+  logic [527:0] tex_seen_2;
+  logic [63:0]  tex_rng;
+  longint       tex_checks;
+  int           tex_failures;
+
+  initial begin
+    tex_rng = 64'h7E57_0000_0000_0001;
+    for (int word = 0; word < 17; word++)
+      tex_in[32 * word +: 32] = 32'(rng_step(tex_rng));
+  end
+
+  always @(posedge clk) begin
+    if (cycle >= 2) begin
+      tex_checks++;
+      if (tex_out !== tex_seen_2) begin
+        tex_failures++;
+        if (tex_failures <= 5)
+          fail("tex_out differs from tex_in two edges earlier");
+      end
+    end
+    tex_seen_2 = tex_seen_1;
+    tex_seen_1 = tex_in;
+    for (int word = 0; word < 17; word++)
+      tex_in[32 * word +: 32] <= 32'(rng_step(tex_rng));
+  end
+
+  // AXI4-LITE RESET MONITOR
+  int lite_reset_edges;
+  int lite_release_edges;
+
+  always @(posedge lite_clock) begin
+    if (!rst_lite_n) begin
+      if (lite_reset_edges >= 2) begin
+        if (lite_awready !== 1'b0 || lite_wready !== 1'b0 || lite_arready !== 1'b0 || lite_bvalid !== 1'b0
+            || lite_rvalid !== 1'b0)
+          fail($sformatf("AXI4-Lite outputs during lite reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                         lite_awready, lite_wready, lite_arready, lite_bvalid, lite_rvalid));
+      end
+      lite_reset_edges++;
+      lite_release_edges = 0;
+    end else begin
+      if (lite_release_edges < 2 && !test_mode && (lite_awready !== 1'b0 || lite_wready !== 1'b0 || lite_arready !== 1'b0))
+        fail($sformatf("AXI4-Lite ready sampled 1 at lite edge %0d after lite reset release", lite_release_edges));
+      lite_release_edges++;
+      lite_reset_edges = 0;
+    end
+  end
+
+  // AXI4-LITE MASTER
+  longint lite_response_edge;        // edge at which the last write response was taken
+  longint lite_accept_edge;          // edge at which the last write was accepted
+
+  initial begin
+    lite_awvalid = 0;
+    lite_awaddr = '0;
+    lite_wvalid = 0;
+    lite_wdata = '0;
+    lite_wstrb = '0;
+    lite_bready = 0;
+    lite_arvalid = 0;
+    lite_araddr = '0;
+    lite_rready = 0;
+  end
+
+  function automatic bit csr_mapped(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word <= 12'h014 || (word >= 12'h020 && word <= 12'h03C);
+  endfunction
+
+  // The master samples at the rising edge of the 530 MHz clock and drives at the next falling edge of clk.
+  task automatic lite_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input int order,
+                                output logic [1:0] resp);
+    bit aw_done;
+    bit w_done;
+    bit aw_taken;
+    bit w_taken;
+    int waited;
+    resp = 2'bxx;
+    @(posedge lite_clock);
+    @(negedge clk);
+    aw_done = 0;
+    w_done = 0;
+    if (order != 2) begin
+      lite_awvalid = 1;
+      lite_awaddr = address;
+    end
+    if (order != 1) begin
+      lite_wvalid = 1;
+      lite_wdata = data;
+      lite_wstrb = strobe;
+    end
+    waited = 0;
+    while (!(aw_done && w_done)) begin
+      @(posedge lite_clock);
+      aw_taken = lite_awvalid && lite_awready === 1'b1;
+      w_taken = lite_wvalid && lite_wready === 1'b1;
+      if (aw_taken || w_taken)
+        lite_accept_edge = cycle;
+      @(negedge clk);
+      waited++;
+      if (aw_taken) begin
+        aw_done = 1;
+        lite_awvalid = 0;
+      end
+      if (w_taken) begin
+        w_done = 1;
+        lite_wvalid = 0;
+      end
+      if (waited == 2 && order == 1) begin
+        lite_wvalid = 1;
+        lite_wdata = data;
+        lite_wstrb = strobe;
+      end
+      if (waited == 2 && order == 2) begin
+        lite_awvalid = 1;
+        lite_awaddr = address;
+      end
+      if (waited > 200) begin
+        fail($sformatf("AXI4-Lite write to %h not accepted", address));
+        lite_awvalid = 0;
+        lite_wvalid = 0;
+        return;
+      end
+    end
+    lite_bready = 1;
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if (lite_bvalid === 1'b1 && lite_bready)
+        break;
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite write to %h got no response", address));
+        @(negedge clk);
+        lite_bready = 0;
+        return;
+      end
+    end
+    resp = lite_bresp;
+    lite_response_edge = cycle;
+    @(negedge clk);
+    lite_bready = 0;
+  endtask
+
+  task automatic lite_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int waited;
+    data = 'x;
+    resp = 2'bxx;
+    @(posedge lite_clock);
+    @(negedge clk);
+    lite_arvalid = 1;
+    lite_araddr = address;
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if (lite_arvalid && lite_arready === 1'b1)
+        break;
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite read of %h not accepted", address));
+        @(negedge clk);
+        lite_arvalid = 0;
+        return;
+      end
+    end
+    @(negedge clk);
+    lite_arvalid = 0;
+    lite_rready = 1;
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if (lite_rvalid === 1'b1 && lite_rready)
+        break;
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite read of %h got no response", address));
+        @(negedge clk);
+        lite_rready = 0;
+        return;
+      end
+    end
+    data = lite_rdata;
+    resp = lite_rresp;
+    @(negedge clk);
+    lite_rready = 0;
+  endtask
+
+  // AXI4-LITE SERVERS
+  // One process runs every write and one every read, so a write and a read can be in flight together and each access
+  // is written out once in the simulation model.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;
+  } lite_access_t;
+
+  lite_access_t lite_write_queue [$];
+  lite_access_t lite_read_queue [$];
+  int           lite_write_tickets;
+  int           lite_read_tickets;
+  int           lite_write_done;
+  int           lite_read_done;
+  logic [1:0]   lite_write_resp;
+  logic [31:0]  lite_read_data;
+  logic [1:0]   lite_read_resp;
+
+  initial begin
+    lite_access_t access;
+    lite_write_done = 0;
+    forever begin
+      @(negedge clk);
+      if (lite_write_queue.size() > 0) begin
+        access = lite_write_queue.pop_front();
+        lite_write_raw(access.address, access.data, access.strobe, access.order, lite_write_resp);
+        lite_write_done++;
+      end
+    end
+  end
+
+  initial begin
+    lite_access_t access;
+    lite_read_done = 0;
+    forever begin
+      @(negedge clk);
+      if (lite_read_queue.size() > 0) begin
+        access = lite_read_queue.pop_front();
+        lite_read_raw(access.address, lite_read_data, lite_read_resp);
+        lite_read_done++;
+      end
+    end
+  end
+
+  task automatic lite_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input int order,
+                            output logic [1:0] resp);
+    int ticket;
+    ticket = ++lite_write_tickets;
+    lite_write_queue.push_back('{address: address, data: data, strobe: strobe, order: order});
+    while (lite_write_done < ticket)
+      @(negedge clk);
+    resp = lite_write_resp;
+  endtask
+
+  task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int ticket;
+    ticket = ++lite_read_tickets;
+    lite_read_queue.push_back('{address: address, data: 32'd0, strobe: 4'd0, order: 0});
+    while (lite_read_done < ticket)
+      @(negedge clk);
+    data = lite_read_data;
+    resp = lite_read_resp;
+  endtask
+
+  // Register model of a write the slave answered.
+  function automatic void model_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] mask;
+    for (int lane = 0; lane < 4; lane++)
+      mask[8 * lane +: 8] = {8{strobe[lane]}};
+    case ({address[11:2], 2'b00})
+      CTRL: begin
+        if (strobe[0]) begin
+          reg_ctrl[0] = data[0];
+          if (data[1] && rst_n && !inv_pending) begin
+            inv_pending = 1;
+            inv_write_edge = lite_accept_edge;
+            base_next_used = 0;
+            clear_line_model();
+          end
+        end
+      end
+      STATUS: begin
+        if (strobe[0] && data[2] && rst_n) begin
+          status_error = 0;
+          capture_valid = 0;
+          beat_capture_valid = 0;
+        end
+      end
+      BASE_LO:
+        reg_base_lo = ((reg_base_lo & ~mask) | (data & mask)) & 32'hFFFF_FFC0;
+      BASE_HI:
+        reg_base_hi = ((reg_base_hi & ~mask) | (data & mask)) & 32'h0000_FFFF;
+      default: ;
+    endcase
+    if (inv_pending)
+      base_next = base_register();
+  endfunction
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input int order = 0);
+    logic [1:0] resp;
+    bit         opening;
+    bit         closing;
+    opening = {address[11:2], 2'b00} == CTRL && strobe[0] && data[0];
+    closing = {address[11:2], 2'b00} == CTRL && strobe[0] && !data[0];
+    if (opening)
+      forbid_accept = 0;
+    lite_write(address, data, strobe, order, resp);
+    if (resp !== (csr_mapped(address) ? 2'd0 : 2'd2))
+      fail($sformatf("write of %h to %h answered BRESP %0d", data, address, resp));
+    if (resp === 2'd0)
+      model_write(address, data, strobe);
+    // The closed ports are checked from 8 edges after the edge that raised the write response.
+    if (closing && !forbid_accept) begin
+      forbid_accept = 1;
+      forbid_from = lite_response_edge - 2 + 9;
+    end
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    lite_read(address, data, resp);
+    if (resp !== (csr_mapped(address) ? 2'd0 : 2'd2))
+      fail($sformatf("read of %h answered RRESP %0d", address, resp));
+  endtask
+
+  task automatic csr_expect(input logic [11:0] address, input logic [31:0] expected, input string what = "");
+    logic [31:0] data;
+    csr_read(address, data);
+    if (data !== expected)
+      fail($sformatf("read of %h %s gave %h, expected %h", address, what, data, expected));
+  endtask
+
+  // SEQUENCER TASKS
+
+  task automatic settle();
+    @(negedge clk);
+  endtask
+
+  task automatic edges(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic report_hang(input string where);
+    fail($sformatf("%s: no progress; outstanding %0d %0d %0d %0d, queued %0d %0d %0d %0d, bursts in flight %0d", where,
+                   outstanding[0], outstanding[1], outstanding[2], outstanding[3], read_queue[0].size(),
+                   read_queue[1].size(), read_queue[2].size(), read_queue[3].size(), inflight));
+    for (int port = 0; port < PORTS; port++)
+      for (int tag = 0; tag < 256; tag++)
+        if (g_reader_tag_busy(port, tag))
+          $display("  port %0d tag %0d node %0h accepted at edge %0d", port, tag, g_reader_tag_node(port, tag),
+                   g_reader_tag_edge(port, tag));
+    finish_run();
+  endtask
+
+  function automatic bit g_reader_tag_busy(int port, int tag);
+    case (port)
+      0: return g_reader[0].u_reader.tag_busy[tag];
+      1: return g_reader[1].u_reader.tag_busy[tag];
+      2: return g_reader[2].u_reader.tag_busy[tag];
+      default: return g_reader[3].u_reader.tag_busy[tag];
+    endcase
+  endfunction
+
+  function automatic logic [25:0] g_reader_tag_node(int port, int tag);
+    case (port)
+      0: return g_reader[0].u_reader.tag_node[tag];
+      1: return g_reader[1].u_reader.tag_node[tag];
+      2: return g_reader[2].u_reader.tag_node[tag];
+      default: return g_reader[3].u_reader.tag_node[tag];
+    endcase
+  endfunction
+
+  function automatic longint g_reader_tag_edge(int port, int tag);
+    case (port)
+      0: return g_reader[0].u_reader.tag_edge[tag];
+      1: return g_reader[1].u_reader.tag_edge[tag];
+      2: return g_reader[2].u_reader.tag_edge[tag];
+      default: return g_reader[3].u_reader.tag_edge[tag];
+    endcase
+  endfunction
+
+  task automatic drain(input int limit = 20000, input string where = "drain");
+    int waited;
+    settle();
+    waited = 0;
+    while (queued_reads() != 0 || inflight != 0) begin
+      @(negedge clk);
+      if (++waited > limit)
+        report_hang(where);
+    end
+    edges(24);
+  endtask
+
+  task automatic wait_invalidate();
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      csr_read(STATUS, status);
+      if (!status[1]) begin
+        settle();
+        inv_pending = 0;
+        base_active = base_next;
+        return;
+      end
+    end
+    report_hang("invalidate never completed");
+  endtask
+
+  task automatic invalidate();
+    csr_write(CTRL, {30'd0, 1'b1, reg_ctrl[0]});
+    wait_invalidate();
+  endtask
+
+  task automatic set_base(input logic [47:0] base);
+    csr_write(BASE_LO, base[31:0]);
+    csr_write(BASE_HI, {16'd0, base[47:32]});
+  endtask
+
+  function automatic logic [47:0] random_base();
+    logic [47:0] base;
+    base = 48'(rng_step(sequence_rng));
+    base[5:0] = 0;
+    // Some bases sit near the top of the address space, so ARADDR wraps modulo 2^48.
+    if (rand_below(sequence_rng, 4) == 0)
+      base[47:32] = 16'hFFFF;
+    return base;
+  endfunction
+
+  task automatic check_capture(input string where);
+    logic [31:0] status;
+    logic [31:0] node_word;
+    logic [31:0] id_word;
+    csr_read(STATUS, status);
+    csr_read(ERR_NODE, node_word);
+    csr_read(ERR_ID, id_word);
+    if (status[2] !== status_error)
+      fail($sformatf("%s: STATUS.ERROR %0d, expected %0d", where, status[2], status_error));
+    if (node_word[31] !== capture_valid)
+      fail($sformatf("%s: ERR_NODE.VALID %0d, expected %0d", where, node_word[31], capture_valid));
+    // When the error occurs is not fixed to the first bad beat or the end of its burst, so either capture is accepted.
+    if ((node_word[29:28] !== 2'(capture_kind) || node_word[25:0] !== capture_node || id_word[3:0] !== 4'(capture_id))
+        && (node_word[29:28] !== 2'(beat_capture_kind) || node_word[25:0] !== beat_capture_node
+            || id_word[3:0] !== 4'(beat_capture_id)))
+      fail($sformatf("%s: ERR_NODE %h ERR_ID %h, expected node %h kind %0d id %0d", where, node_word, id_word, capture_node,
+                     capture_kind, capture_id));
+    if (node_word[30] !== 1'b0 || node_word[27:26] !== 2'b0 || id_word[31:4] !== '0)
+      fail($sformatf("%s: unlisted bits of ERR_NODE %h or ERR_ID %h not 0", where, node_word, id_word));
+  endtask
+
+  // Counters against the bench's own counts, with the block idle.
+  task automatic check_counters(input string where, input longint misses = -1, input longint line_hits = -1);
+    logic [31:0] status;
+    logic [31:0] value [8];
+    bit          idle;
+    idle = 0;
+    for (int poll = 0; poll < 20 && !idle; poll++) begin
+      csr_read(STATUS, status);
+      idle = status[0];
+    end
+    if (!idle)
+      fail($sformatf("%s: STATUS.IDLE not 1 with no request in flight", where));
+    for (int index = 0; index < 8; index++)
+      csr_read(CNT_READS + 12'(4 * index), value[index]);
+    if (value[0] !== 32'(count_reads))
+      fail($sformatf("%s: CNT_READS %0d, bench accepted %0d", where, value[0], count_reads));
+    if (value[1] !== 32'(count_rsp_data))
+      fail($sformatf("%s: CNT_HITS %0d, bench saw %0d data responses", where, value[1], count_rsp_data));
+    if (misses >= 0 && value[2] !== 32'(misses))
+      fail($sformatf("%s: CNT_MISSES %0d, expected %0d", where, value[2], misses));
+    if (line_hits >= 0 && value[3] !== 32'(line_hits))
+      fail($sformatf("%s: CNT_LINE_HITS %0d, expected %0d", where, value[3], line_hits));
+    if (value[4] !== 32'(count_ar))
+      fail($sformatf("%s: CNT_AXI_READS %0d, bench saw %0d AR transfers", where, value[4], count_ar));
+    if (value[5] !== value[3] + value[4])
+      fail($sformatf("%s: CNT_FILLS %0d is not CNT_LINE_HITS %0d plus CNT_AXI_READS %0d", where, value[5], value[3],
+                     value[4]));
+    if (value[2] < value[5])
+      fail($sformatf("%s: CNT_MISSES %0d below CNT_FILLS %0d", where, value[2], value[5]));
+    if (value[6] !== 32'(count_axi_error))
+      fail($sformatf("%s: CNT_AXI_ERRORS %0d, bench sent %0d error bursts", where, value[6], count_axi_error));
+    if (value[7] !== 32'(count_stray))
+      fail($sformatf("%s: CNT_STRAY %0d, bench sent %0d stray beats", where, value[7], count_stray));
+    $display("COUNTERS %s edge %0d: reads %0d hits %0d misses %0d line_hits %0d axi_reads %0d fills %0d axi_errors %0d stray %0d",
+             where, cycle, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+  endtask
+
+  // RESETS
+
+  task automatic core_reset(input int length);
+    core_reset_begin();
+    repeat (length) @(posedge clk);
+    core_reset_end();
+  endtask
+
+  task automatic core_reset_begin();
+    settle();
+    // Asserted between edges, as an asynchronous reset may be.
+    rst_n = 0;
+    count_reads = 0;
+    count_rsp_data = 0;
+    count_rsp_error = 0;
+    count_ar = 0;
+    count_axi_error = 0;
+    count_stray = 0;
+    clear_line_model();
+    inv_pending = 0;
+    status_error = 0;
+    capture_valid = 0;
+    capture_node = '0;
+    capture_kind = 0;
+    capture_id = 0;
+    beat_capture_valid = 0;
+    beat_capture_node = '0;
+    beat_capture_kind = 0;
+    beat_capture_id = 0;
+    closed_manual = 0;
+  endtask
+
+  // base_active follows BASE in every cycle of the reset.
+  task automatic core_reset_end();
+    settle();
+    base_active = base_register();
+    rst_n = 1;
+    core_reset_release = cycle + 1;
+  endtask
+
+  task automatic lite_reset(input int length);
+    settle();
+    rst_lite_n = 0;
+    lite_awvalid = 0;
+    lite_wvalid = 0;
+    lite_arvalid = 0;
+    lite_bready = 0;
+    lite_rready = 0;
+    reg_ctrl = 0;
+    reg_base_lo = 0;
+    reg_base_hi = 0;
+    if (inv_pending)
+      base_next = 0;
+    if (!forbid_accept) begin
+      forbid_accept = 1;
+      forbid_from = cycle + 9;
+    end
+    repeat (length) @(posedge lite_clock);
+    settle();
+    rst_lite_n = 1;
+  endtask
+
+  task automatic bring_up(input logic [47:0] base);
+    repeat (12) @(posedge clk);
+    settle();
+    rst_n = 1;
+    core_reset_release = cycle + 1;
+    repeat (8) @(posedge lite_clock);
+    settle();
+    rst_lite_n = 1;
+    repeat (4) @(posedge lite_clock);
+    set_base(base);
+    csr_write(CTRL, 32'h2);
+    wait_invalidate();
+  endtask
+
+  // Nodes with distinct partition sets, two per set when count is 128.
+  function automatic void fresh_set(output logic [25:0] nodes [$], input int count);
+    nodes.delete();
+    for (int index = 0; index < count; index++)
+      nodes.push_back(fresh_node(26'h3F, 26'(index % 64)));
+  endfunction
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    logic [25:0] working [PORTS][$];
+    longint      ar_before;
+    longint      window_edges;
+    longint      rate;
+    for (int port = 0; port < PORTS; port++)
+      fresh_set(working[port], 128);
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < working[port].size(); index++)
+        push_read(port, working[port][index], 0, 0, EXPECT_DATA);
+    drain();
+    check_counters("workload warm", 512, 0);
+
+    // Hit-only window, all ports busy every cycle.
+    settle();
+    ar_before = count_ar;
+    hit_latency_limit_check = 1;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 2600; index++)
+        push_read(port, working[port][rand_below(sequence_rng, 128)], 0, 0, EXPECT_DATA);
+    edges(200);
+    window_responses = 0;
+    window_latency_max = 0;
+    window_open = 1;
+    window_first_edge = cycle;
+    edges(2000);
+    window_open = 0;
+    window_edges = cycle - window_first_edge;
+    drain();
+    hit_latency_limit_check = 0;
+    rate = window_responses * 1000 / window_edges;
+    $display("FIGURE hit_reads_per_kcycle %0d", rate);
+    $display("FIGURE hit_latency_max_cycles %0d", window_latency_max);
+    if (rate < 4000)
+      fail($sformatf("hit throughput %0d reads per 1000 cycles, goal 4000", rate));
+    if (window_latency_max > 5)
+      fail($sformatf("hit latency %0d cycles, limit 5", window_latency_max));
+    if (count_ar != ar_before)
+      fail("AXI reads during the hit-only window");
+    check_counters("workload end", 512, 0);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // TEST: FILL STREAMING
+  task automatic test_fill_stream();
+    logic [25:0] nodes [16];
+    int          waited;
+    r_order = R_IN_ORDER;
+    r_latency = 1;
+    wake_measure = 1;
+    wake_max = 0;
+    wake_samples = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      settle();
+      for (int index = 0; index < 16; index++)
+        nodes[index] = fresh_node(26'hFF, 26'(index + 16 * (phase % 4)));
+      r_hold_all = 1;
+      for (int port = 0; port < PORTS; port++)
+        for (int index = 0; index < 16; index++)
+          push_read(port, nodes[index], 0, 0, EXPECT_DATA);
+      waited = 0;
+      while (inflight < 16) begin
+        edges(1);
+        if (++waited > 3000)
+          report_hang("fill stream: 16 bursts never in flight");
+      end
+      // Every partition's miss has reached the tracker before the first beat.
+      edges(120);
+      r_accepted = 0;
+      r_stalled = 0;
+      r_hold_all = 0;
+      drain();
+      // Sixteen bursts, each back to back, at the fill bus's rate of one block every BLOCK_SPACING cycles.
+      if (r_accepted != 32 || r_accept_last - r_accept_first > 16 * BLOCK_SPACING - 2)
+        fail($sformatf("fill stream phase %0d: 32 beats took %0d edges with %0d stalled, slower than one block every %0d cycles",
+                       phase, r_accept_last - r_accept_first + 1, r_stalled, BLOCK_SPACING));
+    end
+    wake_measure = 0;
+    $display("FIGURE fill_to_wake_max_cycles %0d", wake_max);
+    if (wake_over_limit > 0)
+      fail($sformatf("fill-to-wake above the limit of %0d on %0d of %0d responses, worst %0d", WAKE_LIMIT, wake_over_limit, wake_samples,
+                     wake_max));
+    if (wake_samples != 8 * 16 * PORTS)
+      fail($sformatf("fill-to-wake measured on %0d responses, expected %0d", wake_samples, 8 * 16 * PORTS));
+    if (count_ar != 8 * 16)
+      fail($sformatf("%0d AXI reads for %0d nodes", count_ar, 8 * 16));
+    check_counters("fill stream", 8 * 16 * PORTS, 0);
+  endtask
+
+  // TEST: MERGED MISSES
+  task automatic test_merge();
+    logic [25:0] node;
+    longint      start;
+    longint      release_edge;
+    int          iterations;
+    r_order = R_IN_ORDER;
+    r_latency = 2;
+    iterations = 0;
+    for (int offset = -14; offset <= 10; offset++) begin
+      settle();
+      node = fresh_node('0, '0);
+      start = cycle + 4;
+      release_edge = start + 50;
+      hold_node_until[int'(node)] = release_edge;
+      push_read(0, node, start, 0, EXPECT_DATA);
+      push_read(1, node, start + 3, 0, EXPECT_DATA);
+      push_read(2, node, release_edge + offset, 0, EXPECT_DATA);
+      push_read(3, node, release_edge + offset + 1, 0, EXPECT_DATA);
+      drain();
+      if (ar_of_node[int'(node)] != 1)
+        fail($sformatf("merge offset %0d: %0d AXI reads of node %h", offset, ar_of_node[int'(node)], node));
+      iterations++;
+    end
+
+    // Merges under interleaved beats, several nodes at once.
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 20;
+    for (int round = 0; round < 6; round++) begin
+      logic [25:0] group [8];
+      settle();
+      for (int index = 0; index < 8; index++)
+        group[index] = fresh_node(26'hFF, 26'(8 * round + index));
+      for (int port = 0; port < PORTS; port++)
+        for (int index = 0; index < 8; index++)
+          push_read(port, group[(index + port * 3) % 8], cycle + 2 + rand_below(sequence_rng, 20), 0, EXPECT_DATA);
+      drain();
+      for (int index = 0; index < 8; index++)
+        if (ar_of_node[int'(group[index])] != 1)
+          fail($sformatf("merge round %0d: %0d AXI reads of node %h", round, ar_of_node[int'(group[index])], group[index]));
+      iterations += 8;
+    end
+    r_gap_percent = 0;
+    check_counters("merge", 4 * iterations);
+  endtask
+
+  // TEST: SAME-SET SEQUENCES AND THE BASE REPLAY RULE
+  task automatic same_set_round(input int gap, input bit all_ports, input bit triple, inout longint misses);
+    logic [25:0] x;
+    logic [25:0] y;
+    logic [25:0] x2;
+    logic [25:0] x3;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!all_ports && port != gap % PORTS)
+        continue;
+      settle();
+      // X1 X2 X3 in one partition set: the third parks with no line, and its replay evicts one of the two.
+      if (triple) begin
+        x = fresh_node('0, '0);
+        x2 = fresh_node(26'h3F, 26'(x[5:0]));
+        x3 = fresh_node(26'h3F, 26'(x[5:0]));
+        push_read(port, x, 0, gap, EXPECT_DATA);
+        push_read(port, x2, 0, gap, EXPECT_DATA);
+        push_read(port, x3, 0, gap, EXPECT_DATA);
+        push_read(port, x, cycle + 60, gap, EXPECT_DATA);
+        push_read(port, x2, 0, gap, EXPECT_DATA);
+        push_read(port, x3, 0, gap, EXPECT_DATA);
+        continue;
+      end
+      // X Y X
+      x = fresh_node('0, '0);
+      y = fresh_node(26'h3F, 26'(x[5:0] + 1));
+      push_read(port, x, 0, gap, EXPECT_DATA);
+      push_read(port, y, 0, gap, EXPECT_DATA);
+      push_read(port, x, 0, gap, EXPECT_DATA);
+      misses += 2;
+      // X X
+      x = fresh_node('0, '0);
+      push_read(port, x, cycle + 40, gap, EXPECT_DATA);
+      push_read(port, x, 0, gap, EXPECT_DATA);
+      misses += 1;
+      // X X' in one partition set, and X X' in one line-cache set
+      x = fresh_node('0, '0);
+      x2 = fresh_node(26'h3F, 26'(x[5:0]));
+      push_read(port, x, cycle + 80, gap, EXPECT_DATA);
+      push_read(port, x2, 0, gap, EXPECT_DATA);
+      x = fresh_node('0, '0);
+      x2 = fresh_node(26'hFF, 26'(x[7:0]));
+      push_read(port, x, cycle + 120, gap, EXPECT_DATA);
+      push_read(port, x2, 0, gap, EXPECT_DATA);
+      misses += 4;
+    end
+    drain();
+  endtask
+
+  task automatic test_same_set();
+    longint      misses;
+    logic [25:0] cached [PORTS][$];
+    logic [25:0] late [PORTS];
+    longint      stream_end [PORTS];
+    logic [31:0] misses_before;
+    logic [31:0] line_hits_before;
+    r_order = R_IN_ORDER;
+    r_latency = 3;
+    misses = 0;
+    for (int gap = 0; gap < 4; gap++)
+      same_set_round(gap, 0, 0, misses);
+    same_set_round(0, 1, 0, misses);
+    r_order = R_INTERLEAVE;
+    r_latency = 8;
+    same_set_round(0, 1, 0, misses);
+    same_set_round(1, 1, 0, misses);
+    check_counters("same set", misses, 0);
+
+    // Both ways decoding. Which node is evicted depends on timing, so the misses are not counted here.
+    r_order = R_IN_ORDER;
+    r_latency = 3;
+    for (int gap = 0; gap < 3; gap++)
+      same_set_round(gap, 1, 1, misses);
+    r_order = R_INTERLEAVE;
+    same_set_round(0, 1, 1, misses);
+    check_counters("both ways decoding");
+
+    // Base replay rule: a replay waits while a new read is offered every cycle.
+    csr_read(CNT_MISSES, misses_before);
+    csr_read(CNT_LINE_HITS, line_hits_before);
+    misses = misses_before;
+    r_order = R_IN_ORDER;
+    r_latency = 2;
+    for (int port = 0; port < PORTS; port++)
+      fresh_set(cached[port], 64);
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < cached[port].size(); index++)
+        push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
+    misses += 64 * PORTS;
+    drain();
+    settle();
+    for (int port = 0; port < PORTS; port++) begin
+      late[port] = fresh_node('0, '0);
+      push_read(port, late[port], cycle + 4, 0, EXPECT_DATA);
+      for (int index = 0; index < 300; index++)
+        push_read(port, cached[port][rand_below(sequence_rng, 64)], 0, 0, EXPECT_DATA);
+    end
+    misses += PORTS;
+    drain();
+    for (int port = 0; port < PORTS; port++) begin
+      stream_end[port] = last_accept_edge[port];
+      if (!first_rsp_edge[port].exists(int'(late[port])))
+        fail($sformatf("replay rule: no response for node %h on port %0d", late[port], port));
+      else if (first_rsp_edge[port][int'(late[port])] <= stream_end[port])
+        fail($sformatf("replay rule: port %0d returned the replay at edge %0d, before its last new read at edge %0d", port,
+                       first_rsp_edge[port][int'(late[port])], stream_end[port]));
+      else if (first_rsp_edge[port][int'(late[port])] > stream_end[port] + 16)
+        fail($sformatf("replay rule: port %0d returned the replay %0d edges after the new reads stopped", port,
+                       first_rsp_edge[port][int'(late[port])] - stream_end[port]));
+    end
+    check_counters("replay rule", misses, line_hits_before);
+  endtask
+
+  // Random reads over a shared pool, so nodes merge, meet in sets and are evicted.
+  task automatic random_traffic(input int reads_per_port, input int pool_size, input int max_gap, input int expect_kind,
+                                input int error_percent, input logic [25:0] mask = '0, input logic [25:0] value = '0);
+    logic [25:0] pool [$];
+    logic [25:0] node;
+    for (int index = 0; index < pool_size; index++)
+      pool.push_back(fresh_node(mask, value));
+    settle();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < reads_per_port; index++) begin
+        node = pool[rand_below(sequence_rng, pool_size)];
+        if (error_percent > 0 && rand_below(sequence_rng, 100) < error_percent && !error_plan_code.exists(int'(node))) begin
+          error_plan_code[int'(node)] = 2 + int'(rand_below(sequence_rng, 2));
+          error_plan_beat[int'(node)] = int'(rand_below(sequence_rng, 3));
+        end
+        push_read(port, node, 0, int'(rand_below(sequence_rng, max_gap + 1)), expect_kind);
+      end
+    end
+  endtask
+
+  // TEST: AXI ORDERS, RREADY AND RESPONSE STALLS
+  task automatic test_axi_order();
+    for (int phase = 0; phase < 4; phase++) begin
+      settle();
+      r_order = phase == 0 ? R_IN_ORDER : phase == 1 ? R_ANY_ORDER : R_INTERLEAVE;
+      r_gap_percent = phase == 3 ? 40 : 15;
+      r_latency = 2 + int'(rand_below(sequence_rng, 20));
+      ar_percent = phase == 3 ? 30 : 80;
+      exokay_percent = 10;
+      for (int port = 0; port < PORTS; port++)
+        ready_percent[port] = phase == 0 ? 100 : 30 + int'(rand_below(sequence_rng, 60));
+      random_traffic(250, 200 + 100 * phase, 3, EXPECT_DATA, 0);
+      drain();
+      check_counters($sformatf("axi order phase %0d", phase));
+    end
+  endtask
+
+  // TEST: AXI ERRORS AND STRAY BEATS
+  task automatic test_axi_error();
+    logic [25:0] node;
+    logic [25:0] first;
+    longint      hold;
+    r_order = R_IN_ORDER;
+    r_latency = 3;
+
+    // SLVERR on beat 0, then a re-read
+    settle();
+    first = fresh_node('0, '0);
+    error_plan_code[int'(first)] = 2;
+    error_plan_beat[int'(first)] = 0;
+    push_read(0, first, 0, 0, EXPECT_ERROR);
+    drain();
+    check_capture("SLVERR");
+    settle();
+    push_read(0, first, 0, 0, EXPECT_DATA);
+    drain();
+    if (ar_of_node[int'(first)] != 2)
+      fail($sformatf("re-read of a failed node: %0d AXI reads, expected 2", ar_of_node[int'(first)]));
+
+    // DECERR on beat 1 for merged readers on every port, while the capture keeps the first error
+    settle();
+    node = fresh_node('0, '0);
+    error_plan_code[int'(node)] = 3;
+    error_plan_beat[int'(node)] = 1;
+    hold_node_until[int'(node)] = cycle + 60;
+    for (int port = 0; port < PORTS; port++) begin
+      push_read(port, node, cycle + 2 + port, 0, EXPECT_ERROR);
+      push_read(port, node, cycle + 10 + port, 0, EXPECT_ERROR);
+    end
+    drain();
+    check_capture("DECERR after SLVERR");
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, node, 0, 0, EXPECT_DATA);
+    drain();
+
+    // Clear ERROR, then DECERR on both beats
+    csr_write(STATUS, 32'h4);
+    check_capture("ERROR cleared");
+    settle();
+    node = fresh_node('0, '0);
+    error_plan_code[int'(node)] = 3;
+    error_plan_beat[int'(node)] = 2;
+    push_read(1, node, 0, 0, EXPECT_ERROR);
+    drain();
+    check_capture("DECERR on both beats");
+    settle();
+    push_read(1, node, 0, 0, EXPECT_DATA);
+    push_read(2, node, 0, 0, EXPECT_DATA);
+    drain();
+    check_counters("errors directed");
+
+    // Stray beat with no burst in flight
+    csr_write(STATUS, 32'h4);
+    settle();
+    stray_requests = 1;
+    edges(20);
+    check_capture("stray beat");
+    csr_write(STATUS, 32'h4);
+
+    // Third beat right after a burst
+    settle();
+    third_beat_request = 1;
+    node = fresh_node('0, '0);
+    push_read(2, node, 0, 0, EXPECT_DATA);
+    drain();
+    check_capture("third beat");
+    if (count_stray != 2)
+      fail($sformatf("%0d stray beats sent, expected 2", count_stray));
+    check_counters("stray beats");
+
+    // Error block against misses of other partitions before, at and after the freeze of its entry. A later read
+    // of the node reads memory again.
+    for (int offset = -10; offset <= 8; offset++) begin
+      longint release_edge;
+      settle();
+      node = fresh_node('0, '0);
+      release_edge = cycle + 50;
+      hold_node_until[int'(node)] = release_edge;
+      error_plan_code[int'(node)] = 2 + (offset & 1);
+      error_plan_beat[int'(node)] = offset & 1;
+      push_read(0, node, cycle + 4, 0, EXPECT_ERROR);
+      push_read(1, node, cycle + 8, 0, EXPECT_ERROR);
+      push_read(2, node, release_edge + offset, 0, EXPECT_ANY);
+      push_read(3, node, release_edge + offset + 1, 0, EXPECT_ANY);
+      drain();
+      settle();
+      for (int port = 0; port < PORTS; port++)
+        push_read(port, node, 0, 0, EXPECT_DATA);
+      drain();
+    end
+    check_counters("error against late misses");
+    csr_write(STATUS, 32'h4);
+
+    // Error fill in a partition set whose two ways are decoding while a third reader waits there with no line: the
+    // third reader is woken as for a write and gets its own node.
+    for (int round = 0; round < 8; round++) begin
+      logic [25:0] first_way;
+      logic [25:0] second_way;
+      logic [25:0] no_line;
+      longint      release_edge;
+      settle();
+      first_way = fresh_node('0, '0);
+      second_way = fresh_node(26'h3F, 26'(first_way[5:0]));
+      no_line = fresh_node(26'h3F, 26'(first_way[5:0]));
+      release_edge = cycle + 60;
+      hold_node_until[int'(first_way)] = release_edge;
+      hold_node_until[int'(second_way)] = release_edge + 10 + 4 * round;
+      hold_node_until[int'(no_line)] = release_edge + 2 * round;
+      error_plan_code[int'(first_way)] = 2 + (round & 1);
+      error_plan_beat[int'(first_way)] = round & 1;
+      push_read(round % PORTS, first_way, cycle + 4, 0, EXPECT_ERROR);
+      push_read(round % PORTS, second_way, 0, 0, EXPECT_DATA);
+      push_read(round % PORTS, no_line, 0, round % 3, EXPECT_DATA);
+      push_read(round % PORTS, no_line, release_edge - 10 + 3 * round, 0, EXPECT_DATA);
+      drain();
+    end
+    check_counters("error with a reader parked without a line");
+
+    // Errors in random traffic with interleaved beats
+    csr_write(STATUS, 32'h4);
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 20;
+    exokay_percent = 20;
+    for (int port = 0; port < PORTS; port++)
+      ready_percent[port] = 60;
+    random_traffic(200, 150, 2, EXPECT_ANY, 15);
+    drain();
+    check_counters("errors random");
+    if (count_rsp_error == 0)
+      fail("random error traffic returned no error response");
+    check_capture("errors random");
+  endtask
+
+  // TEST: CORE RESET
+  task automatic test_reset_core();
+    logic [25:0] cached [PORTS][$];
+    logic [25:0] node;
+    logic [31:0] data;
+    int          ar_before [int];
+    int          waited;
+    logic [47:0] base_two;
+    longint      reset_start;
+
+    for (int port = 0; port < PORTS; port++)
+      fresh_set(cached[port], 32);
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < cached[port].size(); index++)
+        push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
+    drain();
+
+    // A new BASE takes effect at the core reset.
+    base_two = random_base();
+    set_base(base_two);
+
+    // Reset in the middle of a burst, with an error captured and traffic on every port.
+    settle();
+    node = fresh_node('0, '0);
+    error_plan_code[int'(node)] = 2;
+    error_plan_beat[int'(node)] = 0;
+    push_read(3, node, 0, 0, EXPECT_ERROR);
+    drain();
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 40;
+    r_latency = 6;
+    for (int port = 0; port < PORTS; port++)
+      ready_percent[port] = 70;
+    random_traffic(300, 200, 2, EXPECT_DATA, 0);
+    waited = 0;
+    while (bursts_half == 0 || waited < 200) begin
+      edges(1);
+      if (++waited > 4000)
+        report_hang("core reset: no burst half delivered");
+    end
+
+    // The lite domain keeps working during the core reset, and every port keeps offering requests through it.
+    core_reset_begin();
+    reset_start = cycle;
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, fresh_node('0, '0), 0, 0, EXPECT_DATA);
+    csr_expect(CTRL, 32'h1, "during core reset");
+    csr_expect(BASE_LO, base_two[31:0], "during core reset");
+    csr_expect(CNT_READS, 32'h0, "during core reset");
+    csr_read(STATUS, data);
+    if (data[2:1] !== 2'b00)
+      fail($sformatf("STATUS %h during core reset, expected INV_BUSY and ERROR 0", data));
+    while (cycle < reset_start + 10)
+      edges(1);
+    core_reset_end();
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < cached[port].size(); index++)
+        ar_before[int'(cached[port][index])] = ar_of_node.exists(int'(cached[port][index])) ?
+                                                ar_of_node[int'(cached[port][index])] : 0;
+    drain(40000, "core reset traffic");
+    check_capture("after core reset");
+
+    // Every node cached before the reset misses once.
+    settle();
+    r_gap_percent = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < cached[port].size(); index++)
+        push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
+    drain();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < cached[port].size(); index++)
+        if (ar_of_node[int'(cached[port][index])] != ar_before[int'(cached[port][index])] + 1)
+          fail($sformatf("node %h cached before the core reset was not read again", cached[port][index]));
+    check_counters("core reset");
+
+    // Reset with an invalidate pending, and writes of INVALIDATE and ERROR during the reset, which have no effect.
+    settle();
+    node = fresh_node('0, '0);
+    hold_node_until[int'(node)] = cycle + 100000;
+    push_read(0, node, 0, 0, EXPECT_DATA);
+    edges(40);
+    invalidate_start();
+    csr_read(STATUS, data);
+    if (!data[1])
+      fail("STATUS.INV_BUSY not 1 with a miss held in memory");
+    random_traffic(50, 40, 1, EXPECT_DATA, 0);
+    edges(30);
+    core_reset_begin();
+    reset_start = cycle;
+    hold_node_until.delete(int'(node));
+    csr_write(STATUS, 32'h4);
+    csr_write(CTRL, 32'h3);
+    while (cycle < reset_start + 12)
+      edges(1);
+    core_reset_end();
+    edges(4);
+    csr_read(STATUS, data);
+    if (data[2:1] !== 2'b00)
+      fail($sformatf("STATUS %h after a core reset with an invalidate pending, expected INV_BUSY and ERROR 0", data));
+    drain(40000, "after second core reset");
+    check_counters("second core reset");
+  endtask
+
+  // An invalidate that the test completes later.
+  task automatic invalidate_start();
+    csr_write(CTRL, {30'd0, 1'b1, reg_ctrl[0]});
+  endtask
+
+  // TEST: LITE RESET
+  task automatic test_reset_lite();
+    logic [25:0] cached [PORTS][$];
+    logic [25:0] node;
+    logic [31:0] data;
+    logic [31:0] misses_before;
+    logic [1:0]  resp;
+    longint      ar_before;
+    int          waited;
+    bit          aw_taken;
+    bit          w_taken;
+
+    for (int port = 0; port < PORTS; port++)
+      fresh_set(cached[port], 32);
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < cached[port].size(); index++)
+        push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
+    drain();
+    set_base(random_base());
+
+    // Reset with traffic running and a write response held back by BREADY.
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 20;
+    r_latency = 5;
+    for (int port = 0; port < PORTS; port++)
+      ready_percent[port] = 80;
+    // The traffic keeps off the partition sets of the cached nodes, so none of them is evicted.
+    random_traffic(150, 120, 1, EXPECT_DATA, 0, 26'h20, 26'h20);
+    edges(150);
+    @(posedge lite_clock);
+    settle();
+    lite_awvalid = 1;
+    lite_awaddr = BASE_HI;
+    lite_wvalid = 1;
+    lite_wdata = 32'h1234;
+    lite_wstrb = 4'hF;
+    waited = 0;
+    while (lite_awvalid || lite_wvalid) begin
+      @(posedge lite_clock);
+      aw_taken = lite_awvalid && lite_awready === 1'b1;
+      w_taken = lite_wvalid && lite_wready === 1'b1;
+      settle();
+      if (aw_taken)
+        lite_awvalid = 0;
+      if (w_taken)
+        lite_wvalid = 0;
+      if (++waited > 100) begin
+        fail("write before the lite reset not accepted");
+        break;
+      end
+    end
+    repeat (3) @(posedge lite_clock);
+    if (lite_bvalid !== 1'b1)
+      fail("write response not offered before the lite reset");
+    lite_reset(10);
+
+    // A read offered from the first cycle after the release is accepted once ARREADY rises.
+    lite_arvalid = 1;
+    lite_araddr = CTRL;
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if (lite_bvalid !== 1'b0)
+        fail("write response of the access dropped by the lite reset offered after the release");
+      if (lite_arready === 1'b1)
+        break;
+      if (++waited > 8) begin
+        fail("lite_arready not 1 within 8 lite edges of the lite reset release");
+        break;
+      end
+    end
+    settle();
+    lite_arvalid = 0;
+    lite_rready = 1;
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if (lite_rvalid === 1'b1)
+        break;
+      if (++waited > 20) begin
+        fail("no read response after the lite reset");
+        break;
+      end
+    end
+    if (lite_rdata !== 32'h0 || lite_rresp !== 2'd0)
+      fail($sformatf("CTRL read first after the lite reset gave %h RRESP %0d, expected 0 OKAY", lite_rdata, lite_rresp));
+    settle();
+    lite_rready = 0;
+    csr_expect(BASE_LO, 32'h0, "after lite reset");
+    csr_expect(BASE_HI, 32'h0, "after lite reset");
+
+    // Accepted requests complete with the ports closed, and the counters are kept.
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      read_queue[port].delete();
+    drain(40000, "lite reset traffic");
+    check_counters("lite reset");
+
+    // Caches kept: reading the cached nodes again sends no miss.
+    csr_write(CTRL, 32'h1);
+    drain();
+    csr_read(CNT_MISSES, misses_before);
+    ar_before = count_ar;
+    settle();
+    r_order = R_IN_ORDER;
+    r_gap_percent = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = 100;
+      for (int index = 0; index < cached[port].size(); index++)
+        push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
+    end
+    drain();
+    csr_read(CNT_MISSES, data);
+    if (data != misses_before || count_ar != ar_before)
+      fail($sformatf("lite reset lost cached nodes: misses %0d -> %0d, AXI reads %0d -> %0d", misses_before, data, ar_before,
+                     count_ar));
+
+    // base_active is kept by a lite reset, though BASE now reads 0.
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, fresh_node(26'h20, 26'h20), 0, 0, EXPECT_DATA);
+    drain();
+
+    // An invalidate pending across a lite reset completes with BASE at 0.
+    set_base(random_base());
+    settle();
+    node = fresh_node('0, '0);
+    hold_node_until[int'(node)] = cycle + 100000;
+    push_read(1, node, 0, 0, EXPECT_DATA);
+    edges(40);
+    invalidate_start();
+    edges(10);
+    lite_reset(9);
+    repeat (4) @(posedge lite_clock);
+    csr_read(STATUS, data);
+    if (!data[1])
+      fail("STATUS.INV_BUSY lost by the lite reset");
+    settle();
+    hold_node_until.delete(int'(node));
+    wait_invalidate();
+    drain();
+    csr_write(CTRL, 32'h1);
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 4; index++)
+        push_read(port, fresh_node('0, '0), 0, 1, EXPECT_DATA);
+    drain();
+    check_counters("lite reset end");
+  endtask
+
+  // TEST: INVALIDATE AND ENABLE
+  task automatic test_invalidate();
+    logic [25:0] node;
+    logic [25:0] background [PORTS][$];
+    longint      write_edge;
+    longint      target;
+    int          port;
+    logic [31:0] data;
+
+    r_order = R_IN_ORDER;
+    r_latency = 3;
+    for (int index = 0; index < PORTS; index++)
+      fresh_set(background[index], 16);
+
+    // Invalidate at every offset of a miss in flight.
+    for (int offset = 0; offset < 44; offset++) begin
+      settle();
+      node = fresh_node('0, '0);
+      port = offset % PORTS;
+      target = cycle + 60;
+      target += target % 2;
+      push_read(port, node, target - offset, 0, EXPECT_DATA);
+      for (int other = 0; other < PORTS; other++)
+        if (other != port)
+          for (int index = 0; index < 6; index++)
+            push_read(other, background[other][rand_below(sequence_rng, 16)], target - 40 + 8 * index, 0, EXPECT_DATA);
+      if (offset % 8 == 7)
+        set_base(random_base());
+      while (cycle < target - 2)
+        edges(1);
+      invalidate_start();
+      write_edge = inv_write_edge;
+      wait_invalidate();
+      drain();
+      if (last_accept_of_node[int'(node)] < write_edge) begin
+        settle();
+        push_read(port, node, 0, 0, EXPECT_DATA);
+        drain();
+        if (ar_of_node[int'(node)] != 2)
+          fail($sformatf("invalidate offset %0d: node %h read %0d times from memory, expected 2", offset, node,
+                         ar_of_node[int'(node)]));
+      end
+    end
+    check_counters("invalidate sweep");
+
+    // Ports stay closed while an invalidate waits on a held burst.
+    settle();
+    node = fresh_node('0, '0);
+    hold_node_until[int'(node)] = cycle + 100000;
+    push_read(0, node, 0, 0, EXPECT_DATA);
+    edges(40);
+    invalidate_start();
+    closed_manual = 1;
+    closed_from = lite_response_edge - 2 + 9;
+    csr_read(STATUS, data);
+    if (!data[1])
+      fail("STATUS.INV_BUSY not 1 after the invalidate write response");
+    for (int other = 0; other < PORTS; other++)
+      for (int index = 0; index < 5; index++)
+        push_read(other, fresh_node('0, '0), 0, 0, EXPECT_DATA);
+    csr_write(CTRL, 32'h3);
+    set_base(random_base());
+    edges(80);
+    csr_read(STATUS, data);
+    if (!data[1])
+      fail("STATUS.INV_BUSY cleared while a burst is held");
+    settle();
+    closed_manual = 0;
+    hold_node_until.delete(int'(node));
+    wait_invalidate();
+    drain();
+    check_counters("invalidate held");
+
+    // ENABLE cleared and set again in mid-traffic.
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 15;
+    for (int index = 0; index < PORTS; index++)
+      ready_percent[index] = 75;
+    random_traffic(400, 250, 2, EXPECT_DATA, 0);
+    for (int toggle = 0; toggle < 10; toggle++) begin
+      edges(20 + int'(rand_below(sequence_rng, 60)));
+      csr_write(CTRL, 32'h0);
+      edges(20 + int'(rand_below(sequence_rng, 60)));
+      csr_write(CTRL, 32'h1);
+    end
+    drain();
+    check_counters("enable toggles");
+  endtask
+
+  // TEST: FULL TABLES
+  task automatic test_full();
+    logic [25:0] node;
+    int          waited;
+    logic [31:0] data;
+    longint      accepted_before;
+
+    // Tracker and miss buffers full: AR held off under misses on every port.
+    r_order = R_IN_ORDER;
+    r_latency = 2;
+    settle();
+    ar_hold = 1;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 24; index++)
+        push_read(port, fresh_node(26'hFF, 26'(port * 24 + index)), 0, 0, EXPECT_DATA);
+    edges(300);
+    csr_read(STATUS, data);
+    if (data[0])
+      fail("STATUS.IDLE 1 with misses waiting");
+    settle();
+    r_hold_all = 1;
+    ar_hold = 0;
+    waited = 0;
+    while (inflight < 16) begin
+      edges(1);
+      if (++waited > 2000)
+        report_hang("tracker never filled");
+    end
+    edges(100);
+    r_hold_all = 0;
+    drain();
+    check_counters("tracker full", 96, 0);
+
+    // More than 16 misses outstanding on one port, some sets taken three times.
+    settle();
+    ar_hold = 1;
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 25;
+    for (int index = 0; index < 40; index++)
+      push_read(0, fresh_node(26'h3F, 26'(index % 16)), 0, 0, EXPECT_DATA);
+    edges(200);
+    settle();
+    ar_hold = 0;
+    drain();
+    check_counters("one port");
+
+    // Pending table full of readers parked on one decoding line.
+    settle();
+    r_gap_percent = 0;
+    node = fresh_node('0, '0);
+    hold_node_until[int'(node)] = cycle + 100000;
+    accepted_before = accepted[1];
+    for (int index = 0; index < 31; index++)
+      push_read(1, node, 0, 0, EXPECT_DATA);
+    edges(150);
+    if (accepted[1] - accepted_before > 18 || accepted[1] - accepted_before < 16)
+      fail($sformatf("pending table full: %0d reads accepted, expected 16 parked and 2 buffered", accepted[1] - accepted_before));
+    settle();
+    hold_node_until.delete(int'(node));
+    drain();
+
+    // Response queue full: rsp_ready held low under a stream of hits.
+    settle();
+    push_read(2, node, 0, 0, EXPECT_DATA);
+    drain();
+    settle();
+    ready_percent[2] = 0;
+    accepted_before = accepted[2];
+    for (int index = 0; index < 40; index++)
+      push_read(2, node, 0, 0, EXPECT_DATA);
+    edges(150);
+    if (accepted[2] - accepted_before > 6)
+      fail($sformatf("response queue full: %0d reads accepted with rsp_ready low, expected at most 6", accepted[2] - accepted_before));
+    settle();
+    ready_percent[2] = 100;
+    drain();
+    check_counters("full tables");
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_csr();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [25:0] nodes [4];
+    logic [11:0] unmapped [8];
+    unmapped = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC, 12'h01B};
+
+    // State after the bring-up invalidate
+    csr_expect(CTRL, 32'h0, "after reset");
+    csr_expect(STATUS, 32'h1, "after reset");
+    csr_expect(ERR_NODE, 32'h0, "after reset");
+    csr_expect(ERR_ID, 32'h0, "after reset");
+    for (int index = 0; index < 8; index++)
+      csr_expect(CNT_READS + 12'(4 * index), 32'h0, "after reset");
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      lite_read(unmapped[index], data, resp);
+      if (data !== 32'h0 || resp !== 2'd2)
+        fail($sformatf("unmapped read of %h gave %h RRESP %0d", unmapped[index], data, resp));
+      csr_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, index % 3);
+    end
+    csr_expect(BASE_LO, reg_base_lo, "after unmapped writes");
+    csr_expect(BASE_HI, reg_base_hi, "after unmapped writes");
+
+    // Read-write fields, byte strobes and the three write orders
+    for (int order = 0; order < 3; order++) begin
+      csr_write(BASE_LO, 32'hFFFF_FFFF, 4'hF, order);
+      csr_expect(BASE_LO, 32'hFFFF_FFC0, "all ones");
+      csr_write(BASE_HI, 32'hFFFF_FFFF, 4'hF, order);
+      csr_expect(BASE_HI, 32'h0000_FFFF, "all ones");
+      csr_write(BASE_LO, 32'h1234_5678, 4'b0101, order);
+      csr_expect(BASE_LO, reg_base_lo, "strobe 0101");
+      csr_write(BASE_LO, 32'h9ABC_DEF0, 4'b1010, order);
+      csr_expect(BASE_LO, reg_base_lo, "strobe 1010");
+      csr_write(BASE_HI, 32'h0000_00A5, 4'b0001, order);
+      csr_expect(BASE_HI, reg_base_hi, "strobe 0001");
+      csr_write(BASE_LO, 32'h0, 4'b0000, order);
+      csr_expect(BASE_LO, reg_base_lo, "strobe 0000");
+    end
+    csr_expect(BASE_LO + 12'h3, reg_base_lo, "address bits 1:0 ignored");
+    csr_write(CTRL, 32'hFFFF_FFFC);
+    csr_expect(CTRL, 32'h0, "unlisted bits");
+    csr_write(CTRL, 32'h1, 4'b1110);
+    csr_expect(CTRL, 32'h0, "strobe off lane 0");
+
+    // Read-only registers ignore writes
+    csr_write(STATUS, 32'hFFFF_FFFB);
+    csr_expect(STATUS, 32'h1, "after write of read-only bits");
+    csr_write(ERR_NODE, 32'hFFFF_FFFF);
+    csr_write(ERR_ID, 32'hFFFF_FFFF);
+    for (int index = 0; index < 8; index++)
+      csr_write(CNT_READS + 12'(4 * index), 32'hFFFF_FFFF, 4'hF, index % 3);
+    csr_expect(ERR_NODE, 32'h0, "after write");
+    csr_expect(ERR_ID, 32'h0, "after write");
+    check_counters("csr writes ignored", 0, 0);
+
+    // Base and enable in use, with a write and a read in flight together
+    set_base(random_base());
+    invalidate();
+    csr_expect(CTRL, 32'h0, "INVALIDATE reads 0");
+    fork
+      csr_write(CTRL, 32'h1);
+      csr_expect(BASE_LO, reg_base_lo, "beside a write");
+    join
+    csr_expect(CTRL, 32'h1, "enabled");
+    settle();
+    for (int index = 0; index < 4; index++) begin
+      nodes[index] = fresh_node('0, '0);
+      push_read(index, nodes[index], 0, 0, EXPECT_DATA);
+    end
+    drain();
+    check_counters("csr traffic", 4, 0);
+
+    // Uncontended hits, one at a time
+    settle();
+    hit_latency_limit_check = 1;
+    for (int index = 0; index < 4; index++)
+      for (int again = 0; again < 6; again++)
+        push_read(index, nodes[index], 0, 12, EXPECT_DATA);
+    drain();
+    hit_latency_limit_check = 0;
+    check_counters("csr hits", 4, 0);
+
+    // Error capture and its clear
+    settle();
+    nodes[0] = fresh_node('0, '0);
+    error_plan_code[int'(nodes[0])] = 2;
+    error_plan_beat[int'(nodes[0])] = 1;
+    push_read(2, nodes[0], 0, 0, EXPECT_ERROR);
+    drain();
+    check_capture("csr error");
+    fork
+      csr_write(STATUS, 32'h4);
+      csr_expect(CNT_AXI_ERRORS, 32'h1, "beside the clear");
+    join
+    check_capture("csr error cleared");
+    check_counters("csr error");
+
+    // Resets taken straight from the ports in test mode, without the shift: the block works as before.
+    settle();
+    test_mode = 1;
+    core_reset(10);
+    lite_reset(10);
+    repeat (2) @(posedge lite_clock);
+    csr_expect(CTRL, 32'h0, "after resets in test mode");
+    check_counters("test mode resets", 0, 0);
+    csr_write(CTRL, 32'h1);
+    settle();
+    for (int index = 0; index < 4; index++) begin
+      push_read(index, nodes[index], 0, 0, EXPECT_DATA);
+      push_read(index, nodes[index], 0, 3, EXPECT_DATA);
+    end
+    drain();
+    check_counters("test mode traffic", 4, 0);
+    settle();
+    test_mode = 0;
+  endtask
+
+  // TEST PROCESSES
+  // Each test runs in its own process, which keeps every simulation routine small enough to compile quickly.
+  bit test_started;
+  bit test_finished;
+
+  function automatic bit known_test(string name);
+    return name inside {"workload", "fill_stream", "merge", "same_set", "axi_order", "axi_error", "reset_core", "reset_lite", "invalidate", "full", "csr"};
+  endfunction
+
+  task automatic wait_for_test(input string name, output bit selected);
+    settle();
+    while (!test_started)
+      settle();
+    selected = test_name == name;
+  endtask
+
+  initial begin
+    bit selected;
+    wait_for_test("workload", selected);
+    if (selected) begin
+      test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("fill_stream", selected);
+    if (selected) begin
+      test_fill_stream();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("merge", selected);
+    if (selected) begin
+      test_merge();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("same_set", selected);
+    if (selected) begin
+      test_same_set();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("axi_order", selected);
+    if (selected) begin
+      test_axi_order();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("axi_error", selected);
+    if (selected) begin
+      test_axi_error();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("reset_core", selected);
+    if (selected) begin
+      test_reset_core();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("reset_lite", selected);
+    if (selected) begin
+      test_reset_lite();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("invalidate", selected);
+    if (selected) begin
+      test_invalidate();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("full", selected);
+    if (selected) begin
+      test_full();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    bit selected;
+    wait_for_test("csr", selected);
+    if (selected) begin
+      test_csr();
+      test_finished = 1;
+    end
+  end
+
+  // MAIN
+  initial begin
+    init_state();
+    test_mode = 0;
+    test_started = 0;
+    test_finished = 0;
+    rst_n = 1;
+    rst_lite_n = 1;
+    clk_lite_en = 0;
+    tex_checks = 0;
+    tex_failures = 0;
+    lite_reset_edges = 0;
+    lite_release_edges = 0;
+    lite_write_tickets = 0;
+    lite_read_tickets = 0;
+    lite_response_edge = 0;
+    lite_accept_edge = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    max_edges = 40000;
+    sequence_rng = {32'h5E9_0000, seed} | 64'd1;
+    load_vectors();
+    if (errors != 0)
+      finish_run();
+    // Both resets fall after time 0, so the synchronizers see an asynchronous assertion from any start state.
+    #(1ps);
+    rst_n = 0;
+    rst_lite_n = 0;
+    bring_up(random_base());
+    if (test_name != "csr")
+      csr_write(CTRL, 32'h1);
+    if (!known_test(test_name))
+      fail({"unknown test ", test_name});
+    else begin
+      test_started = 1;
+      while (!test_finished)
+        settle();
+    end
+    drain();
+    $display("TEXTURE %0d edges checked", tex_checks);
+    finish_run();
+  end
+
+endmodule
