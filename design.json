@@ -1,6 +1,7 @@
 {
   "top": "nds_top",
   "files": [
+    "rtl/nds_pkg.sv",
     "rtl/nds_axi_rd.sv",
     "rtl/nds_bank_arb.sv",
     "rtl/nds_icg.sv",
@@ -52,12 +53,15 @@
     "top": "nds_tb",
     "files": [
       "tb/nds_tb_pkg.sv",
-      "tb/nds_tb_mem.sv",
       "tb/nds_tb_reader.sv",
+      "tb/nds_tb_mem.sv",
       "tb/nds_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/decode_blocks.hex",
+      "tests/cases/decode_nodes.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -65,7 +69,8 @@
       "+test=fill_stream",
       "+test=merge",
       "+test=same_set",
-      "+test=axi_order",
+      "+test=axi_order +seed=1",
+      "+test=axi_order +seed=2",
       "+test=axi_error",
       "+test=reset_core",
       "+test=reset_lite",

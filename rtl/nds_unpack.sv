@@ -1,6 +1,6 @@
 // Block unpacker: decodes a compressed block into a 768-bit node at a fixed latency.
 module nds_unpack #(
-  parameter int CHILDREN_PER_CYCLE = 3
+  parameter int CHILDREN_PER_CYCLE = nds_pkg::CHILDREN_PER_CYCLE
 ) (
   input  logic         clk,
   input  logic         rst_n,
