@@ -416,8 +416,15 @@ Beat 0 carries block bits 255:0 and beat 1 bits 511:256. Beats of different IDs 
 master counts the beats of each ID itself and does not use ``axi_rlast``. ``axi_rready`` may be held low for any time, for example while
 the line cache or the fill bus is busy, so the interconnect must not expect it to be 1.
 
+``axi_rready`` is raised for an edge only if a beat 0 taken there could go onto the fill bus at the next edge, so a burst whose two
+beats are taken back to back is always forwarded. With ``CHILDREN_PER_CYCLE`` = 2 this drops ``axi_rready`` for one edge after each
+pair of beats that may be such a burst: beats offered back to back in order are taken two of every three edges, and 16 bursts take
+47 edges. ``axi_rready`` is also low for the edge before and the edge of every line-cache read, so no beat is written into the line
+cache while it is read.
+
 ``axi_rresp`` values 0 and 1 are accepted as good data. SLVERR (2) or DECERR (3) on either beat makes the burst an error. Its block is
-not written valid in the line cache, it is sent on the fill bus with the error flag, and every reader waiting for the node gets
+not written valid in the line cache (the set stays empty, because the read cleared its line), it is sent on the fill bus with the
+error flag, forwarded like a good block when its beats come back to back, and every reader waiting for the node gets
 ``rdN_rsp_error``. The first error since STATUS.ERROR was last cleared is captured in ERR_NODE and ERR_ID, and CNT_AXI_ERRORS counts
 the burst once whatever the number of bad beats.
 
@@ -434,8 +441,10 @@ Control and status registers
 
 The registers sit behind an AXI4-Lite slave on ``lite_clk`` with a 12-bit byte address and 32-bit data. Address bits 1:0 are ignored.
 AW and W may come in either order or together. The slave takes one write and one read at a time, and a write and a read may be in
-flight together, in which case their order is free. The ready outputs may be 1 before the matching valid. A response comes at the
-earliest one ``lite_clk`` edge after its request is accepted.
+flight together, in which case their order is free. The slave registers every input at the edge, so each ready output is 1 for at
+most one edge at a time and then 0 for at least one edge while the slave sees whether it was taken. The ready outputs may be 1
+before the matching valid. A response comes at the earliest two ``lite_clk`` edges after its request is accepted. A counter reads as
+it stands at the edge that accepts the read.
 
 Byte lane k of ``lite_wdata`` is written only where ``lite_wstrb[k]`` is 1. A write to a read-only register or field is ignored with
 OKAY. A read of an unmapped address returns 0 with RRESP SLVERR (2). A write to an unmapped address is ignored with BRESP SLVERR (2).
@@ -780,7 +789,8 @@ The data returned never depends on the order in which requests meet. Only timing
        evicted follows LRU, and the data returned is always that of the node asked for.
    * - Misses of different nodes in one line-cache set (``node[7:0]``)
      - A miss whose set matches a different node in flight waits until that entry closes, whether or not its own node was in the line
-       before. The line cache holds one node per set, the last one filled without error.
+       before. The line cache holds one node per set, the last one read. A read clears the set's line when it starts, so after an
+       error burst the set is empty.
    * - Fill tracker full
      - A new miss waits until an entry closes.
    * - Fill write against a read or replay in a partition

@@ -150,12 +150,28 @@ A waiting miss stays at the arbiter with ``miss_ready`` low for its partition, a
 
 Beat k of a burst is written into data macros 2k and 2k+1 of the entry's line. A burst whose two beats arrive back to back is also
 forwarded straight to the fill bus, and only a burst split by another ID's beat is read back from the line cache once complete. This
-keeps the single-port macros free of a read-back for the common case. A line is written valid, tag and flag, when both beats arrived
-without error. After an error the line stays invalid, and the block goes out with ``fill_error`` set. A line being filled is not valid,
-so it can never be hit before its data is complete.
+keeps the single-port macros free of a read-back for the common case. Allocating an entry clears the valid flag of its line at once.
+A line is written valid, tag and flag, when both beats arrived without error. After an error the line stays invalid, so the set is
+empty, and the block goes out with ``fill_error`` set on both beats. A line being filled is not valid, so it can never be hit before
+its data is complete.
 
-The fill bus sender takes one block at a time from the forward path, the read-back or a line-cache hit, and keeps a partition to one
-block every two cycles (three with two children per cycle). When the sender cannot take a forwarded block, ``axi_rready`` is lowered.
+The fill bus sender takes one block at a time from three sources: a burst forwarded from the R input register, a read-back of a
+split burst (or the error block of one, which reads no macro) and a line-cache hit. We keep these rules:
+
+- Spacing. Every block starts at least three edges after the previous one, whatever its mask (two with three children per cycle).
+- Forward. A forwarded block leaves only once beat 1 is at the R pins, so its error flag covers both beats. ``axi_rready`` is raised
+  for an edge only if a beat 0 taken there could be forwarded at the next edge. After a possible pair of beats it is low for one edge,
+  so in-order bursts are taken two beats in every three cycles and all of them are forwarded.
+- Macro schedule. A beat is written into its line one cycle after it is taken. A read (hit or read-back) is issued only at an edge
+  where ``axi_rready`` is low and was low at the edge before, so the data macros see either one beat write or one read, never both.
+  The tag macro is written one cycle after a line's last good beat, and a lookup waits for that cycle.
+- Priority. A waiting read lowers ``axi_rready``. After each read, if a beat was waiting, the R channel gets one window for a burst
+  before the next read. Hits and read-backs alternate when both wait, and read-backs go in the order their bursts completed.
+- Bound. The block of a split burst (an error block included) starts on the fill bus at most 10 edges after its last beat when no
+  other read waits. Each read ahead of it adds at most 6 edges, and at most 15 read-backs and 16 hits can be ahead, so the bound is
+  196 edges. This bound follows from the rules above and was not measured.
+
+A queued line-cache hit keeps its set busy until its read is issued, so no fill of that set can overwrite the line first.
 
 Invalidate is a mode change. The hold makes each partition stop accepting requests. A partition reports idle only once it has seen the
 hold and its request buffer, stages A to C, miss buffer, fill registers, unpacker, pending table and response queue are all empty. When

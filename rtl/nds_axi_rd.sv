@@ -22,43 +22,63 @@ module nds_axi_rd (
 
   // ADDRESS REQUESTS
   input  logic [47:6]  base_active,
+  input  logic [47:32] base_high_next,   // base_active[47:32] + 1
   input  logic         ar_request,
   input  logic [3:0]   ar_request_id,
   input  logic [25:0]  ar_request_node,
-  output logic         ar_take,        // request loaded at this edge
-  output logic         ar_fire,        // AR transfer at this edge
+  output logic         ar_take,          // request loaded at this edge
+  output logic         ar_fire,          // AR transfer at the last edge
 
   // BEATS
-  input  logic         r_stop,
-  input  logic [15:0]  first_beat_open, // ID whose beat 0 is still to come
-  output logic         r_ready,        // copy of axi_rready
-  output logic         beat_valid,
+  input  logic         r_open,           // RREADY for the edge after next
+  output logic         r_ready,          // RREADY at the next edge
+  output logic         r_ready_last,     // RREADY at the last edge
+  output logic         r_waiting,        // RVALID at the last edge
+  output logic         beat_valid,       // beat taken at the last edge
   output logic [3:0]   beat_id,
   output logic [255:0] beat_data,
   output logic [1:0]   beat_resp,
-  output logic         next_beat_pair, // the next beat is taken at this edge, same ID, good response
+  output logic         next_beat_pair,   // the next beat is taken at the next edge with the same ID
+  output logic         next_beat_bad,    // and carries an error response
   output logic         idle
 );
 
-  logic r_accept;
-
   // READ ADDRESS
   // A new address is loaded only into an empty register, which still allows one burst every two cycles.
-  assign ar_take = ar_request & !axi_arvalid;
-  assign ar_fire = axi_arvalid & axi_arready;
+  logic        arready_q;
+  logic        arvalid_q;
+  logic [26:0] address_low;
 
+  assign ar_take = ar_request & !axi_arvalid;
+
+  // ARVALID must fall at the edge right after its handshake, so ARREADY reaches this flop through one gate.
   always_ff @(posedge clk) begin
     if (!rst_n)
       axi_arvalid <= 1'b0;
-    else if (ar_take)
-      axi_arvalid <= 1'b1;
-    else if (axi_arready)
-      axi_arvalid <= 1'b0;
+    else
+      axi_arvalid <= ar_take | (axi_arvalid & !axi_arready);
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arready_q <= 1'b0;
+      arvalid_q <= 1'b0;
+    end else begin
+      arready_q <= axi_arready;
+      arvalid_q <= axi_arvalid;
+    end
+  end
+
+  // ARID holds through the cycle after the handshake, because a new address loads only into an empty register.
+  assign ar_fire = arvalid_q & arready_q;
+
+  // The base is constant while entries are in flight, so its upper half plus one is kept ready and the adder
+  // stops at bit 31.
+  assign address_low = {1'b0, base_active[31:6]} + {1'b0, ar_request_node};
+
+  always_ff @(posedge clk) begin
     if (ar_take) begin
-      axi_araddr <= {base_active + 42'(ar_request_node), 6'd0};
+      axi_araddr <= {address_low[26] ? base_high_next : base_active[47:32], address_low[25:0], 6'd0};
       axi_arid   <= ar_request_id;
     end
   end
@@ -68,47 +88,43 @@ module nds_axi_rd (
   assign axi_arburst = 2'd1;
 
   // READ DATA
-  // RREADY follows RVALID a cycle later, so it never rises without a beat waiting and can be held off by r_stop.
-  // A beat 0 taken at this edge keeps RREADY up for one more cycle, so that a stop lands between bursts and
-  // a burst in order still goes straight to the fill bus. The extra cycle is not given twice in a row.
-  logic first_beat_taken;
-  logic keep_open;
-  logic rready_next;
-  logic rready_copy;   // drives the internal loads, so the port flop drives the port alone
-
-  assign r_accept = axi_rvalid & rready_copy;
-  assign first_beat_taken = r_accept & first_beat_open[axi_rid] & !(beat_valid & (beat_id == axi_rid));
-  assign rready_next = axi_rvalid & (!r_stop | (first_beat_taken & !keep_open));
+  // The R channel is registered at the edge whatever RREADY, and RREADY comes from the fill bus sender.
+  logic       rready_copy;   // drives the internal loads, so the port flop drives the port alone
+  logic       rvalid_q;
+  logic       rready_q;
+  logic [3:0] pair_id;       // copy of beat_id for the pin compare alone, away from the tracker's fan-out
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rready  <= 1'b0;
       rready_copy <= 1'b0;
-      beat_valid  <= 1'b0;
-      keep_open   <= 1'b0;
+      rvalid_q    <= 1'b0;
+      rready_q    <= 1'b0;
     end else begin
-      axi_rready  <= rready_next;
-      rready_copy <= rready_next;
-      beat_valid  <= axi_rvalid & rready_copy;
-      keep_open   <= first_beat_taken & !keep_open & r_stop;
+      axi_rready  <= r_open;
+      rready_copy <= r_open;
+      rvalid_q    <= axi_rvalid;
+      rready_q    <= rready_copy;
     end
   end
 
-  // The beat register loads whenever RREADY is high, so the RVALID pin only reaches beat_valid.
   always_ff @(posedge clk) begin
-    if (rready_copy) begin
-      beat_id   <= axi_rid;
-      beat_data <= axi_rdata;
-      beat_resp <= axi_rresp;
-    end
+    beat_id   <= axi_rid;
+    pair_id   <= axi_rid;
+    beat_data <= axi_rdata;
+    beat_resp <= axi_rresp;
   end
 
-  // The forward decision needs to know in this cycle whether beat 1 follows beat 0 at the next edge,
-  // so the R channel's valid, ID and response reach the fill bus register through this small cone.
-  assign next_beat_pair = r_accept & (axi_rid == beat_id) & !axi_rresp[1];
-
+  assign beat_valid = rvalid_q & rready_q;
   assign r_ready = rready_copy;
+  assign r_ready_last = rready_q;
+  assign r_waiting = rvalid_q;
 
-  assign idle = !axi_arvalid & !beat_valid;
+  // Timing exception to registered inputs: beat 0 must be on the fill bus at the edge that takes beat 1, with
+  // the error flag of both beats, so RVALID, RID and RRESP reach the fill bus register through this cone.
+  assign next_beat_pair = axi_rvalid & rready_copy & (axi_rid == pair_id);
+  assign next_beat_bad = axi_rresp[1];
+
+  assign idle = !axi_arvalid & !arvalid_q & !beat_valid;
 
 endmodule

@@ -34,6 +34,7 @@ module nds_csr (
   input  logic         top_empty,
   output logic         flush,           // valid flags cleared at this edge
   output logic [47:6]  base_active,
+  output logic [47:32] base_high_next,  // base_active[47:32] + 1
 
   // EVENTS
   input  logic [3:0]   evt_read,
@@ -82,16 +83,19 @@ module nds_csr (
   logic [25:0] error_node_q;
   logic [3:0]  error_id_q;
   logic        status_idle;
-  logic [31:0] count_reads;
-  logic [31:0] count_hits;
-  logic [31:0] count_misses;
-  logic [31:0] count_line_hits;
-  logic [31:0] count_axi_reads;
-  logic [31:0] count_fills;
-  logic [31:0] count_axi_errors;
-  logic [31:0] count_stray;
 
   // WRITE CHANNEL
+  // AW and W are registered at the edge whatever the ready, and the handshake is seen a cycle later. Each
+  // ready is therefore raised for one edge at a time and dropped at the next, which leaves the cycle to see
+  // whether it was taken. BREADY reaches lite_bvalid through one gate, because BVALID must fall at the edge
+  // right after its handshake.
+  logic        awvalid_q;
+  logic        wvalid_q;
+  logic        awready_q;
+  logic        wready_q;
+  logic [11:2] awaddr_in;
+  logic [31:0] wdata_in;
+  logic [3:0]  wstrb_in;
   logic        aw_accept;
   logic        w_accept;
   logic        aw_held;
@@ -108,16 +112,36 @@ module nds_csr (
   logic [3:0]  write_strb;
   logic        write_mapped;
 
-  assign aw_accept = lite_awvalid & lite_awready;
-  assign w_accept = lite_wvalid & lite_wready;
+  always_ff @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      awvalid_q <= 1'b0;
+      wvalid_q  <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+    end else begin
+      awvalid_q <= lite_awvalid;
+      wvalid_q  <= lite_wvalid;
+      awready_q <= lite_awready;
+      wready_q  <= lite_wready;
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    awaddr_in <= lite_awaddr[11:2];
+    wdata_in  <= lite_wdata;
+    wstrb_in  <= lite_wstrb;
+  end
+
+  assign aw_accept = awvalid_q & awready_q;
+  assign w_accept = wvalid_q & wready_q;
   assign write_now = (aw_held | aw_accept) & (w_held | w_accept);
   assign aw_held_next = (aw_held | aw_accept) & !write_now;
   assign w_held_next = (w_held | w_accept) & !write_now;
   assign bvalid_next = (lite_bvalid & !lite_bready) | write_now;
 
-  assign write_addr = aw_held ? aw_addr_q : lite_awaddr[11:2];
-  assign write_data = w_held ? w_data_q : lite_wdata;
-  assign write_strb = w_held ? w_strb_q : lite_wstrb;
+  assign write_addr = aw_held ? aw_addr_q : awaddr_in;
+  assign write_data = w_held ? w_data_q : wdata_in;
+  assign write_strb = w_held ? w_strb_q : wstrb_in;
 
   always_comb begin
     case (write_addr)
@@ -142,8 +166,8 @@ module nds_csr (
       aw_held      <= aw_held_next;
       w_held       <= w_held_next;
       lite_bvalid  <= bvalid_next;
-      lite_awready <= !aw_held_next & !bvalid_next;
-      lite_wready  <= !w_held_next & !bvalid_next;
+      lite_awready <= !aw_held_next & !bvalid_next & !aw_accept & !lite_awready;
+      lite_wready  <= !w_held_next & !bvalid_next & !w_accept & !lite_wready;
       if (write_now)
         lite_bresp <= write_mapped ? 2'd0 : 2'd2;
     end
@@ -151,10 +175,10 @@ module nds_csr (
 
   always_ff @(posedge lite_clk) begin
     if (aw_accept)
-      aw_addr_q <= lite_awaddr[11:2];
+      aw_addr_q <= awaddr_in;
     if (w_accept) begin
-      w_data_q <= lite_wdata;
-      w_strb_q <= lite_wstrb;
+      w_data_q <= wdata_in;
+      w_strb_q <= wstrb_in;
     end
   end
 
@@ -191,37 +215,77 @@ module nds_csr (
   end
 
   // READ CHANNEL
-  // Read data is taken at the edge that accepts the address, so a counter reads as it stands at that edge.
+  // AR is registered at the edge like AW, with the same one-edge ready. The read value is taken into a clk
+  // register in the clk cycle right after the accepting edge, so a counter reads as that edge left it, and
+  // goes out at the next lite edge (straight from the mux if lite_clk runs at the clk rate). RREADY reaches
+  // lite_rvalid through one gate, as BREADY does.
+  logic        arvalid_q;
+  logic        arready_q;
+  logic [11:2] araddr_in;
   logic        ar_accept;
+  logic        ar_accept_seen;
   logic        rvalid_next;
   logic [31:0] read_value;
   logic        read_mapped;
+  logic [31:0] read_capture;
+  logic        read_capture_mapped;
+  logic        read_carry;          // the counter's pending carry, added on the way out
+  logic        capture_carry;
+  logic [31:0] read_result;
+  logic [31:0] capture_result;
+  logic [2:0]  count_index;
 
-  assign ar_accept = lite_arvalid & lite_arready;
+  always_ff @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      arvalid_q <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      arvalid_q <= lite_arvalid;
+      arready_q <= lite_arready;
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    araddr_in <= lite_araddr[11:2];
+  end
+
+  assign ar_accept = arvalid_q & arready_q;
   assign rvalid_next = (lite_rvalid & !lite_rready) | ar_accept;
+  assign count_index = araddr_in[4:2];
+  assign read_carry = (araddr_in[11:5] == 7'd1) & count_carry[count_index];
+  assign read_result = {read_value[31:16] + {15'd0, read_carry}, read_value[15:0]};
+  assign capture_result = {read_capture[31:16] + {15'd0, capture_carry}, read_capture[15:0]};
 
   always_comb begin
     read_mapped = 1'b1;
-    case (lite_araddr[11:2])
+    case (araddr_in)
       ADDR_CTRL:       read_value = {31'd0, enable};
       ADDR_STATUS:     read_value = {29'd0, error_flag, inv_pending, status_idle};
       ADDR_BASE_LO:    read_value = {base_lo, 6'd0};
       ADDR_BASE_HI:    read_value = {16'd0, base_hi};
       ADDR_ERR_NODE:   read_value = {error_flag, 1'b0, error_kind_q, 2'd0, error_node_q};
       ADDR_ERR_ID:     read_value = {28'd0, error_id_q};
-      ADDR_READS:      read_value = count_reads;
-      ADDR_HITS:       read_value = count_hits;
-      ADDR_MISSES:     read_value = count_misses;
-      ADDR_LINE_HITS:  read_value = count_line_hits;
-      ADDR_AXI_READS:  read_value = count_axi_reads;
-      ADDR_FILLS:      read_value = count_fills;
-      ADDR_AXI_ERRORS: read_value = count_axi_errors;
-      ADDR_STRAY:      read_value = count_stray;
+      ADDR_READS, ADDR_HITS, ADDR_MISSES, ADDR_LINE_HITS,
+      ADDR_AXI_READS, ADDR_FILLS, ADDR_AXI_ERRORS, ADDR_STRAY:
+        read_value = {count_high[count_index], count_low[count_index]};
       default: begin
         read_value  = 32'd0;
         read_mapped = 1'b0;
       end
     endcase
+  end
+
+  // The accept flag lasts a whole lite cycle, and only its first clk cycle loads the capture.
+  always_ff @(posedge clk) begin
+    ar_accept_seen <= ar_accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_accept & !ar_accept_seen) begin
+      read_capture        <= read_value;
+      read_capture_mapped <= read_mapped;
+      capture_carry       <= read_carry;
+    end
   end
 
   always_ff @(posedge lite_clk) begin
@@ -232,9 +296,12 @@ module nds_csr (
       lite_rresp   <= 2'd0;
     end else begin
       lite_rvalid  <= rvalid_next;
-      lite_arready <= !rvalid_next;
-      if (ar_accept) begin
-        lite_rdata <= read_value;
+      lite_arready <= !rvalid_next & !lite_arready;
+      if (ar_accept & ar_accept_seen) begin
+        lite_rdata <= capture_result;
+        lite_rresp <= read_capture_mapped ? 2'd0 : 2'd2;
+      end else if (ar_accept) begin
+        lite_rdata <= read_result;
         lite_rresp <= read_mapped ? 2'd0 : 2'd2;
       end
     end
@@ -315,8 +382,10 @@ module nds_csr (
 
   // The active base follows BASE in every cycle of a core reset and when an invalidate completes.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || inv_fire)
-      base_active <= {base_hi, base_lo};
+    if (!core_rst_n || inv_fire) begin
+      base_active    <= {base_hi, base_lo};
+      base_high_next <= base_hi + 16'd1;
+    end
   end
 
   // ERROR CAPTURE
@@ -337,73 +406,72 @@ module nds_csr (
   end
 
   // EVENT COUNTERS
-  // Events are registered, the partition pulses summed into a register, then added.
-  logic [3:0] read_q;
-  logic [3:0] hit_q;
-  logic [3:0] miss_q;
-  logic [2:0] read_sum;
-  logic [2:0] hit_sum;
-  logic [2:0] miss_sum;
-  logic       line_hit_q;
-  logic       axi_read_q;
-  logic       fill_q;
-  logic       burst_error_q;
-  logic       stray_q;
+  // Events are registered, the partition pulses summed into a register, then added. Each counter is two
+  // 16-bit halves with the carry between them registered, so the upper half lags by a cycle and a read adds
+  // the carry back. The lower half wraps at most once in 16,000 cycles, so the carry never waits two cycles.
+  logic [3:0]       read_q;
+  logic [3:0]       hit_q;
+  logic [3:0]       miss_q;
+  logic [7:0][2:0]  count_amount;
+  logic [7:0][15:0] count_low;
+  logic [7:0][15:0] count_high;
+  logic [7:0]       count_carry;
+  logic             line_hit_q;
+  logic             axi_read_q;
+  logic             fill_q;
+  logic             burst_error_q;
+  logic             stray_q;
 
   function automatic logic [2:0] count_of(input logic [3:0] pulses);
     count_of = {2'd0, pulses[0]} + {2'd0, pulses[1]} + {2'd0, pulses[2]} + {2'd0, pulses[3]};
   endfunction
 
-  // The upper half is incremented beside the lower half and picked by its carry, to halve the carry chain.
-  function automatic logic [31:0] count_step(input logic [31:0] value, input logic [2:0] amount);
-    logic [16:0] low_sum;
-    logic [15:0] high_next;
-    low_sum = {1'b0, value[15:0]} + {14'd0, amount};
-    high_next = value[31:16] + 16'd1;
-    count_step = {low_sum[16] ? high_next : value[31:16], low_sum[15:0]};
-  endfunction
-
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      read_q           <= 4'd0;
-      hit_q            <= 4'd0;
-      miss_q           <= 4'd0;
-      read_sum         <= 3'd0;
-      hit_sum          <= 3'd0;
-      miss_sum         <= 3'd0;
-      line_hit_q       <= 1'b0;
-      axi_read_q       <= 1'b0;
-      fill_q           <= 1'b0;
-      burst_error_q    <= 1'b0;
-      stray_q          <= 1'b0;
-      count_reads      <= 32'd0;
-      count_hits       <= 32'd0;
-      count_misses     <= 32'd0;
-      count_line_hits  <= 32'd0;
-      count_axi_reads  <= 32'd0;
-      count_fills      <= 32'd0;
-      count_axi_errors <= 32'd0;
-      count_stray      <= 32'd0;
+      read_q        <= 4'd0;
+      hit_q         <= 4'd0;
+      miss_q        <= 4'd0;
+      line_hit_q    <= 1'b0;
+      axi_read_q    <= 1'b0;
+      fill_q        <= 1'b0;
+      burst_error_q <= 1'b0;
+      stray_q       <= 1'b0;
+      count_amount  <= '0;
     end else begin
-      read_q           <= evt_read;
-      hit_q            <= evt_hit;
-      miss_q           <= evt_miss;
-      read_sum         <= count_of(read_q);
-      hit_sum          <= count_of(hit_q);
-      miss_sum         <= count_of(miss_q);
-      line_hit_q       <= line_hit_event;
-      axi_read_q       <= axi_read_event;
-      fill_q           <= fill_event;
-      burst_error_q    <= burst_error_event;
-      stray_q          <= stray_event;
-      count_reads      <= count_step(count_reads, read_sum);
-      count_hits       <= count_step(count_hits, hit_sum);
-      count_misses     <= count_step(count_misses, miss_sum);
-      count_line_hits  <= count_step(count_line_hits, {2'd0, line_hit_q});
-      count_axi_reads  <= count_step(count_axi_reads, {2'd0, axi_read_q});
-      count_fills      <= count_step(count_fills, {2'd0, fill_q});
-      count_axi_errors <= count_step(count_axi_errors, {2'd0, burst_error_q});
-      count_stray      <= count_step(count_stray, {2'd0, stray_q});
+      read_q          <= evt_read;
+      hit_q           <= evt_hit;
+      miss_q          <= evt_miss;
+      line_hit_q      <= line_hit_event;
+      axi_read_q      <= axi_read_event;
+      fill_q          <= fill_event;
+      burst_error_q   <= burst_error_event;
+      stray_q         <= stray_event;
+      count_amount[0] <= count_of(read_q);
+      count_amount[1] <= count_of(hit_q);
+      count_amount[2] <= count_of(miss_q);
+      count_amount[3] <= {2'd0, line_hit_q};
+      count_amount[4] <= {2'd0, axi_read_q};
+      count_amount[5] <= {2'd0, fill_q};
+      count_amount[6] <= {2'd0, burst_error_q};
+      count_amount[7] <= {2'd0, stray_q};
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_count
+    logic [16:0] low_sum;
+
+    assign low_sum = {1'b0, count_low[c]} + {14'd0, count_amount[c]};
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        count_low[c]   <= 16'd0;
+        count_high[c]  <= 16'd0;
+        count_carry[c] <= 1'b0;
+      end else begin
+        count_low[c]   <= low_sum[15:0];
+        count_carry[c] <= low_sum[16];
+        count_high[c]  <= count_high[c] + {15'd0, count_carry[c]};
+      end
     end
   end
 

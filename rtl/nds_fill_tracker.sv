@@ -4,6 +4,11 @@ module nds_fill_tracker (
   input  logic         rst_n,
 
   // LOOKUP STAGE
+  input  logic         grant_found,    // arbiter loads the lookup stage at this edge
+  input  logic [25:0]  grant_node,
+  input  logic [3:0][25:0] grant_heads,
+  input  logic [1:0]   grant_part,
+  input  logic         grant_repeat,   // grant_node equals lookup_node
   input  logic         lookup_valid,
   input  logic [25:0]  lookup_node,
   input  logic [1:0]   lookup_part,
@@ -32,16 +37,17 @@ module nds_fill_tracker (
   output logic [7:0]   beat_set,
   output logic         tag_write,
   output logic [17:0]  tag_value,
-  output logic [15:0]  first_beat_open,
 
   // FORWARD
-  output logic         forward_candidate,
+  output logic         forward_candidate,   // beat 0 of a live entry in the R input register
+  output logic         forward_error,
   output logic [25:0]  forward_node,
   output logic [3:0]   forward_mask,
   input  logic         forwarding,     // beat 1 of a forwarded block goes out at this edge
 
   // READ-BACK
   output logic         readback_valid,
+  output logic         readback_valid_next,
   output logic [25:0]  readback_node,
   output logic [3:0]   readback_mask,
   output logic         readback_error,
@@ -83,44 +89,70 @@ module nds_fill_tracker (
   assign tag_write = beat_complete & !burst_bad;
   assign tag_value = entry_node[beat_id][25:8];
 
-  for (genvar i = 0; i < 16; i++) begin : g_first
-    assign first_beat_open[i] = entry_valid[i] & entry_sent[i] & (entry_beats[i] == 2'd0);
-  end
-
-  assign forward_candidate = beat_live & !beat_index & !beat_bad;
+  // An error burst is forwarded like a good one, with the error flag of both beats.
+  assign forward_candidate = beat_live & !beat_index;
+  assign forward_error = beat_bad;
   assign forward_node = entry_node[beat_id];
   assign forward_mask = entry_mask[beat_id];
 
   // READ-BACK PICK
-  // The pick is registered so that the line-cache read address starts at a flop. It is withheld for the
-  // cycle after a take, in which the sender cannot issue anyway, and an entry completed at this edge is
-  // picked one cycle later.
-  logic [15:0] readback_ready;
-  logic [3:0]  readback_id;
-  logic [3:0]  readback_next;
+  // Entries complete without a forward are queued by ID in the order they completed, so a complete entry
+  // waits for at most 15 others. The head is registered so that the line-cache read address starts at a
+  // flop. It is withheld for the cycle after a take, in which the sender cannot issue anyway, and an entry
+  // queued at this edge is picked one cycle later.
+  logic [15:0][3:0] readback_queue;
+  logic [3:0]       queue_write;
+  logic [3:0]       queue_read;
+  logic [4:0]       queue_count;
+  logic             queue_push;
+  logic [4:0]       queue_left;
+  logic [3:0]       readback_id;
 
-  for (genvar i = 0; i < 16; i++) begin : g_ready
-    assign readback_ready[i] = entry_valid[i] & (entry_beats[i] == 2'd2);
-  end
-
-  always_comb begin
-    readback_next = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (readback_ready[i])
-        readback_next = 4'(i);
-    end
-  end
+  // The completion is registered before it is queued, to keep the beat ID's fan-out off the count.
+  logic       complete_q;
+  logic [3:0] complete_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      readback_valid <= 1'b0;
+      complete_q <= 1'b0;
     else
-      readback_valid <= (|readback_ready) & !readback_take;
+      complete_q <= beat_complete & !forwarding;
   end
 
   always_ff @(posedge clk) begin
-    readback_id   <= readback_next;
-    readback_node <= entry_node[readback_next];
+    complete_id <= beat_id;
+  end
+
+  assign queue_push = complete_q;
+  assign queue_left = queue_count - {4'd0, readback_take};
+
+  assign readback_valid_next = (queue_left != 5'd0) & !readback_take;
+
+  always_ff @(posedge clk) begin
+    if (queue_push)
+      readback_queue[queue_write] <= complete_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write    <= 4'd0;
+      queue_read     <= 4'd0;
+      queue_count    <= 5'd0;
+      readback_valid <= 1'b0;
+    end else begin
+      if (queue_push)
+        queue_write <= queue_write + 4'd1;
+      if (readback_take)
+        queue_read <= queue_read + 4'd1;
+      queue_count    <= queue_left + {4'd0, queue_push};
+      readback_valid <= readback_valid_next;
+    end
+  end
+
+  // After a take the pick is withheld for a cycle, so the head can be read before the take moves it.
+  always_ff @(posedge clk) begin
+    readback_id   <= readback_queue[queue_read];
+    readback_node <= entry_node[readback_queue[queue_read]];
   end
 
   // The mask is read live, because a merge may still add a partition until the block is taken.
@@ -158,8 +190,13 @@ module nds_fill_tracker (
   // LOOKUP
   // An entry whose block may be committed to the fill bus at this edge, or whose forwarded block is on the
   // bus, takes no merge, and the miss retries. A forwarded block's beat 1 is always in the R input register.
+  // The node and set compares are made against the arbiter's grant a cycle early and registered. An entry
+  // allocated at the grant edge is compared with the lookup it was allocated for, and the valid flags are
+  // applied in the lookup cycle.
   logic [15:0] node_match;
   logic [15:0] set_match;
+  logic [15:0] node_match_q;
+  logic [15:0] set_match_q;
   logic [15:0] closing;
   logic        any_match;
   logic        match_closing;
@@ -170,9 +207,36 @@ module nds_fill_tracker (
   logic [3:0]  part_bit;
   logic        tracker_full;
 
+  logic lookup_node_match;
+  logic lookup_set_match;
+  logic node_load;
+
+  assign lookup_node_match = grant_repeat;
+  assign lookup_set_match = lookup_node[7:0] == grant_node[7:0];
+  assign node_load = lookup_valid & !tracker_full;
+
   for (genvar i = 0; i < 16; i++) begin : g_match
-    assign node_match[i] = entry_valid[i] & (entry_node[i] == lookup_node);
-    assign set_match[i] = entry_valid[i] & (entry_node[i][7:0] == lookup_node[7:0]);
+    logic       loaded;
+    logic [3:0] head_match;
+    logic [3:0] head_set_match;
+
+    // Every head is compared, so the grant only selects a result.
+    for (genvar p = 0; p < 4; p++) begin : g_head
+      assign head_set_match[p] = entry_node[i][7:0] == grant_heads[p][7:0];
+      assign head_match[p] = head_set_match[p] & (entry_node[i][25:8] == grant_heads[p][25:8]);
+    end
+
+    assign loaded = node_load && (free_id == 4'(i));
+
+    always_ff @(posedge clk) begin
+      if (grant_found) begin
+        node_match_q[i] <= loaded ? lookup_node_match : head_match[grant_part];
+        set_match_q[i]  <= loaded ? lookup_set_match : head_set_match[grant_part];
+      end
+    end
+
+    assign node_match[i] = entry_valid[i] & node_match_q[i];
+    assign set_match[i] = entry_valid[i] & set_match_q[i];
     assign closing[i] = ((forward_candidate | forwarding) & (beat_id == 4'(i))) |
                         (readback_take & (readback_id == 4'(i)));
   end
@@ -243,7 +307,7 @@ module nds_fill_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_valid & !tracker_full)
+    if (node_load)
       entry_node[free_id] <= lookup_node;
   end
 

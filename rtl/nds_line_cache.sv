@@ -16,6 +16,7 @@ module nds_line_cache (
   // LOOKUP
   input  logic         lookup_any,     // some miss waits
   input  logic         lookup_start,   // granted, the lookup stage follows
+  input  logic         grant,          // lookup stage loaded at this edge, with or without lookup_start
   input  logic [7:0]   lookup_set,
   input  logic [25:0]  lookup_node,    // lookup stage, the cycle after lookup_start
   output logic         line_hit,
@@ -39,6 +40,7 @@ module nds_line_cache (
   logic         tag_enable;
   logic [7:0]   tag_addr;
   logic [31:0]  tag_rdata;
+  logic         lookup_line_valid;
 
   // DATA MACROS
   assign pair_write[0] = beat_write & !beat_index;
@@ -101,25 +103,16 @@ module nds_line_cache (
     .rdata (tag_rdata)
   );
 
-  assign line_hit = line_valid[lookup_node[7:0]] & (tag_rdata[17:0] == lookup_node[25:8]);
+  assign line_hit = lookup_line_valid & (tag_rdata[17:0] == lookup_node[25:8]);
   assign line_settling = tag_write_q & (tag_set_q == lookup_node[7:0]);
 
   // VALID FLAGS
-  // The flag of an allocated line is cleared one cycle late. The tracker refuses a hit on a set with an
-  // entry in flight, so the old line is never read once its allocation has been decided.
-  logic       clear_q;
-  logic [7:0] clear_set_q;
-
+  // The flag of an allocated line is cleared at the allocation. The lookup's flag is read at the grant,
+  // like its tag, with the updates of that edge applied.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      clear_q <= 1'b0;
-    else
-      clear_q <= line_clear;
-  end
-
-  always_ff @(posedge clk) begin
-    if (line_clear)
-      clear_set_q <= clear_set;
+    if (grant)
+      lookup_line_valid <= !flush & ((line_valid[lookup_set] & !(line_clear & (clear_set == lookup_set))) |
+                                     (tag_write_q & (tag_set_q == lookup_set)));
   end
 
   always_ff @(posedge clk) begin
@@ -128,8 +121,8 @@ module nds_line_cache (
     end else if (flush) begin
       line_valid <= '0;
     end else begin
-      if (clear_q)
-        line_valid[clear_set_q] <= 1'b0;
+      if (line_clear)
+        line_valid[clear_set] <= 1'b0;
       if (tag_write_q)
         line_valid[tag_set_q] <= 1'b1;
     end
@@ -139,6 +132,6 @@ module nds_line_cache (
   a_read_write  : assert property (@(posedge clk) disable iff (!rst_n) !(beat_pending && block_read));
   a_tag_lookup  : assert property (@(posedge clk) disable iff (!rst_n) !(tag_write_q && lookup_start));
   a_clear_set   : assert property (@(posedge clk) disable iff (!rst_n)
-                                   !(tag_write_q && clear_q && (tag_set_q == clear_set_q)));
+                                   !(tag_write_q && line_clear && (tag_set_q == clear_set)));
 
 endmodule

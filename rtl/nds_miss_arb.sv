@@ -12,6 +12,11 @@ module nds_miss_arb (
   input  logic             lookup_block,   // tag macro taken by a line write
   output logic             lookup_start,   // granted, tag read at this edge
   output logic             lookup_any,     // some buffer holds a miss
+  output logic             grant,          // lookup stage loaded at this edge
+  output logic [25:0]      grant_node,
+  output logic [3:0][25:0] grant_heads,    // every partition's head, for compares made before the grant
+  output logic [1:0]       grant_part,
+  output logic             grant_repeat,   // the granted node equals the node in the lookup stage
   output logic [7:0]       lookup_set,
   output logic             lookup_valid,   // lookup stage
   output logic [25:0]      lookup_node,
@@ -29,7 +34,6 @@ module nds_miss_arb (
   logic [3:0][25:0]      head_node;
   logic [3:0]            eligible;
   logic [1:0]            last_part;
-  logic [1:0]            grant_part;
   logic                  grant_found;
 
   // MISS BUFFERS
@@ -86,7 +90,18 @@ module nds_miss_arb (
 
   assign lookup_start = grant_found & !lookup_block;
   assign lookup_any = head_valid != 4'd0;
-  assign lookup_set = head_node[grant_part][7:0];
+  // Each head is compared with the lookup stage before the grant picks one.
+  logic [3:0] head_repeat;
+
+  for (genvar p = 0; p < 4; p++) begin : g_repeat
+    assign head_repeat[p] = head_node[p] == lookup_node;
+  end
+
+  assign grant_repeat = head_repeat[grant_part];
+  assign grant = grant_found;
+  assign grant_heads = head_node;
+  assign grant_node = head_node[grant_part];
+  assign lookup_set = grant_node[7:0];
 
   // LOOKUP STAGE
   always_ff @(posedge clk) begin
@@ -103,7 +118,7 @@ module nds_miss_arb (
   // The node is loaded on every grant, so a line write that holds the lookup back reaches only lookup_valid.
   always_ff @(posedge clk) begin
     if (grant_found) begin
-      lookup_node <= head_node[grant_part];
+      lookup_node <= grant_node;
       lookup_part <= grant_part;
     end
   end

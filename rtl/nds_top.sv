@@ -277,6 +277,12 @@ module nds_top (
   logic        lookup_block;
   logic        lookup_start;
   logic        lookup_any;
+  logic        grant;
+  logic [25:0] grant_node;
+  logic [3:0][25:0] grant_heads;
+  logic [1:0]  grant_part;
+  logic        grant_repeat;
+  logic        readback_valid_next;
   logic [7:0]  lookup_set;
   logic        lookup_valid;
   logic [25:0] lookup_node;
@@ -293,6 +299,11 @@ module nds_top (
     .lookup_block (lookup_block),
     .lookup_start (lookup_start),
     .lookup_any   (lookup_any),
+    .grant        (grant),
+    .grant_node   (grant_node),
+    .grant_heads  (grant_heads),
+    .grant_part   (grant_part),
+    .grant_repeat (grant_repeat),
     .lookup_set   (lookup_set),
     .lookup_valid (lookup_valid),
     .lookup_node  (lookup_node),
@@ -318,13 +329,14 @@ module nds_top (
   logic [255:0] beat_data;
   logic [1:0]   beat_resp;
   logic         next_beat_pair;
+  logic         next_beat_bad;
   logic         beat_write;
   logic         beat_index;
   logic [7:0]   beat_set;
   logic         tag_write;
   logic [17:0]  tag_value;
-  logic [15:0]  first_beat_open;
   logic         forward_candidate;
+  logic         forward_error;
   logic [25:0]  forward_node;
   logic [3:0]   forward_mask;
   logic         forwarding;
@@ -344,6 +356,11 @@ module nds_top (
   nds_fill_tracker u_fill_tracker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .grant_found       (grant),
+    .grant_node        (grant_node),
+    .grant_heads       (grant_heads),
+    .grant_part        (grant_part),
+    .grant_repeat      (grant_repeat),
     .lookup_valid      (lookup_valid),
     .lookup_node       (lookup_node),
     .lookup_part       (lookup_part),
@@ -368,12 +385,13 @@ module nds_top (
     .beat_set          (beat_set),
     .tag_write         (tag_write),
     .tag_value         (tag_value),
-    .first_beat_open   (first_beat_open),
     .forward_candidate (forward_candidate),
+    .forward_error     (forward_error),
     .forward_node      (forward_node),
     .forward_mask      (forward_mask),
     .forwarding        (forwarding),
     .readback_valid    (readback_valid),
+    .readback_valid_next (readback_valid_next),
     .readback_node     (readback_node),
     .readback_mask     (readback_mask),
     .readback_error    (readback_error),
@@ -407,6 +425,7 @@ module nds_top (
     .tag_busy      (lookup_block),
     .lookup_any    (lookup_any),
     .lookup_start  (lookup_start),
+    .grant         (grant),
     .lookup_set    (lookup_set),
     .lookup_node   (lookup_node),
     .line_hit      (line_hit),
@@ -421,9 +440,12 @@ module nds_top (
   );
 
   // AXI4 READ MASTER
-  logic [47:6] base_active;
-  logic        r_stop;
-  logic        r_ready;
+  logic [47:6]  base_active;
+  logic [47:32] base_high_next;
+  logic         r_open;
+  logic         r_ready;
+  logic         r_ready_last;
+  logic         r_waiting;
   logic        axi_idle;
 
   nds_axi_rd u_axi_rd (
@@ -443,19 +465,22 @@ module nds_top (
     .axi_rresp       (axi_rresp),
     .axi_rlast       (axi_rlast),
     .base_active     (base_active),
+    .base_high_next  (base_high_next),
     .ar_request      (ar_request),
     .ar_request_id   (ar_request_id),
     .ar_request_node (ar_request_node),
     .ar_take         (ar_take),
     .ar_fire         (ar_fire),
-    .r_stop          (r_stop),
+    .r_open          (r_open),
     .r_ready         (r_ready),
-    .first_beat_open (first_beat_open),
+    .r_ready_last    (r_ready_last),
+    .r_waiting       (r_waiting),
     .beat_valid      (beat_valid),
     .beat_id         (beat_id),
     .beat_data       (beat_data),
     .beat_resp       (beat_resp),
     .next_beat_pair  (next_beat_pair),
+    .next_beat_bad   (next_beat_bad),
     .idle            (axi_idle)
   );
 
@@ -478,11 +503,14 @@ module nds_top (
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .forward_candidate (forward_candidate),
+    .forward_error     (forward_error),
     .forward_node      (forward_node),
     .forward_mask      (forward_mask),
     .next_beat_pair    (next_beat_pair),
+    .next_beat_bad     (next_beat_bad),
     .forwarding        (forwarding),
     .readback_valid    (readback_valid),
+    .readback_valid_next (readback_valid_next),
     .readback_node     (readback_node),
     .readback_mask     (readback_mask),
     .readback_error    (readback_error),
@@ -492,8 +520,9 @@ module nds_top (
     .read_beat0        (read_beat0),
     .read_beat1        (read_beat1),
     .r_ready           (r_ready),
-    .r_waiting         (axi_rvalid),
-    .r_stop            (r_stop),
+    .r_ready_last      (r_ready_last),
+    .r_waiting         (r_waiting),
+    .r_open            (r_open),
     .fill_valid        (fill_valid),
     .fill_beat         (fill_beat),
     .fill_node         (fill_node),
@@ -539,6 +568,7 @@ module nds_top (
     .top_empty         (top_empty),
     .flush             (flush),
     .base_active       (base_active),
+    .base_high_next    (base_high_next),
     .evt_read          (evt_read),
     .evt_hit           (evt_hit),
     .evt_miss          (evt_miss),
