@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model bench signoff-ci signoff-early ci
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model bench signoff-ci signoff-early ci model-test flow-place-part equiv-place
 
 all: synth
 
@@ -82,4 +82,19 @@ signoff-early: $(EARLY_PART) $(EARLY_TOP)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
 
-ci: signoff-ci synth equiv signoff-early $(FLOW_CI)
+# CONTINUOUS INTEGRATION
+# The README's test command. Each step is a target of its own; the runner keeps going after a failure.
+CI_STEPS = model-test signoff-ci synth flow-place-part $(FLOW_CI) equiv-place signoff-early
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+model-test:
+	$(PYTHON) model/test_nds_format.py
+	cd model && $(PYTHON) -m unittest test_nds_cache
+
+# The partition through global placement, and its placed netlist against the RTL.
+flow-place-part: $(FLOW_OUT)/nds_part/place.def
+
+equiv-place: $(FLOW_OUT)/nds_part/place.def
+	$(MAKE) --no-print-directory equiv-part EQUIV_PART_NETLIST=$(FLOW_OUT)/nds_part/place.v
