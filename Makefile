@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model bench signoff-ci signoff-early ci model-test flow-place-part equiv-place
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early ci model-test flow-place-part equiv-place
 
 all: synth
 
@@ -53,25 +53,16 @@ model:
 	$(MAKE) -C model/murphi
 
 # TESTBENCH
-# Every run of the design file's bench, as sign-off runs it: the last line before the simulator's own
-# report must read BENCH PASS.
-bench:
+# Builds the bench and runs one of its runs for a look at its output (make sim RUN="+test=merge").
+# Whether the bench passes is sign-off's bench check.
+RUN ?= +test=workload
+
+sim:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR)/obj_dir -o bench $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
-	status=0; \
-	while read -r args; do \
-	  log=$(BENCH_DIR)/$$(echo "$$args" | tr -d '+' | tr ' =' ',_').log; \
-	  timeout 120 $(BENCH_DIR)/obj_dir/bench $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    echo "pass $$args"; \
-	  else \
-	    echo "FAIL $$args ($$log)"; status=1; \
-	  fi; \
-	done < $(BENCH_DIR)/runs.txt; \
-	exit $$status
+	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS)
 
 # SIGN-OFF
 signoff-ci:

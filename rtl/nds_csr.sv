@@ -235,6 +235,11 @@ module nds_csr (
   logic [31:0] capture_result;
   logic [2:0]  count_index;
 
+  // Event counters, read here and counted below.
+  logic [7:0][15:0] count_low;
+  logic [7:0][15:0] count_high;
+  logic [7:0]       count_carry;
+
   always_ff @(posedge lite_clk) begin
     if (!lite_rst_n) begin
       arvalid_q <= 1'b0;
@@ -413,9 +418,6 @@ module nds_csr (
   logic [3:0]       hit_q;
   logic [3:0]       miss_q;
   logic [7:0][2:0]  count_amount;
-  logic [7:0][15:0] count_low;
-  logic [7:0][15:0] count_high;
-  logic [7:0]       count_carry;
   logic             line_hit_q;
   logic             axi_read_q;
   logic             fill_q;

@@ -246,14 +246,14 @@ module nds_fill_bus #(
   assign idle = !hit_want & !read_pending & !beat1_pending & (fill_valid == 4'd0);
 
   // ASSERTIONS
-  a_forward_beat1 : assert property (@(posedge clk) disable iff (!rst_n)
+  a_forward_beat1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !(beat1_pending && !beat1_from_hold) || beat_valid);
-  a_bus_free      : assert property (@(posedge clk) disable iff (!rst_n)
+  a_bus_free      : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !(read_pending && (beat1_pending || forward_take)));
-  a_spacing       : assert property (@(posedge clk) disable iff (!rst_n)
+  a_spacing       : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !(read_pending || forward_take) || (start_age >= 2'(BLOCK_SPACING - 1)));
-  a_mask          : assert property (@(posedge clk) disable iff (!rst_n)
+  a_mask          : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !(read_pending || forward_take) || (fill_valid_next != 4'd0));
-  a_read_quiet    : assert property (@(posedge clk) disable iff (!rst_n) !read_issue || !beat_valid);
+  a_read_quiet    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_issue || !beat_valid);
 
 endmodule

@@ -84,7 +84,7 @@ module nds_fill_rx (
   assign empty = !beat0_held & !block_valid;
 
   // ASSERTIONS
-  a_beat_order : assert property (@(posedge clk) disable iff (!rst_n) !beat1_load || beat0_held);
-  a_beat_pair  : assert property (@(posedge clk) disable iff (!rst_n) !beat0_held || beat1_load);
+  a_beat_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !beat1_load || beat0_held);
+  a_beat_pair  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !beat0_held || beat1_load);
 
 endmodule

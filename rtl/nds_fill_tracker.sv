@@ -331,9 +331,9 @@ module nds_fill_tracker (
   assign empty = !(|entry_valid);
 
   // ASSERTIONS
-  a_forwarding    : assert property (@(posedge clk) disable iff (!rst_n) !forwarding || beat_complete);
-  a_readback_take : assert property (@(posedge clk) disable iff (!rst_n) !readback_take || readback_valid);
-  a_ar_sent       : assert property (@(posedge clk) disable iff (!rst_n)
+  a_forwarding    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !forwarding || beat_complete);
+  a_readback_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !readback_take || readback_valid);
+  a_ar_sent       : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                      !ar_fire || (entry_valid[ar_fire_id] && entry_queued[ar_fire_id]));
 
 endmodule

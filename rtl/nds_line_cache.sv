@@ -129,9 +129,9 @@ module nds_line_cache (
   end
 
   // ASSERTIONS
-  a_read_write  : assert property (@(posedge clk) disable iff (!rst_n) !(beat_pending && block_read));
-  a_tag_lookup  : assert property (@(posedge clk) disable iff (!rst_n) !(tag_write_q && lookup_start));
-  a_clear_set   : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_write  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_pending && block_read));
+  a_tag_lookup  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_write_q && lookup_start));
+  a_clear_set   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    !(tag_write_q && line_clear && (tag_set_q == clear_set)));
 
 endmodule

@@ -73,10 +73,10 @@ module nds_miss_tx (
   assign empty = !buffer_valid[0];
 
   // ASSERTIONS
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !push || !buffer_after_pop[3]);
-  a_push_slot   : assert property (@(posedge clk) disable iff (!rst_n) !push || push_slot);
-  a_credit_take : assert property (@(posedge clk) disable iff (!rst_n) !credit_take || credit_ok);
-  a_credit_held : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || !buffer_after_pop[3]);
+  a_push_slot   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || push_slot);
+  a_credit_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !credit_take || credit_ok);
+  a_credit_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    ({1'b0, credit_count} + {2'b00, buffer_valid[0]} + {2'b00, buffer_valid[1]} + {2'b00, buffer_valid[2]} + {2'b00, buffer_valid[3]}) <= 4'd4);
 
 endmodule

@@ -322,16 +322,16 @@ module nds_node_cache (
     end
   end
 
-  a_table_unique   : assert property (@(posedge clk) disable iff (!rst_n) !table_duplicate);
-  a_table_flagged  : assert property (@(posedge clk) disable iff (!rst_n) !table_unflagged);
-  a_table_lookup   : assert property (@(posedge clk) disable iff (!rst_n)
+  a_table_unique   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !table_duplicate);
+  a_table_flagged  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !table_unflagged);
+  a_table_lookup   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       !c_valid || ((c_table_hit == table_direct_hit) && (!c_table_hit || (c_table_way == table_direct_way))));
-  a_table_room     : assert property (@(posedge clk) disable iff (!rst_n) !c_allocate || (table_free != 16'h0000));
-  a_one_way_hit    : assert property (@(posedge clk) disable iff (!rst_n) !(way_hit[0] & way_hit[1]));
-  a_fill_decoding  : assert property (@(posedge clk) disable iff (!rst_n) !b_write_ok || line_decoding[b_way][b_node[5:0]]);
-  a_line_disjoint  : assert property (@(posedge clk) disable iff (!rst_n)
+  a_table_room     : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !c_allocate || (table_free != 16'h0000));
+  a_one_way_hit    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(way_hit[0] & way_hit[1]));
+  a_fill_decoding  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !b_write_ok || line_decoding[b_way][b_node[5:0]]);
+  a_line_disjoint  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                       !(b_write_ok & c_allocate) || ((b_node[5:0] != c_set) || (b_way != allocate_way)));
-  a_one_access     : assert property (@(posedge clk) disable iff (!rst_n) !(b_write & b_read) && !(b_write & b_replay) && !(b_read & b_replay));
-  a_invalidate_idle: assert property (@(posedge clk) disable iff (!rst_n) !invalidate || (table_valid == 16'h0000));
+  a_one_access     : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(b_write & b_read) && !(b_write & b_replay) && !(b_read & b_replay));
+  a_invalidate_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !invalidate || (table_valid == 16'h0000));
 
 endmodule

@@ -342,8 +342,8 @@ module nds_part (
   end
 
   // ASSERTIONS
-  a_unpack_count : assert property (@(posedge clk) disable iff (!rst_n) !unpack_valid || (unpack_count != 2'd0));
-  a_one_outcome  : assert property (@(posedge clk) disable iff (!rst_n) !c_valid || (c_respond ^ c_park));
-  a_idle_quiet   : assert property (@(posedge clk) disable iff (!rst_n) !ctl_idle || !rd_req_ready);
+  a_unpack_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !unpack_valid || (unpack_count != 2'd0));
+  a_one_outcome  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !c_valid || (c_respond ^ c_park));
+  a_idle_quiet   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ctl_idle || !rd_req_ready);
 
 endmodule

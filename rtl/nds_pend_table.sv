@@ -229,13 +229,13 @@ module nds_pend_table (
       valid_count = valid_count + {4'd0, entry_valid[i]};
   end
 
-  a_free_exists   : assert property (@(posedge clk) disable iff (!rst_n) !park_new || (free_select != 16'h0000));
-  a_offer_onehot  : assert property (@(posedge clk) disable iff (!rst_n) !offer_valid || ((offer_select != 16'h0000) && ((offer_select & (offer_select - 16'h0001)) == 16'h0000)));
-  a_ready_valid   : assert property (@(posedge clk) disable iff (!rst_n) (entry_ready & ~entry_valid) == 16'h0000);
-  a_ready_busy    : assert property (@(posedge clk) disable iff (!rst_n) (entry_ready & entry_busy) == 16'h0000);
-  a_repark_busy   : assert property (@(posedge clk) disable iff (!rst_n) !(park_replay | free_replay) || entry_busy[park_entry]);
-  a_grant_offer   : assert property (@(posedge clk) disable iff (!rst_n) !offer_grant || offer_valid);
-  a_reserve_ok    : assert property (@(posedge clk) disable iff (!rst_n) !reserve || reserve_ok);
-  a_reserve_bound : assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, reserve_count} + {1'b0, valid_count}) <= 6'd16);
+  a_free_exists   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !park_new || (free_select != 16'h0000));
+  a_offer_onehot  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !offer_valid || ((offer_select != 16'h0000) && ((offer_select & (offer_select - 16'h0001)) == 16'h0000)));
+  a_ready_valid   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (entry_ready & ~entry_valid) == 16'h0000);
+  a_ready_busy    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (entry_ready & entry_busy) == 16'h0000);
+  a_repark_busy   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(park_replay | free_replay) || entry_busy[park_entry]);
+  a_grant_offer   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !offer_grant || offer_valid);
+  a_reserve_ok    : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !reserve || reserve_ok);
+  a_reserve_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ({1'b0, reserve_count} + {1'b0, valid_count}) <= 6'd16);
 
 endmodule

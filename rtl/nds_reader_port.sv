@@ -152,6 +152,16 @@ module nds_reader_port (
     head_entry <= head_next;
   end
 
+  // The error bit is a flop of its own with a reset, so the port's error output is never unknown.
+  logic head_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_error <= 1'b0;
+    else if (head_load)
+      head_error <= head_next[776];
+  end
+
   for (genvar i = 0; i < 3; i++) begin : g_ring
     logic         ring_clock;
     logic [776:0] entry_q;
@@ -173,7 +183,7 @@ module nds_reader_port (
   assign rd_rsp_valid = head_valid;
   assign rd_rsp_node  = head_entry[767:0];
   assign rd_rsp_tag   = head_entry[775:768];
-  assign rd_rsp_error = head_entry[776];
+  assign rd_rsp_error = head_error;
 
   // CREDITS
   // One credit per queue entry, taken at stage A and returned by a pop or by a stage C access that parks.
@@ -195,13 +205,13 @@ module nds_reader_port (
   assign empty = !request_held[0] & !head_valid & ring_empty;
 
   // ASSERTIONS
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !ring_push || !(|(ring_write & ring_valid & ~(ring_read & {3{head_from_ring}}))));
-  a_push_slot   : assert property (@(posedge clk) disable iff (!rst_n) !push || push_slot);
-  a_credit_take : assert property (@(posedge clk) disable iff (!rst_n) !credit_take || credit_ok);
-  a_credit_max  : assert property (@(posedge clk) disable iff (!rst_n) credit_count <= 3'd4);
-  a_credit_held : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !ring_push || !(|(ring_write & ring_valid & ~(ring_read & {3{head_from_ring}}))));
+  a_push_slot   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || push_slot);
+  a_credit_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !credit_take || credit_ok);
+  a_credit_max  : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= 3'd4);
+  a_credit_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    ({1'b0, credit_count} + {3'b000, head_valid} + {3'b000, ring_valid[0]} + {3'b000, ring_valid[1]} + {3'b000, ring_valid[2]}) <= 4'd4);
-  a_pop_valid   : assert property (@(posedge clk) disable iff (!rst_n) !request_pop || request_held[0]);
-  a_ring_behind : assert property (@(posedge clk) disable iff (!rst_n) head_valid || ring_empty);
+  a_pop_valid   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !request_pop || request_held[0]);
+  a_ring_behind : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid || ring_empty);
 
 endmodule

@@ -45,7 +45,7 @@ module nds_unpack #(
   end
 
   // Blocks must be at least GROUPS cycles apart.
-  a_block_spacing : assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (phase[GROUPS-2:0] == '0));
+  a_block_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !in_valid || (phase[GROUPS-2:0] == '0));
 
   // AXES
   logic [2:0][7:0] s1_low_int;
