@@ -68,3 +68,15 @@ synth-lint:
 	$(GATESYN) lint --rules chip --top nds_top $(TOP_FILES) $(addprefix --ours ,$(MACRO_MODELS))
 
 .PHONY: synth-lint synth-paths equiv-part equiv-top
+
+# FOUR-STATE CHECK
+# No control output of nds_top may be unknown after reset, in the four-state simulator.
+POPPY ?= poppy
+
+xcheck:
+	mkdir -p build/xcheck
+	$(POPPY) sim $(RTL_FILES) $(MACRO_MODELS) tb/nds_xcheck_tb.sv --top nds_xcheck_tb --seed 1 > build/xcheck/run.log 2>&1 \
+	  || (tail -n 20 build/xcheck/run.log; exit 1)
+	grep "XCHECK PASS" build/xcheck/run.log
+
+.PHONY: xcheck
