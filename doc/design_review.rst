@@ -3,12 +3,18 @@ Design review
 
 The plan of the streamer was reviewed before design work against the requirements alone. Each case below is a fault shown by working
 a concrete case through the plan, with the fix that the plan and the specification now carry. Rows 16 to 21 come from a second review
-of the fixed plan. Nothing has run yet, so every test and run is marked planned. Bench runs are runs of the self-checking top-level
-testbench, and the models are the two Murphi models of the specification.
+of the fixed plan. Rows 22 to 29 were found later, by a review of the partition RTL, by the testbench and by the protocol models, and
+each was shown by a simulation or a model run.
+
+Bench runs are runs of the self-checking top-level testbench, named by their ``+test`` argument. All twelve (``workload``,
+``fill_stream``, ``merge``, ``same_set``, ``axi_order`` with seeds 1 and 2, ``axi_error``, ``reset_core``, ``reset_lite``,
+``invalidate``, ``full`` and ``csr``) pass on commit cb7b0e1. Every run also checks the texture bus at every edge and compares the
+counters with the bench's own counts whenever the block is idle. The models are the message model and the pipeline model of Protocol
+models, whose runs of the design end with "No error found" (section Run results). A row that no run covers says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 30 25
+   :widths: 4 30 7 27 32
 
    * - #
      - Failing case
@@ -16,28 +22,31 @@ testbench, and the models are the two Murphi models of the specification.
      - Fix, or reason for none
      - Test or run
    * - 1
-     - Reads of X, Y, X in consecutive cycles, X uncached, one set. The first X allocates way 0 in C, but its tag write would come
-       later through A and B, so the second X reads the old tags, allocates way 1 and sends a second miss. The top merges the two
-       misses, one fill arrives for two decoding lines, and the reader of the second line hangs.
+     - Reads of X, Y, X in consecutive cycles, X uncached. The first X allocates way 0 in C, but its tag write would come later
+       through A and B, so the second X reads the old tags, allocates way 1 and sends a second miss. The top merges the two misses,
+       one fill arrives for two decoding lines, and the reader of the second line hangs.
      - high
      - Allocation writes no tag. Valid, decoding and LRU bits are flops, the decoding table is checked first in C, and the fill writes
        tag and data together.
-     - Pipeline model (planned). Bench run ``same_set`` with X Y X, X X and X X' in one set (planned).
+     - Pipeline model, passes. Bench run ``same_set`` (X Y X, X X, X X' in one partition set and X X' in one line-cache set, at gaps
+       of 0 to 3 cycles, on one port and on all four, in order and interleaved) passes on commit cb7b0e1.
    * - 2
      - The tracker is full and ``miss_ready`` is low, so the miss buffer fills. Three reads of uncached nodes are granted because the
        pending table has room. The first reaches C, cannot place its miss and cannot stall, so the miss is lost and its readers hang.
      - high
      - A read or replay is granted only with a slot reserved in the miss buffer, the pending table and the response queue for it and
        for every access in B and C. The miss buffer has four entries.
-     - Pipeline model (planned). Bench run ``miss_storm``, AR held off until the tracker is full under misses on all ports (planned).
+     - Pipeline model, passes. Bench run ``full`` (AR held off under 24 misses on every port until the tracker is full, then 40 misses
+       on one port) passes on commit cb7b0e1.
    * - 3
      - A read holds its response slot from A until it leaves the port, four cycles or more. With one register and a one-entry skid
        buffer a port is granted two reads in four cycles, 2 nodes per cycle for the block against 4. Granting without counting loses
        nodes when ``rd_rsp_ready`` falls.
      - high
      - A four-entry response queue sized from its credit loop, with the credit taken at A.
-     - Bench run ``workload``, figure ``hit_reads_per_kcycle`` at least 4000. Bench run ``rsp_stall`` with random ``rd_rsp_ready``
-       (both planned).
+     - Bench run ``workload`` prints ``FIGURE hit_reads_per_kcycle 4000`` and ``FIGURE hit_latency_max_cycles 4``. Random
+       ``rd_rsp_ready`` in ``axi_order``, ``axi_error`` and ``invalidate``, and ``rd_rsp_ready`` held low under a stream of hits in
+       ``full``. All pass on commit cb7b0e1.
    * - 4
      - A pending entry held only tag, line and ready. A woken reader whose line was reallocated replays and gets the new occupant's
        node. After an AXI error the woken reader misses again and the error repeats without end, so ``rd_rsp_error`` is never sent.
@@ -45,116 +54,189 @@ testbench, and the models are the two Murphi models of the specification.
      - high
      - Entries hold node, tag, line or none, ready and error. A replay is a full lookup of its node. An error fill wakes like a write,
        and its readers get ``rd_rsp_error`` without a bank access.
-     - Protocol model (planned). Bench runs ``axi_error`` with SLVERR and DECERR on chosen nodes and ``evict_replay`` under same-set
-       eviction pressure (planned).
+     - Message model, passes. Bench run ``axi_error`` (SLVERR and DECERR on beat 0, beat 1 and both, merged readers on every port, a
+       reader parked with no line while an error fill lands in its set, random errors under interleaved beats) and eviction pressure
+       in ``same_set`` (three nodes of one set) and ``full``. All pass on commit cb7b0e1.
    * - 5
      - Two fill credits with a registered return make a loop of five or six cycles, so a partition receives one block every 2.5 to 3
        cycles against one every two.
      - high
-     - No flow control on the fill bus. The unpacker never stalls, and the top sends a partition at most one block every two cycles
-       (three with two children per cycle).
-     - Bench run ``fill_stream`` asserting the block spacing at each partition and the fill-to-wake latency (planned).
+     - No flow control on the fill bus. The unpacker never stalls, and the top sends a partition at most one block every two cycles,
+       three at two children per cycle.
+     - Bench run ``fill_stream`` (16 back-to-back bursts per phase, 32 beats within 46 edges) prints
+       ``FIGURE fill_to_wake_max_cycles 12`` against the limit of 12 and passes on commit cb7b0e1.
    * - 6
      - The hold reaches a partition while a read of an uncached node is in B. The pending table and tracker still look empty, the
        invalidate clears the flags, the read's miss follows, its fill matches no line and the reader hangs.
      - high
      - A partition reports idle only after it has seen the hold and every stage and buffer is empty. The flags are cleared in one cycle
        once all four are idle and the top is empty.
-     - Protocol model (planned). Bench run ``invalidate_mid`` at each offset of a miss in flight (planned).
+     - Message model, passes. Bench run ``invalidate`` (an invalidate at each of 44 offsets of a miss in flight, with traffic on the
+       other ports, and one held behind a burst) passes on commit cb7b0e1.
    * - 7
      - A core reset while a line is allocated leaves its tag valid in the macro. A read in the first cycle after the reset hits and
        returns stale data, and the first lookup after power-up is unknown in four-state simulation.
      - high
      - Valid flags are flops cleared by reset. The macros hold no state that a reset must clear.
-     - Bench runs ``reset_core`` and ``reset_lite``, each in mid-traffic with an access in the first cycle after release. Four-state
-       simulation (all planned).
+     - Bench runs ``reset_core`` (mid-burst, requests offered on every port through the reset and from the first cycle after it,
+       every node cached before is read again) and ``reset_lite`` pass on commit cb7b0e1. The four-state simulation is not covered yet.
    * - 8
      - On misses the line cache's single-port macros are booked every cycle. An interleave of 1.0, 2.0, 3.0, 1.1, 2.1, 3.1 makes beat
        writes collide with read-backs, each costing a slot, and hits get the macros only by stalling RREADY.
      - medium
      - Back-to-back beats of one burst go straight to the fill bus while they are written. Only split bursts are read back.
-     - Bench runs ``axi_inorder`` and ``axi_interleave`` checking data and the fill rate (planned).
+     - Bench run ``axi_order`` with seeds 1 and 2 (in order, any order and interleaved, with gaps between beats) checks the data and
+       passes on commit cb7b0e1. The fill rate is measured only for in-order beats, in ``fill_stream``.
    * - 9
      - Event counters on ``lite_clk`` sample a one-cycle ``clk`` pulse only every second cycle, so half the events are lost.
      - medium
      - Counters count on ``clk``, and AXI4-Lite reads them as stable values.
-     - Bench run ``workload`` comparing every counter with the testbench's own counts (planned).
+     - Every bench run compares all eight counters with the bench's own counts, ``workload`` included. All pass on commit cb7b0e1.
    * - 10
      - A synchronizer's second stage on a scan chain drives the domain reset, so shifting a 0 through it resets the domain.
      - medium
      - The synchronizer flops are not scanned. In ``test_mode`` the logic's reset comes straight from the port.
-     - Scan shift simulation through every chain at both levels. Sign-off crossings check (both planned).
+     - Bench run ``csr`` applies both resets in ``test_mode`` and passes on commit cb7b0e1. The scan shift simulation and the sign-off
+       crossings check are not covered yet.
    * - 11
      - A core reset with AXI reads outstanding reuses the IDs at once, so a stale R beat lands in a new entry's line.
      - medium
      - The AXI4 port is reset with ``rst_n``, and the integration notes require the interconnect's read path to be reset with it. A
        beat whose ID has no entry is dropped and counted.
-     - Bench run ``reset_core`` mid-burst with the memory model reset alongside. Bench run ``stray_beat`` checking the drop, the count
-       and the capture (planned).
+     - Bench run ``reset_core`` resets in mid-burst with the memory model reset alongside. Bench run ``axi_error`` sends a beat with
+       no burst in flight and a third beat after a burst, and checks CNT_STRAY and the capture. Both pass on commit cb7b0e1.
    * - 12
      - The 64x256 macros need 50 ps of hold against about 34 ps of flop clock-to-output at FF. About 850 input nets per partition
        would take about 3,300 hold buffers in the channel.
      - medium
      - The macros are clocked about 60 ps ahead of the flops that drive them.
-     - First clock-tree run of the partition, macro-input hold slack and hold-buffer count recorded in the runs table (planned).
+     - Not covered yet. The first clock-tree run of the partition is to record the macro-input hold slack and the hold-buffer count.
    * - 13
      - The C stage (240 ps derated macro clock-to-output, 20-bit compare, select fanout to 768 multiplexers, setup) is estimated at
        about 880 ps of the 915 ps left after uncertainty.
      - medium
      - The same 60 ps macro clock advance gives C the time back. The first placement reports this path before any other.
-     - Trial placement of the partition, worst path at the slow corner (planned).
+     - Run record Placement of the partition on the second netlist: the C stage from the tag macros has +23.5 ps after legalization,
+       with ideal clocks and no macro clock advance, on a netlist from before ``CHILDREN_PER_CYCLE`` = 2. With the clock tree it is
+       not covered yet.
    * - 14
      - The revised arbiter rule grants a replay after eight consecutive new-read grants, which needs nine states, more than a 3-bit
        count holds.
      - low
      - A 4-bit count.
-     - ECO bench runs ``eco_arb8`` and ``eco_arb9`` with exactly eight and nine new-read grants before a replay (planned).
+     - Pipeline model with the revised arbiter, scaled to a limit of one grant, passes. The ECO bench runs with exactly eight and nine
+       new-read grants before a replay are not covered yet. Bench run ``same_set`` checks the base rule and passes on commit cb7b0e1.
    * - 15
      - A partition 156 um tall is not a whole number of 0.54 um row pairs, so mirrored instances would not keep their rails.
      - low
      - 155.52 um, 288 row pairs.
-     - Floorplan target check in CI (planned).
+     - Floorplan check in run record Placement of the partition on the second netlist, 25 passed and 0 failed.
    * - 16
      - Sixteen readers are parked in one partition and all are woken. A replay needs a free pending-table slot like a new read, but the
        table is full of the replays themselves, so none is granted and the partition deadlocks.
      - high
      - A replay uses its own pending entry as its reservation. The free-slot check of the pending table applies to new reads only. A
        replay that hits frees its entry in C, and one that misses parks again in place with its age.
-     - Pipeline model (planned). Bench run ``pend_full`` with 16 readers parked behind a held-off AXI read (planned).
+     - Pipeline model, passes, and its variant ``pipeline_replay_slot`` fails as expected. Bench run ``full`` (31 reads of one held
+       node on one port, 16 parked and 2 buffered, all answered after the release) passes on commit cb7b0e1.
    * - 17
      - A second partition's miss for a node is merged into its tracker entry after beat 0 of the block has left on the fill bus. That
-       partition sees only beat 1, or nothing, and its reader hangs.
+       partition sees only beat 1, or nothing, and its reader hangs. The message model showed that a merge after beat 1 is as harmful.
      - high
-     - The entry's mask freezes when beat 0 is committed to the fill bus. A later miss for the node waits until the entry closes and
-       then looks up the line cache again, where it hits, or misses again after an error.
-     - Protocol model (planned). Bench run ``late_merge`` with a second partition's miss at each offset around the block's beats
-       (planned).
+     - The entry's mask freezes when beat 0 is committed to the fill bus and stays frozen until the entry closes. A later miss for the
+       node waits until then and looks up the line cache again, where it hits, or misses again after an error.
+     - Message model, passes, and its variant ``protocol_merge_frozen`` fails as expected. Bench run ``merge`` (misses of two more
+       partitions at 25 offsets around the block's release, one AR per node) and the late misses against an error block in
+       ``axi_error`` pass on commit cb7b0e1.
    * - 18
      - AXI addresses were formed from the lite-domain base registers. A lite reset alone sets the base to 0 while reads are in flight,
        and a base written in two halves is used half-written, so wrong blocks are read and cached.
      - high
      - AXI addresses use a core-domain copy of the base, loaded only when an invalidate completes and during a core reset. A lite reset
        alone leaves it unchanged.
-     - Bench runs ``reset_lite`` in mid-traffic and ``base_write`` writing BASE against traffic in flight (planned).
+     - Bench run ``reset_lite`` (lite reset in mid-traffic, cached nodes still hit, an invalidate pending across the reset) and BASE
+       written against traffic in flight and during a held invalidate in ``invalidate``. Both pass on commit cb7b0e1.
    * - 19
      - With every flop on the synchronized reset, a core reset cleared the texture stages and the ``clk_lite_en`` register. Texture
        data in flight was replaced by zeros, and with the register at 0 ``lite_clk`` stopped, so the lite domain froze and a lite
        reset during it could not be released.
      - high
      - Neither the texture stages nor the ``clk_lite_en`` register has a functional reset.
-     - Bench run ``reset_core`` checking ``tex_out`` every cycle and ``lite_clk`` edges through the reset (planned).
+     - Bench run ``reset_core`` checks ``tex_out`` at every edge through the reset and reads the registers during it, and passes on
+       commit cb7b0e1.
    * - 20
      - An error fill cleared the line's decoding flag but left its decoding-table entry. A later read of the node matched the stale
        entry and parked on a line that no fill would ever write, and stale entries filled the table.
      - high
      - An error fill frees its decoding-table entry in the same cycle as it clears the decoding flag. A reader parking on that line in
        that cycle is woken with the error.
-     - Pipeline model (planned). Bench run ``axi_error`` with reads of the node in the cycles around its error fill (planned).
+     - Pipeline model, passes, and its variant ``pipeline_error_entry`` fails as expected. Bench run ``axi_error`` reads every failed
+       node again and passes on commit cb7b0e1. A read parking in the cycle of the error fill is not swept at the ports yet.
    * - 21
      - ``clk_lite_en`` was described only as the phase of the 530 MHz clock. Driven one cycle off, it puts ``lite_clk`` on the odd
        ``clk`` edges, between the boundary clock's edges. The AXI4-Lite paths at the ports then have 3 ps of the cycle instead of 946 ps.
      - medium
      - ``clk_lite_en`` is high in the ``clk`` cycle that follows each rising edge of the 530 MHz clock. It is registered once and the
        gate passes the next edge, so ``lite_clk`` rises with the boundary clock. The interface gives the waveform.
-     - Every bench run drives AXI4-Lite from the testbench's own 530 MHz clock with that phase, and checks that ``lite_clk`` rises
-       only with it (planned).
+     - Every bench run drives AXI4-Lite from the bench's own 530 MHz clock with that phase, and ``csr`` checks every register and
+       write order. All pass on commit cb7b0e1. No run checks the phase of ``lite_clk`` itself, and the wrong phase is not tried.
+   * - 22
+     - Seven nodes of one partition set with sixteen readers. Each freshly filled line was allocated again by a replay of another
+       node before its own readers had replayed, so the same misses repeated without end (livelock in the partition RTL).
+     - high
+     - A line with readers woken on it, ready or with their replay in B or C, cannot be allocated. A reader parks with no line when
+       both ways are decoding or held, and a replay that responds wakes the readers parked with no line in its set.
+     - Bench runs ``same_set`` and ``full`` exercise readers parked with no line (three nodes per set) and pass on commit cb7b0e1. The
+       seven-node case is not a bench run yet, and the pipeline model's runs predate the rule.
+   * - 23
+     - ``ctl_idle`` could rise while the reader port's ready flop was still high for one cycle after the hold, so a request slipped in
+       after the partition reported idle and its miss followed the invalidate.
+     - medium
+     - Fixed in commit 6047b3b. Idle also waits for ``rd_req_ready`` to fall.
+     - Bench run ``invalidate`` (44 offsets) passes on commit cb7b0e1. The top trusts ``ctl_idle`` only four cycles after it raises
+       the hold, which would also hide the fault, so no project run shows the fix. The review showed fault and fix in a simulation of
+       the partition alone.
+   * - 24
+     - Three children per cycle with blocks at the highest rate, one every two cycles. The next block's write takes stage A in the
+       cycle of the woken replay, so the reader's response comes 12 cycles after beat 0 against the limit of 11.
+     - medium
+     - None needed at two children per cycle. Blocks to a partition are then three cycles apart, the replay's slot at A is free, and
+       the limit is 12.
+     - Bench run ``fill_stream`` measures 12 against 12 with blocks at the highest rate and passes on commit cb7b0e1.
+   * - 25
+     - The rule of row 22 was in the RTL but not in the specification, which let a reader park with no line only when both ways were
+       decoding. The models and the bench had been written from that text.
+     - low
+     - The specification (Pipeline, stage C, and Fill, park and wake) and the Interface of nds_top (Where requests meet) now state the
+       rule.
+     - As row 22.
+   * - 26
+     - At two children per cycle the top took R beats faster than one block every three cycles. Bursts that could not be forwarded
+       were read back later, half of them, and the fill-to-wake latency reached 24 cycles. ``fill_stream`` failed (32 beats in 50
+       edges, 256 of 512 responses above the limit).
+     - high
+     - ``axi_rready`` is raised for an edge only if a beat 0 taken there can be forwarded at the next edge, so in-order bursts are
+       taken two beats in every three cycles and all are forwarded.
+     - Bench run ``fill_stream`` (fill-to-wake 12, one block every three cycles) passes on commit cb7b0e1.
+   * - 27
+     - Split bursts were read back lowest ID first. An error block of a high ID waited behind lower IDs for over 90 edges, and readers
+       that asked for its node after the burst had ended were given its error. ``axi_error`` failed on three such responses.
+     - high
+     - Read-backs leave in the order their bursts completed, and error bursts whose beats come back to back are forwarded at once. The
+       wait is bounded at 196 edges (specification, Miss handling).
+     - Bench run ``axi_error`` (random errors under interleaved beats) passes on commit cb7b0e1. The bound of 196 edges is derived
+       and not measured.
+   * - 28
+     - A line's valid flag stayed set until the new block was written. Once the first beat of the new node had been written, the line
+       was valid while it held a beat of another node, so a hit in that window read a mixed block.
+     - high
+     - Allocating a tracker entry clears the valid flag of its line at once.
+     - Message model, passes, and its variant ``protocol_valid_during_fill`` fails as expected. A directed bench case (a hit while
+       the line is refilled) is not covered yet.
+   * - 29
+     - A line-cache hit waiting for the fill bus did not hold its set. A miss of another node of the set started a burst, whose beats
+       overwrote the line before the hit's block was read.
+     - high
+     - A queued line-cache hit keeps its set busy until its read starts, and a miss for another node of that set waits.
+     - Message model, passes, and its variant ``protocol_hit_overwritten`` fails as expected. A directed bench case (a hit waiting
+       for the fill bus) is not covered yet.

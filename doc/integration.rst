@@ -37,6 +37,17 @@ at least 8 cycles of its own clock with the clock running.
 - Neither reset disturbs the texture bus or stops ``lite_clk``.
 
 
+AXI4 read
+---------
+
+The block reads one 64-byte block per burst of two 32-byte beats, with at most 16 bursts in flight, one per ID. The unpacker of each
+partition decodes two children per cycle, so the block sends at most one block every three cycles on its fill bus and paces
+``axi_rready`` to match. Bursts returned in order with their beats back to back are taken two beats in every three cycles, 22.6 GB/s
+at 1.06 GHz against the 33.9 GB/s that the R channel could carry. ``axi_rready`` can also be low for longer while the line cache is
+read, so the interconnect must not expect it to be 1. A burst whose beats are split by another ID's beat is accepted, but its block
+leaves later, after a read of the line cache. The L1 should therefore return the two beats of a burst together where it can.
+
+
 Pins and abutment
 -----------------
 

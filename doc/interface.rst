@@ -368,22 +368,22 @@ sampled 1. The edge that accepts the request is edge 0.
      - 4
      - 5
      - Node valid in the partition's cache, response queue empty, no fill write or replay in that partition at the same time.
-   * - Fill-to-wake latency, 3 children per cycle
-     - at most 11
-     - 11
-     - From the edge at which the partition registers beat 0 of the block to the woken reader's response. The reader was parked on
-       the node before beat 0, no new request is granted in that partition meanwhile, ``rdN_rsp_ready`` is 1.
-   * - Fill-to-wake latency, 2 children per cycle
-     - at most 12
+   * - Fill-to-wake latency
      - 12
-     - As above.
+     - 12
+     - From the edge at which the partition registers beat 0 of the block to the woken reader's response. The reader was parked on
+       the node before beat 0 and is the oldest reader that the block wakes in its partition, no new request is granted in that
+       partition meanwhile, ``rdN_rsp_ready`` is 1. Blocks may come at the highest rate of the fill bus.
 
 At the top, an R beat 0 accepted at edge r, with beat 1 at edge r+1, reaches the partition's fill registers at edge r+2 (AXI input
 register, fill bus register, partition fill register). The testbench therefore measures from r to the response and subtracts 2. A
 block served from the line cache has no fixed start edge at the ports, so its fill-to-wake latency is measured only in the partition.
 
+The limits hold with ``CHILDREN_PER_CYCLE`` = 2. Bench run ``workload`` measures a hit latency of 4 and bench run ``fill_stream`` a
+fill-to-wake latency of 12, on commit cb7b0e1.
+
 With ``rdN_rsp_ready`` held at 1 and every request a hit, each port returns one node per cycle, four per cycle over the block, at least
-4000 reads per 1000 cycles. The latency from a miss to its AXI4 read request is not fixed.
+4000 reads per 1000 cycles (``workload`` measures 4000). The latency from a miss to its AXI4 read request is not fixed.
 
 
 AXI4 read master
@@ -425,8 +425,13 @@ cache while it is read.
 ``axi_rresp`` values 0 and 1 are accepted as good data. SLVERR (2) or DECERR (3) on either beat makes the burst an error. Its block is
 not written valid in the line cache (the set stays empty, because the read cleared its line), it is sent on the fill bus with the
 error flag, forwarded like a good block when its beats come back to back, and every reader waiting for the node gets
-``rdN_rsp_error``. The first error since STATUS.ERROR was last cleared is captured in ERR_NODE and ERR_ID, and CNT_AXI_ERRORS counts
-the burst once whatever the number of bad beats.
+``rdN_rsp_error``. The first error since STATUS.ERROR was last cleared is captured in ERR_NODE and ERR_ID at its first bad beat (see
+Control and status registers), and CNT_AXI_ERRORS counts the burst once, at its last beat, whatever the number of bad beats.
+
+The block of a burst whose two beats are taken back to back leaves on the fill bus at once. The block of a split burst, an error block
+included, starts on the fill bus at most 196 edges after the burst's last beat is taken. The bound follows from the fill bus sender's
+rules in the specification (section Miss handling) and has not been measured. Until the block has started, a miss for its node merges
+into the burst's entry, so a read accepted after an error burst has ended can still return ``rdN_rsp_error``.
 
 A beat whose ID has no burst in flight, or a third beat of one burst, is a stray beat. It is accepted, dropped and counted in
 CNT_STRAY, and it sets STATUS.ERROR and is captured with kind 3 if it is the first error.
@@ -604,7 +609,10 @@ so a counter lags its port by a few cycles, and the testbench compares counters 
 equals CNT_LINE_HITS plus CNT_AXI_READS.
 
 The capture is made when an error occurs while ERROR is 0. It sets ERROR and ERR_NODE.VALID together and loads NODE, KIND and ERR_ID.
-For an AXI error KIND is the RRESP value minus 1. Writing 1 to ERROR sends a one-cycle clear into the core domain, which clears ERROR
+An AXI error occurs at the first bad beat of its burst, not at the end of the burst. For a beat taken at edge r (``axi_rvalid`` and
+``axi_rready`` both 1), the capture is loaded at edge r+1, so after an error on beat 0 it is made before beat 1 arrives. KIND is the
+RRESP of that first bad beat minus 1, so SLVERR on beat 0 and DECERR on beat 1 capture KIND 1. A stray beat is captured the same way,
+one edge after it is taken. Writing 1 to ERROR sends a one-cycle clear into the core domain, which clears ERROR
 and VALID and leaves the other captured fields until the next capture. If an error arrives in the same ``clk`` cycle as the clear, the
 error wins and is captured.
 
@@ -613,8 +621,14 @@ Enable, invalidate and node base
 --------------------------------
 
 CTRL.ENABLE opens the reader ports. When software clears it, the ports stop accepting requests, and every request already accepted
-completes. A change of ENABLE reaches ``rdN_req_ready`` within 8 ``clk`` cycles of the ``lite_clk`` edge that gives the write
-response, and the testbench must not rely on an exact cycle.
+completes.
+
+A write of CTRL reaches the reader ports at a fixed edge. Let R be the first ``lite_clk`` edge at which ``lite_bvalid`` is sampled 1
+for the write. ``rdN_req_ready`` is sampled with the new setting from ``clk`` edge R+2 on. After ENABLE is cleared or INVALIDATE is
+written, a request can still be accepted at edge R+1 and at no later edge. After ENABLE is set, ``rdN_req_ready`` is sampled 1 from
+edge R+2 once the request buffer has room. The write takes effect in the lite domain at edge R-2, and the path to the port is one
+register in the core domain, the partition's input register and the ready flop. These edges follow from the RTL and have not been
+measured, and the bench runs check only that no request is accepted from edge R+7 on.
 
 Software changes the node base in this order:
 
@@ -784,9 +798,11 @@ The data returned never depends on the order in which requests meet. Only timing
        closes, then looks up the line cache again. It hits there and is served from the line cache, or, after an error, misses and
        starts a new burst. Two bursts for one node are never in flight together.
    * - Reads of one partition set (``node[5:0]``)
-     - The set has two ways with LRU replacement. A miss takes the LRU way, or the other way if the LRU way is decoding. If both ways
-       are decoding, the reader parks with no line, wakes at the next fill or error fill of that set and looks up again. Which node is
-       evicted follows LRU, and the data returned is always that of the node asked for.
+     - The set has two ways with LRU replacement. A way is held while a reader woken on it has not finished its replay, and a held way
+       is never allocated. A miss takes the LRU way, or the other way if the LRU way is decoding or held. If neither way can be taken,
+       the reader parks with no line and sends no miss. It wakes at the next fill or error fill of that set, or when a replay in that
+       set responds, and then looks up again. Which node is evicted follows LRU and the hold, and the data returned is always that of
+       the node asked for.
    * - Misses of different nodes in one line-cache set (``node[7:0]``)
      - A miss whose set matches a different node in flight waits until that entry closes, whether or not its own node was in the line
        before. The line cache holds one node per set, the last one read. A read clears the set's line when it starts, so after an
@@ -807,6 +823,9 @@ The data returned never depends on the order in which requests meet. Only timing
      - A 4-bit count rises by one for each new read granted while a replay is ready. It is cleared when a replay is granted or when
        no replay is ready, and is held otherwise. Once it reaches eight, the oldest ready replay takes the next grant that is not a
        fill write, ahead of any new read. With a new read offered every cycle, eight new reads are granted and the replay is ninth.
+   * - Read of a node whose error block waits for the fill bus
+     - The miss merges into the burst's entry, and the read returns ``rdN_rsp_error``. Once the block has started, a new miss waits
+       for the entry to close and then starts a new burst.
    * - Pending table full (16 readers parked in one partition)
      - New reads are not granted and the request buffer fills. Replays still run, because a replay uses its own pending entry, so the
        table always drains.
@@ -946,45 +965,52 @@ partitions. Each partition has its own ``fill_valid``, which is its bit of the b
 consecutive cycles, beat 0 (``fill_beat`` = 0, block bits 255:0) then beat 1 (``fill_beat`` = 1, bits 511:256), with ``fill_valid`` high
 in both and ``fill_node`` and ``fill_error`` equal in both. A block with ``fill_error`` = 1 carries data of no meaning.
 
-.. list-table:: Two blocks at the highest rate (``CHILDREN_PER_CYCLE`` = 3)
+.. list-table:: Two blocks at the highest rate (``CHILDREN_PER_CYCLE`` = 2)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Sampled at edge
      - 1
      - 2
      - 3
      - 4
+     - 5
    * - ``fill_valid[p]``
      - 1
      - 1
+     - 0
      - 1
      - 1
    * - ``fill_beat``
      - 0
      - 1
+     - any
      - 0
      - 1
    * - ``fill_node``
      - X
      - X
+     - any
      - Y
      - Y
    * - ``fill_data``
      - X bits 255:0
      - X bits 511:256
+     - any
      - Y bits 255:0
      - Y bits 511:256
 
-There is no flow control. The partition takes every block, and the top sends a partition at most one block every two cycles (beat 0
-edges at least two apart), or every three with ``CHILDREN_PER_CYCLE`` = 2. A fill whose node matches no decoding entry of the
-partition is dropped.
+There is no flow control. The partition takes every block, and the top sends a partition at most one block every three cycles (beat 0
+edges at least three apart), because the unpacker takes three cycles per block at two children per cycle. The top keeps this spacing
+between any two blocks on the bus, whatever their masks. A fill whose node matches no decoding entry of the partition is dropped.
 
 Control and events
 ~~~~~~~~~~~~~~~~~~
 
-``ctl_hold`` makes the partition stop accepting requests. ``ctl_idle`` is 1 once the partition has seen the hold and its request
-buffer, stages A to C, miss buffer, fill registers, unpacker, pending table and response queue are all empty. ``ctl_invalidate`` is
+``ctl_hold`` makes the partition stop accepting requests. ``ctl_idle`` is 1 once the partition has seen the hold, ``rd_req_ready`` has
+fallen, and its request buffer, stages A to C, miss buffer, fill registers, unpacker, pending table and response queue are all empty.
+Because ``rd_req_ready`` is a flop loaded from the registered hold, it can stay 1 for one cycle after the hold is seen, and idle waits
+for it so that no request can be accepted once idle is reported. ``ctl_invalidate`` is
 sent only while every partition is idle, and clears every valid flag in one cycle. The event pulses mark a request accepted
 (``evt_read``), a hit on a first lookup or a replay (``evt_hit``), a miss entered into the miss buffer (``evt_miss``) and a replay granted
 (``evt_replay``).

@@ -29,11 +29,11 @@ in the Interface of nds_top, and this document does not repeat them.
    * - hit latency
      - 4 cycles, limit 5
    * - fill-to-wake latency
-     - limit 11 cycles, 12 with two children per cycle
+     - 12 cycles, limit 12 at two children per cycle
    * - fill bus
-     - 256 bits, one block every two cycles
+     - 256 bits, one block every three cycles
    * - unpacker
-     - ``CHILDREN_PER_CYCLE`` = 3, or 2 if the first synthesis needs the area
+     - ``CHILDREN_PER_CYCLE`` = 2, one block every three cycles
    * - cells (estimate)
      - about 28,000 per partition and 17,000 in the top, 129,000 placed in all
 
@@ -76,13 +76,20 @@ Every bank access passes three stages, one cycle each.
   together.
 - C, resolve. The node is first matched against the decoding table, and a match parks the reader on that line. Otherwise the tag
   compare counts only ways that are valid and not decoding, with the flags as they stand in this cycle. A hit selects the way and
-  writes the response queue. A miss allocates the LRU way, or the other way when the LRU way is decoding. The line's valid flag is
-  cleared, its decoding flag set and its entry written into the decoding table, all in flops at once, and the miss enters the miss
-  buffer while the reader parks on the line. When both ways are decoding the reader parks with no line.
+  writes the response queue. A miss allocates the LRU way, or the other way when the LRU way is decoding or held, even when the
+  other way is invalid. The line's valid flag is cleared, its decoding flag set and its entry written into the decoding table, all in
+  flops at once, and the miss enters the miss buffer while the reader parks on the line. When neither way can be allocated the reader
+  parks with no line and sends no miss.
+
+A line is held while a pending entry parked on it has been woken and has not finished its replay, that is while the entry is ready
+or its replay is in B or C. A held line is never allocated. The plan lacked this rule, and the partition RTL added it to stop a
+livelock. With seven nodes of one set and sixteen readers, each freshly filled line was allocated again by a replay of another node
+before its own readers had replayed, so the same misses repeated without end. Because of the hold, a reader can also park with no
+line when no way is decoding.
 
 Allocation writes no tag. The tag macro is written only by the fill, so a read in B never sees a tag that the flags and the decoding
 table in C have not already overruled. A replay that hits frees its pending entry in C, and one that misses parks again in its own
-entry and keeps its age.
+entry and keeps its age. A read or replay that parks returns its response-queue credit in C.
 
 The decoding table never overflows. Every decoding line has at least the reader that allocated it parked on it until its fill arrives,
 so there are never more decoding lines than pending entries, which are 16.
@@ -99,10 +106,14 @@ valid flag is set, the decoding flag cleared and the table entry freed. In the s
 every entry parked with no line in that set, is marked ready, including one that parks in that very cycle. Each cycle the oldest ready
 entry is offered to A. A replay is a full lookup of its node, so a line lost in the meantime simply misses again.
 
+A replay that responds also marks ready every entry parked with no line in its set, because it may have released the last hold on a
+line there.
+
 A fill with the error flag writes nothing. It clears the decoding flag and frees the decoding-table entry in the same cycle, and marks
 the entries parked on the line ready with their error bit set, including one parking in that cycle. Entries with no line in that set
-are woken as for a write. An error entry returns ``rd_rsp_error`` through the response queue without a bank access. A fill that matches
-no decoding entry is dropped.
+are woken as for a write. An error replay is granted at A like any other replay and takes a response-queue credit and a miss-buffer
+slot, but no bank access. It returns ``rd_rsp_error`` through the response queue, frees its pending entry in C and counts as
+``evt_replay``. A fill that matches no decoding entry is dropped.
 
 The revised rule of the bank arbiter, delivered as the ECO revision, adds a 4-bit count of consecutive new-read grants while a replay is
 ready and grants the replay once the count reaches eight. Its exact behaviour is given in the Interface of nds_top, section Where
@@ -162,7 +173,7 @@ split burst (or the error block of one, which reads no macro) and a line-cache h
 - Forward. A forwarded block leaves only once beat 1 is at the R pins, so its error flag covers both beats. ``axi_rready`` is raised
   for an edge only if a beat 0 taken there could be forwarded at the next edge. After a possible pair of beats it is low for one edge,
   so in-order bursts are taken two beats in every three cycles and all of them are forwarded.
-- Macro schedule. A beat is written into its line one cycle after it is taken. A read (hit or read-back) is issued only at an edge
+- Macro schedule. A beat is written into its line one cycle after it is taken. A read (hit or read-back) starts only at an edge
   where ``axi_rready`` is low and was low at the edge before, so the data macros see either one beat write or one read, never both.
   The tag macro is written one cycle after a line's last good beat, and a lookup waits for that cycle.
 - Priority. A waiting read lowers ``axi_rready``. After each read, if a beat was waiting, the R channel gets one window for a burst
@@ -171,7 +182,7 @@ split burst (or the error block of one, which reads no macro) and a line-cache h
   other read waits. Each read ahead of it adds at most 6 edges, and at most 15 read-backs and 16 hits can be ahead, so the bound is
   196 edges. This bound follows from the rules above and was not measured.
 
-A queued line-cache hit keeps its set busy until its read is issued, so no fill of that set can overwrite the line first.
+A queued line-cache hit keeps its set busy until its read starts, so no fill of that set can overwrite the line first.
 
 Invalidate is a mode change. The hold makes each partition stop accepting requests. A partition reports idle only once it has seen the
 hold and its request buffer, stages A to C, miss buffer, fill registers, unpacker, pending table and response queue are all empty. When
@@ -222,10 +233,10 @@ Sizes and margins
 Response queue
 ~~~~~~~~~~~~~~
 
-A read takes its response queue credit at A and returns it when its response leaves the port. The pop at edge e frees a slot for A
-in the cycle that starts at e. A hit therefore holds its credit through A, B, C and the cycle at the head, four cycles, and one grant
-per cycle needs four credits. With three the port would reach 0.75 nodes per cycle. Each entry holds 768 + 8 + 1 bits, so the queue is
-3,108 flops per partition.
+A read takes its response queue credit at A and returns it when its response leaves the port, or in C when it parks. The pop at edge
+e frees a slot for A in the cycle that starts at e. A hit therefore holds its credit through A, B, C and the cycle at the head, four
+cycles, and one grant per cycle needs four credits. With three the port would reach 0.75 nodes per cycle. Each entry holds 768 + 8 + 1
+bits, so the queue is 3,108 flops per partition.
 
 Miss buffer
 ~~~~~~~~~~~
@@ -253,7 +264,41 @@ Hit latency
    * - e3 to e4
      - the queue head drives the port, and the reader samples ``rd_rsp_valid`` at e4
 
-The hit latency is 4 against the limit of 5, one cycle of margin.
+The hit latency is 4 against the limit of 5, one cycle of margin. Bench run ``workload`` measures 4 (``FIGURE hit_latency_max_cycles
+4`` on commit cb7b0e1).
+
+Unpacker width
+~~~~~~~~~~~~~~
+
+``CHILDREN_PER_CYCLE`` is 2, set once in ``nds_pkg`` for the unpacker, the top and the testbench. Synthesis of the partition at three
+children per cycle gave 35,297 cells and then 34,077, well above the plan's 28,000. In a synthesis of the unpacker alone it was about
+20,400 cells at three children per cycle and about 17,000 at two. Two therefore comes nearest the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 3 children per cycle
+     - 2 children per cycle
+   * - unpacker alone (unit synthesis)
+     - about 20,400 cells
+     - about 17,000 cells
+   * - partition
+     - 35,297, then 34,077 cells
+     - 31,652 cells, 8,553 of them registers (synthesis of commit cb7b0e1)
+   * - unpacker latency L
+     - 3 cycles
+     - 4 cycles
+   * - blocks to one partition
+     - one every two cycles
+     - one every three cycles
+   * - fill-to-wake limit
+     - 11 cycles
+     - 12 cycles
+
+The price is the fill rate and one cycle of fill-to-wake latency. A block takes three cycles in the unpacker, so the fill bus sends a
+partition at most one block every three cycles, and the fill-to-wake latency may take 12 cycles.
 
 Fill-to-wake
 ~~~~~~~~~~~~
@@ -270,37 +315,42 @@ Fill-to-wake
      - beat 1 registered, the whole block is in ``nds_fill_rx``
    * - f2
      - the unpacker captures the block
-   * - f2 + L
-     - decoded node registered, L = 3 at most (4 with two children per cycle)
-   * - f5 to f6
-     - A, the write wins the bank (times from here on are for L = 3)
+   * - f2 to f6
+     - three groups of two children, each in two cycles and one cycle apart, decoded node registered at f6 (L = 4)
    * - f6 to f7
-     - B, tag and data written at f7, flags updated, parked entries marked ready at f7
+     - A, the write wins the bank
    * - f7 to f8
-     - A, the oldest ready entry is offered and granted
+     - B, tag and data written at f8, flags updated, parked entries marked ready at f8
    * - f8 to f9
-     - B, lookup of the replay
+     - A, the oldest ready entry is offered and granted
    * - f9 to f10
-     - C, hit, response queue written at f10
+     - B, lookup of the replay
    * - f10 to f11
-     - the head drives the port, and the reader samples ``rd_rsp_valid`` at f11
+     - C, hit, response queue written at f11
+   * - f11 to f12
+     - the head drives the port, and the reader samples ``rd_rsp_valid`` at f12
 
-The schedule meets the limit of 11 exactly when the unpacker takes its full latency of 3, and with two children per cycle it meets 12
-exactly. There is no margin, so every cycle of this path is fixed in the RTL, and the wake match of 16 entries with the oldest pick
-stays in one cycle.
+The schedule meets the limit of 12 exactly, with no margin, so every cycle of this path is fixed in the RTL, and the wake match of 16
+entries with the oldest pick stays in one cycle. The next block to the partition is at least three cycles behind, so its write takes A
+in f9 to f10 at the earliest and never the replay's slot in f8 to f9. Bench run ``fill_stream`` measures 12 with blocks at that rate
+(``FIGURE fill_to_wake_max_cycles 12`` on commit cb7b0e1).
+
+At three children per cycle the schedule is one cycle shorter, but blocks two cycles apart put the next block's write at A in the
+replay's cycle, and the reader then sees 12 against the limit of 11. This is a further reason for two children per cycle.
 
 Fill bus and unpacker rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill bus carries one 256-bit beat per cycle, 32 bytes per cycle or 33.9 GB/s at 1.06 GHz, the same as the AXI4 R channel. A block
-is two beats, so the bus delivers one block every two cycles. Six children at three per cycle take two cycles, which matches. At two
-per cycle the unpacker needs three cycles per block, and the top then spaces blocks to one partition by three cycles.
+The fill bus carries one 256-bit beat per cycle, 32 bytes per cycle or 33.9 GB/s at 1.06 GHz, the same as the AXI4 R channel. At two
+children per cycle the unpacker needs three cycles per block. Every block on the bus therefore starts at least three edges after the
+previous one, whatever its mask, which gives 64 bytes in three cycles or 22.6 GB/s. ``axi_rready`` is paced to match, so in-order
+bursts are taken two beats in every three cycles and all of them are forwarded.
 
 Fill tracker
 ~~~~~~~~~~~~
 
-Sixteen entries allow 16 bursts in flight, one per ID. At one burst every two cycles they keep the R channel busy for a round trip up to
-32 cycles (estimate of the need, since the memory latency is the interconnect's). A longer round trip lowers the miss bandwidth, not
+Sixteen entries allow 16 bursts in flight, one per ID. At one burst every three cycles they keep the fill bus busy for a round trip up
+to 48 cycles (estimate of the need, since the memory latency is the interconnect's). A longer round trip lowers the miss bandwidth, not
 the correctness.
 
 Area
@@ -329,7 +379,7 @@ Area
      - 28,000
      - 17,000
    * - cells (measured)
-     - to be measured
+     - 31,652 (synthesis of commit cb7b0e1)
      - to be measured
    * - cell limit of the sign-off configuration
      - 56,000
@@ -456,17 +506,38 @@ added or moved are to be measured.
 Protocol models
 ---------------
 
-Two Murphi models check the protocol before its RTL. One models the messages (misses, merges, out-of-order AXI beats, the fill bus,
-park and wake) and treats an unexpected message as an error. The other models the partition pipeline A to C cycle by cycle with its
-tables and the stalls and bypasses stated here. Both check ownership, data, order and deadlock at the smallest size at which requests
-collide. Their findings, the choices their writer made and what they leave out are to be recorded here once they have run.
+Two Murphi models checked the protocol before its RTL (Protocol models, sections Message model and Pipeline model). The message model
+follows misses, merges, out-of-order AXI beats, the fill bus, park and wake, and treats an unexpected message as an error. The
+pipeline model runs one partition cycle by cycle, stages A to C with their tables and the stalls and bypasses stated here. Both check
+ownership, data, order and deadlock at the smallest size at which requests collide, and both end with "No error found" on the design
+(message model 6,040,820 states, pipeline model 919,776 with the base arbiter and 901,536 with the revised one, Protocol models, section
+Run results).
+
+Each rule of the plan that a review had fixed was also run as written, and each gave its counterexample except the late wake, which
+ran past the five-minute limit without a verdict (Protocol models, section Findings). Two faults were new, a line valid while it is
+refilled and a queued line-cache hit overwritten by a fill of its set, and their fixes are stated in Miss handling.
+
+The models needed these rules, which this specification states where they belong:
+
+- The tracker mask stays frozen from the commit of beat 0 until the entry closes (Miss handling).
+- A forwarded beat 0 leaves only once beat 1 and its response are known, so ``fill_error`` is the same on both beats (Miss handling,
+  Forward).
+- Allocating a tracker entry clears the valid flag of its line at once (Miss handling).
+- A queued line-cache hit keeps its set busy until its read starts (Miss handling).
+- An error replay is granted like any replay and takes a response-queue credit and no bank access (Fill, park and wake).
+- A parked access returns its response-queue credit in C, and a replay reserves a miss-buffer slot as a new read does (Pipeline).
+- The victim is the LRU way, or the other way when the LRU way cannot be taken, even when the other way is invalid (Pipeline).
+
+The models leave out timing, the stray beat, resets, CTRL.ENABLE and the data path of the unpacker. The pipeline model also leaves
+out the second entry of the request buffer and the invalidate hold, and its runs listed in Protocol models predate the held-line rule
+of stage C. The bench runs exercise each of these parts.
 
 
 Open decisions
 --------------
 
-- ``CHILDREN_PER_CYCLE``, 3 or 2, is set by the first synthesis of the unpacker against the area.
-- The partition width, and with it the top width, follow from the first synthesis at 52% utilization with the height fixed at 288 row
-  pairs.
+- The partition width, and with it the top width, follow from the synthesis at 52% utilization with the height fixed at 288 row
+  pairs. The partition's 31,652 cells at two children per cycle have not been placed yet.
 - The spine height is set by the west pin density and the spine tracks, in whole row pairs.
-- The C-stage slack with the 60 ps macro clock advance is to be measured at the first placement.
+- The C-stage slack with the 60 ps macro clock advance is to be measured after the first clock tree. Without the clock tree the run
+  record Placement of the partition on the second netlist gives +23.5 ps after legalization.
