@@ -65,9 +65,10 @@ sim:
 	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS)
 
 # SIGN-OFF
+# The top's bench holds all four partitions, so its coverage and mutants cover the partition's RTL too.
 signoff-ci:
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/nds_part.ci
-	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/nds_top.ci
+	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/nds_top.ci
 
 signoff-early: $(EARLY_PART) $(EARLY_TOP)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
