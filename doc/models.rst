@@ -96,11 +96,32 @@ valid, decoding and LRU flags, the tag and data macros, the decoding table,
 the pending table with its age matrix, the miss buffer and the response
 queue. Stage B reads the macros and stage C resolves with the flags as they
 stand in its cycle, so every hazard between a write in B and a lookup in C is
-present. Only the stalls and bypasses of the plan are modelled: the slot
-reservation at A, the decoding-table match in C, the allocation of the LRU
-way or of the other way when the LRU way is decoding, parking with no line
-when both ways are decoding, and the wake in the cycle that the write is in
-B, an entry parking in that cycle included.
+present. Only the stalls and bypasses of the RTL are modelled: the slot
+reservation at A, the decoding-table match in C, the allocation of a line,
+parking with no line, and the wake in the cycle that the write is in B, an
+entry parking in that cycle included.
+
+The RTL adds one rule to the plan, the held line, which the model follows as
+built in the node cache and the pending table. A line is held while a reader
+parked on it has been woken and has not yet gone through C, which is while
+its entry is ready or its replay is in B or C. An access that misses in C
+takes the LRU way, or the other way when the LRU way is decoding or held, and
+parks with no line when both ways are decoding or held. An entry parked with
+no line is woken by a write to its set or by a replay in its set that
+responds, because that replay may have released the last hold. Without the
+rule a replay of another node can take a line that was filled a cycle
+earlier, before its own readers replay, and with enough readers this repeats
+for ever.
+
+Rumur checks a liveness property only in the weak sense that from every
+reachable state some path still leads to a state where it holds. With a top
+that answers at any time and with either response, such a path always
+exists, because the top can wait until one woken reader has replayed or can
+fail the fill. The livelock therefore needs a second setting of the top
+(``FIXED_TOP``), in which every miss is taken at once, every fill comes
+exactly two cycles after its miss without an error and every response is
+taken at once. After the reader stops, the model is then deterministic, so a
+request that is not answered is not answered on any path.
 
 The model checks that no response is lost or duplicated (a response must
 carry an open tag, and once the reader stops every open tag must still be
@@ -139,17 +160,22 @@ replay is passed over by at most the limit of new-read grants.
    * - unpacker
      - 3 or 4 cycles
      - 1 cycle, one block every two cycles
+   * - fixed top (``FIXED_TOP`` runs)
+     - AXI latency
+     - fill two cycles after the miss, four reader tags, pending table 4
 
 The replay limit is scaled to one grant because the pending table of three
 entries holds at most two new reads in B and C besides the waiting replay,
 so a limit of two could not be reached. The model leaves out the second
-request buffer entry of the reader port, the timing of the top, the
-invalidate hold and CTRL.ENABLE.
+request buffer entry of the reader port, the timing of the top (but for the
+fixed latency of the ``FIXED_TOP`` runs), the invalidate hold and
+CTRL.ENABLE.
 
 Run results
 -----------
 
-The figures are from ``make model`` on this checkout, two threads each.
+The figures are from ``make -C model/murphi`` on this checkout with the
+held-line rule in the pipeline model, two threads each.
 
 .. list-table:: Runs of the design
    :header-rows: 1
@@ -161,31 +187,39 @@ The figures are from ``make model`` on this checkout, two threads each.
    * - message model
      - 6,040,820
      - 37,628,244
-     - 184 s
+     - 189 s
    * - pipeline, base arbiter
-     - 919,776
-     - 6,767,712
-     - 190 s
+     - 861,096
+     - 6,171,972
+     - 282 s
    * - pipeline, revised arbiter
-     - 901,536
-     - 6,619,872
-     - 184 s
+     - 849,672
+     - 6,086,676
+     - 255 s
+   * - pipeline, fixed top (``pipeline_fixed_top``)
+     - 140,976
+     - 306,159
+     - 57 s
 
-About two thirds of each pipeline run is the check that every open tag is
-answered, which Rumur does on one thread after the states are explored.
+Most of each pipeline run is the check that every open tag is answered,
+which Rumur does on one thread after the states are explored (the base
+arbiter's states are explored in 74 s). The base-arbiter run is within 20 s
+of the five-minute limit, so any growth of the pipeline model will need a
+smaller size or a longer limit.
 
 Findings
 --------
 
-We first ran both models on the plan without its last fixes. Each
-counterexample is kept as a rule switch in the model, and the
-counterexample target runs it.
+We first ran both models on the plan without its last fixes, and then the
+pipeline model without each half of the held-line rule. Each counterexample
+is kept as a rule switch in the model, and the counterexample target runs
+it.
 
 .. list-table:: Counterexamples
    :header-rows: 1
 
    * - variant
-     - rule of the plan
+     - rule changed
      - what the checker reports
    * - ``protocol_merge_frozen``
      - a miss merges into any entry in flight
@@ -207,19 +241,93 @@ counterexample target runs it.
        entry and sends no miss)
    * - ``pipeline_late_wake``
      - a write does not wake an entry parking in its cycle
-     - no verdict: the run stops at the five-minute limit while checking
-       that every request is answered (listed as open)
+     - with two reader tags, a read that parks on the line in the cycle of
+       its error fill is never woken and never answered
    * - ``pipeline_base_starves``
      - base arbiter held to the revised bound
      - a replay passed over by more new reads than the limit
+   * - ``pipeline_livelock``
+     - no held lines (fixed top, four reader tags)
+     - four reads of three nodes never answered: each filled line is taken
+       by a replay of another node before its own readers replay
+   * - ``pipeline_release_wake``
+     - held lines, but a responding replay wakes nobody (fixed top)
+     - a read that found both ways held parks with no line, both replays
+       respond, and no write is left to wake it
+
+The figures below are from ``make -C model/murphi counterexamples`` on
+this checkout, which passed. Every variant failed with its expected error.
+The trace length counts the start state.
+
+.. list-table:: Counterexample runs
+   :header-rows: 1
+
+   * - variant
+     - states
+     - time
+     - trace steps
+   * - ``protocol_merge_frozen``
+     - 1,519
+     - 0 s
+     - 12
+   * - ``protocol_hit_overwritten``
+     - 10,765
+     - 0 s
+     - 18
+   * - ``protocol_valid_during_fill``
+     - 2,894
+     - 0 s
+     - 14
+   * - ``pipeline_replay_slot``
+     - 487,356
+     - 208 s
+     - 29
+   * - ``pipeline_error_entry``
+     - 7,104
+     - 0 s
+     - 12
+   * - ``pipeline_late_wake``
+     - 79,236
+     - 19 s
+     - 42
+   * - ``pipeline_base_starves``
+     - 4,171
+     - 0 s
+     - 10
+   * - ``pipeline_livelock``
+     - 244,968
+     - 131 s
+     - 14
+   * - ``pipeline_release_wake``
+     - 36,718
+     - 11 s
+     - 30
+
+A liveness trace ends at the first state from which no path answers every
+request, so it does not show the loop itself. We followed the livelock
+state forward by hand with a copy of the model started in it, which is not
+kept in the repository.
 
 The late-wake variant is the plan's own bypass switched off to show that it
-is needed. Its run ends at the time limit without a verdict, so the
-counterexample target fails on it. At this size a lost wake can also be
-rescued by a later write to the same way, so a counterexample needs the
-reader to stop first. The testbench case below covers the rule meanwhile.
+is needed. At the size of the design runs (three reader tags) it found no
+verdict within five minutes, so it is run with two reader tags, which is
+enough for one read to be parked on a line while a second read of the node
+arrives in the write's cycle. At this size a lost wake can also be rescued by
+a later write to the same way, so the trace ends with the reader stopped.
 
-The last row is the base rule's documented behaviour and not a fault. It
+The livelock variant is the plan without held lines. In trial runs outside
+the counterexample target, three reader tags gave no counterexample at fixed
+fill latencies of one to four cycles, and four nodes with four tags did not
+finish within five minutes. The livelock needs a fourth tag, so that two reads of one node and one read of each of two
+other nodes are parked at once, and a pending table of four. The trace ends
+in a loop of 22 cycles in which the lines of all three nodes are filled in
+turn, and in each turn a replay of another node, granted ahead of the
+woken readers, takes the way just written. The design at the same size
+(``pipeline_fixed_top``) has no such loop. The release-wake variant shows
+that holding lines alone would turn the livelock into a deadlock.
+
+The ``pipeline_base_starves`` row is the base rule's documented behaviour
+and not a fault. It
 shows that the bound check can fail, and it gives the sequence for the ECO
 testbench.
 
@@ -254,8 +362,14 @@ The models needed these rules, which the specification must state:
 - With the base rule a replay waits only as long as the pending table lets
   new reads in: the reservation at A counts new reads in B and C, so a small
   table throttles new reads and the replay gets the bank.
-- The victim is the LRU way (or the other way when it is decoding), even when
-  the other way is invalid. The Python model follows this rule.
+- The victim is the LRU way (or the other way when it is decoding or held),
+  even when the other way is invalid. The Python model follows the LRU part
+  of this rule. It has no decoding or held lines, because each group of reads
+  completes before the next starts.
+- A line is held from the wake of a reader parked on it until that reader's
+  replay leaves C. A read that finds both ways decoding or held parks with no
+  line, and a replay that responds wakes the readers parked with no line in
+  its set.
 
 Testbench cases
 ---------------
@@ -299,8 +413,22 @@ the AXI memory model answers with a chosen delay unless stated.
      - A second AR for X and ``rd0`` gets X.
    * - parking in the wake cycle
      - ``rd0`` reads X. A second read of X on ``rd0`` at every offset from
-       X's first R beat to twelve cycles later, one run per offset.
-     - Both reads get X, one AR in all.
+       X's first R beat to twelve cycles later, one run per offset, and
+       again with SLVERR on both of X's beats.
+     - Both reads get X (or ``rsp_error`` in the SLVERR runs), one AR in
+       all.
+   * - refills in one set
+     - J, K and L are nodes of one node-cache set in three different
+       compressed lines. ``rd0`` reads L, K, J and J back to back, and the
+       memory answers every AR after one fixed delay. The run is repeated
+       for a sweep of delays and of gaps between the reads, and with seven
+       nodes of one set and sixteen reads.
+     - Every read gets its node and the partition reports idle at the end.
+   * - read while both ways are held
+     - J, K and L as above. ``rd0`` reads J and K, and then L at every
+       offset from J's first R beat to twenty cycles after K's last, one run
+       per offset.
+     - All three get their nodes, three ARs in all.
    * - replay against a stream of hits
      - ``rd0`` reads X, then reads cached nodes every cycle with
        ``rsp_ready`` high until X's response arrives.

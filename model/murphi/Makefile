@@ -16,7 +16,11 @@ pipeline_revised.src = nds_pipeline.m
 pipeline_revised.deadlock = off
 pipeline_revised.edit = s/REVISED_ARBITER : false/REVISED_ARBITER : true/;s/CHECK_REPLAY_WAIT : false/CHECK_REPLAY_WAIT : true/
 
-DESIGN = protocol pipeline_base pipeline_revised
+pipeline_fixed_top.src = nds_pipeline.m
+pipeline_fixed_top.deadlock = off
+pipeline_fixed_top.edit = s/FIXED_TOP : false/FIXED_TOP : true/;s/TAGS : 3;/TAGS : 4;/;s/PEND : 3;/PEND : 4;/
+
+DESIGN = protocol pipeline_base pipeline_revised pipeline_fixed_top
 
 # COUNTEREXAMPLES
 protocol_merge_frozen.src = nds_protocol.m
@@ -46,7 +50,7 @@ pipeline_error_entry.expect = decoding table full
 
 pipeline_late_wake.src = nds_pipeline.m
 pipeline_late_wake.deadlock = off
-pipeline_late_wake.edit = s/WAKE_PARKING : true/WAKE_PARKING : false/
+pipeline_late_wake.edit = s/WAKE_PARKING : true/WAKE_PARKING : false/;s/TAGS : 3;/TAGS : 2;/
 pipeline_late_wake.expect = liveness property "every request is answered" violated
 
 pipeline_base_starves.src = nds_pipeline.m
@@ -54,8 +58,19 @@ pipeline_base_starves.deadlock = off
 pipeline_base_starves.edit = s/CHECK_REPLAY_WAIT : false/CHECK_REPLAY_WAIT : true/
 pipeline_base_starves.expect = invariant "replay passed over at most the limit" failed
 
+pipeline_livelock.src = nds_pipeline.m
+pipeline_livelock.deadlock = off
+pipeline_livelock.edit = s/HOLD_WOKEN_LINES : true/HOLD_WOKEN_LINES : false/;$(pipeline_fixed_top.edit)
+pipeline_livelock.expect = liveness property "every request is answered" violated
+
+pipeline_release_wake.src = nds_pipeline.m
+pipeline_release_wake.deadlock = off
+pipeline_release_wake.edit = s/RELEASE_WAKES : true/RELEASE_WAKES : false/;s/FIXED_TOP : false/FIXED_TOP : true/
+pipeline_release_wake.expect = liveness property "every request is answered" violated
+
 COUNTER = protocol_merge_frozen protocol_hit_overwritten protocol_valid_during_fill \
-          pipeline_replay_slot pipeline_error_entry pipeline_late_wake pipeline_base_starves
+          pipeline_replay_slot pipeline_error_entry pipeline_late_wake pipeline_base_starves \
+          pipeline_livelock pipeline_release_wake
 
 .PHONY: all counterexamples clean
 .SECONDARY:

@@ -15,6 +15,14 @@ const
   REPLAY_OWN_ENTRY : true;      -- a replay reserves no new pending entry
   ERROR_FREES_ENTRY : true;     -- an error fill frees its decoding-table entry
   WAKE_PARKING : true;          -- a write wakes a reader parking in the same cycle
+  HOLD_WOKEN_LINES : true;      -- a line with woken or granted readers is not allocated
+  RELEASE_WAKES : true;         -- a replay that responds wakes readers with no line
+
+  -- The top answers any time and with either response. With FIXED_TOP it
+  -- takes every miss at once, never fails a fill and sends it TOP_LATENCY
+  -- cycles later, and the reader takes every response at once.
+  FIXED_TOP : false;
+  TOP_LATENCY : 2;
 
 type
   Node : 0..NODES-1;
@@ -27,6 +35,7 @@ type
   QueueIndex : 0..QUEUE_DEPTH-1;
   QueueCount : 0..QUEUE_DEPTH;
   GrantCount : 0..REPLAY_LIMIT+1;
+  Latency : 0..TOP_LATENCY;
 
   Access : enum { NONE, WRITE, READ, REPLAY };
 
@@ -96,6 +105,7 @@ var
   queued : QueueCount;
 
   at_top : array [Node] of boolean;       -- miss taken by the top, fill not yet sent
+  top_wait : array [Node] of Latency;     -- FIXED_TOP: cycles until the fill is sent
   open_tag : array [Tag] of boolean;
   tag_node : array [Tag] of Node;
   grants : GrantCount;
@@ -149,6 +159,35 @@ begin
     count := count + 1;
   end;
   return count;
+end;
+
+-- Lines with a reader woken on them, or granted and not yet through C.
+function Held(w : Way) : boolean;
+begin
+  return HOLD_WOKEN_LINES
+    & exists i : PendIndex do
+        (pend[i].state = E_READY | pend[i].state = E_GRANTED)
+        & pend[i].has_line & pend[i].line = w
+      end;
+end;
+
+-- A replay that responds may have released the last hold in its set.
+procedure WakeLineless();
+begin
+  if HOLD_WOKEN_LINES & RELEASE_WAKES then
+    for i : PendIndex do
+      if pend[i].state = E_PARKED & !pend[i].has_line then
+        pend[i].state := E_READY;
+        pend[i].failed := false;
+      end;
+    end;
+  end;
+end;
+
+function FillDue() : boolean;
+begin
+  return FIXED_TOP & !unpacked.valid
+    & exists n : Node do at_top[n] & top_wait[n] = 0 end;
 end;
 
 procedure ClearStage(var s : Stage);
@@ -240,10 +279,20 @@ var write_on : boolean;
 var write_failed : boolean;
 var parked_c : boolean;
 var parked_entry : PendIndex;
+var usable : array [Way] of boolean;
 begin
   ClearStage(next_b);
   undefine replay;
   undefine parked_entry;
+
+  -- TOP COUNTDOWN
+  if FIXED_TOP then
+    for n : Node do
+      if at_top[n] & top_wait[n] > 0 then
+        top_wait[n] := top_wait[n] - 1;
+      end;
+    end;
+  end;
 
   -- A: arbitrate against slots free at the start of the cycle
   grant := NONE;
@@ -318,9 +367,13 @@ begin
 
   -- C: decoding table, then hit with the flags of this cycle, then allocate
   parked_c := false;
+  for w : Way do
+    usable[w] := !line_decoding[w] & !Held(w);
+  end;
   if stage_c.kind = REPLAY & stage_c.failed then
     Push(stage_c.tag, stage_c.node, true);
     FreeEntry(stage_c.entry);
+    WakeLineless();
   elsif IsAccess(stage_c) then
     dec_match := false;
     for d : DecodeIndex do
@@ -345,13 +398,14 @@ begin
       lru := 1 - hit_way;
       if stage_c.kind = REPLAY then
         FreeEntry(stage_c.entry);
+        WakeLineless();
       end;
-    elsif line_decoding[0] & line_decoding[1] then
+    elsif !usable[0] & !usable[1] then
       Park(stage_c, false, 0, parked_entry);
       parked_c := true;
     else
       victim := lru;
-      if line_decoding[victim] then
+      if !usable[victim] then
         victim := 1 - victim;
       end;
       line_valid[victim] := false;
@@ -434,6 +488,9 @@ begin
   if miss_ready & misses > 0 then
     assert !at_top[miss[0]] "second miss for a node in flight";
     at_top[miss[0]] := true;
+    if FIXED_TOP then
+      top_wait[miss[0]] := TOP_LATENCY;
+    end;
     for m : MissIndex do
       if m + 1 < misses then
         miss[m] := miss[m + 1];
@@ -479,14 +536,30 @@ end;
 procedure Fill(n : Node; failed : boolean);
 begin
   at_top[n] := false;
+  if FIXED_TOP then
+    top_wait[n] := 0;
+  end;
   unpacked.valid := true;
   unpacked.node := n;
   unpacked.failed := failed;
 end;
 
+function Steady(m : boolean; ready : boolean) : boolean;
+begin
+  return !FIXED_TOP | m & ready;
+end;
+
+function CanFill(n : Node; failed : boolean) : boolean;
+begin
+  if FIXED_TOP then
+    return !unpacked.valid & at_top[n] & top_wait[n] = 0 & !failed;
+  end;
+  return !unpacked.valid & at_top[n];
+end;
+
 ruleset m : boolean; ready : boolean do
   rule "cycle"
-    true
+    Steady(m, ready) & !FillDue()
   ==>
   begin
     Cycle(m, ready);
@@ -494,7 +567,7 @@ ruleset m : boolean; ready : boolean do
 
   ruleset n : Node; r : Tag do
     rule "cycle with request"
-      !open_tag[r] & !quiet
+      Steady(m, ready) & !FillDue() & !open_tag[r] & !quiet
     ==>
     begin
       Cycle(m, ready);
@@ -504,7 +577,7 @@ ruleset m : boolean; ready : boolean do
 
   ruleset fn : Node; ff : boolean do
     rule "cycle with fill"
-      !unpacked.valid & at_top[fn]
+      Steady(m, ready) & CanFill(fn, ff)
     ==>
     begin
       Cycle(m, ready);
@@ -513,7 +586,7 @@ ruleset m : boolean; ready : boolean do
 
     ruleset n : Node; r : Tag do
       rule "cycle with request and fill"
-        !unpacked.valid & at_top[fn] & !open_tag[r] & !quiet
+        Steady(m, ready) & CanFill(fn, ff) & !open_tag[r] & !quiet
       ==>
       begin
         Cycle(m, ready);
@@ -565,6 +638,7 @@ begin
   queued := 0;
   for n : Node do
     at_top[n] := false;
+    top_wait[n] := 0;
   end;
   for r : Tag do
     open_tag[r] := false;
