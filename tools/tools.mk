@@ -33,7 +33,8 @@ synth-paths: $(SYN_DIR)/nds_part/synth.v $(SYN_DIR)/nds_top/synth.v
 	  $(SYN_DIR)/nds_top/by_unit $(SYNTH_THREADS) rst_n,rst_lite_n nds_part $(TOP_FILES) > $(SYN_DIR)/nds_top/by_unit/synth.log 2>&1
 
 # EQUIVALENCE
-# Each level's netlist against the reference of its RTL, with scan_en held at 0. The layout flow may point
+# Each level's netlist against the reference of its RTL, with scan_en held at 0 and the scan outputs taken
+# off both sides, since the chains are stitched after synthesis. The layout flow may point
 # EQUIV_PART_NETLIST and EQUIV_TOP_NETLIST at its own last netlist.
 EQCHECK ?= eqcheck
 EQUIV_PART_NETLIST ?= $(SYN_DIR)/nds_part/synth.v
@@ -48,9 +49,9 @@ TOP_LIBS = $(CELL_LIBS) $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fa
 define equiv_level
 	rm -rf $(SYN_DIR)/$(1)/equiv
 	mkdir -p $(SYN_DIR)/$(1)/equiv/in
-	$(GATESYN) ref --top $(1) $(addprefix --blackbox ,$(4)) $(addprefix --lib ,$(3)) \
+	$(GATESYN) ref --top $(1) $(addprefix --blackbox ,$(4)) $(addprefix --lib ,$(3)) --remove-port scan_out \
 	  --findings $(SYN_DIR)/$(1)/equiv/in/findings.txt -o $(SYN_DIR)/$(1)/equiv/in/ref.v $(5) > $(SYN_DIR)/$(1)/equiv/ref.log 2>&1
-	$(PYTHON) tools/equiv_job.py --top $(1) --netlist $(2) --hints $(SYN_DIR)/$(1)/hints \
+	$(PYTHON) tools/equiv_job.py --top $(1) --netlist $(2) --hints $(SYN_DIR)/$(1)/hints --drop-output scan_out \
 	  --folder $(SYN_DIR)/$(1)/equiv --threads $(SYNTH_THREADS) $(3)
 	cd $(realpath $(SYN_DIR))/$(1)/equiv && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	  || (grep -i verdict run.log; exit 1)
