@@ -12,6 +12,7 @@ PART_SDC ?= constraints/nds_part_func.sdc
 TOP_NETLIST ?= $(SYN_DIR)/nds_top/synth.v
 TOP_SDC ?= constraints/nds_top_func.sdc
 PART_LEF = $(FLOW_OUT)/nds_part/nds_part.lef
+PART_VIEWS = $(foreach corner,slow typical fast,$(FLOW_OUT)/nds_part/nds_part_$(corner).lib)
 
 FLOW_COMMON = flow/common/stage.tcl flow/common/platform.tcl flow/common/macros.tcl $(wildcard $(FLOW_HOOKS))
 
@@ -23,9 +24,9 @@ FORCE:
 
 flow: flow-part flow-top
 
-flow-part: $(FLOW_OUT)/nds_part/place.odb $(PART_LEF)
+flow-part: $(FLOW_OUT)/nds_part/final.gds $(PART_LEF) $(PART_VIEWS) flow/nds_part/pin_order.txt
 
-flow-top: $(FLOW_OUT)/nds_top/place.odb $(FLOW_OUT)/nds_top/place.png
+flow-top: $(FLOW_OUT)/nds_top/final.gds $(FLOW_OUT)/nds_top/place.png
 
 # STAGE RULES
 # flow_stage block, stage, previous stage, extra inputs, netlist, SDC
@@ -53,21 +54,64 @@ $(eval $(call flow_stage,nds_part,floorplan,,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,pdn,floorplan,flow/common/supply_pins.tcl,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,scan,pdn,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,place,scan,$(PART_PLACE),$(PART_NETLIST),$(PART_SDC)))
+$(eval $(call flow_stage,nds_part,cts,place,,$(PART_NETLIST),$(PART_SDC)))
+$(eval $(call flow_stage,nds_part,groute,cts,,$(PART_NETLIST),$(PART_SDC)))
+$(eval $(call flow_stage,nds_part,droute,groute,,$(PART_NETLIST),$(PART_SDC)))
+$(eval $(call flow_stage,nds_part,final,droute,,$(PART_NETLIST),$(PART_SDC)))
 
 TOP_PLACE = flow/nds_top/texture.tcl flow/common/stitch.tcl
-$(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF) $(PART_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,pdn,floorplan,flow/common/supply_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,scan,pdn,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,place,scan,$(TOP_PLACE),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,cts,place,,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,groute,cts,,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,droute,groute,,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,final,droute,,$(TOP_NETLIST),$(TOP_SDC)))
 
-# PARTITION ABSTRACT
-$(FLOW_OUT)/nds_part/abstract.stamp: FORCE $(FLOW_OUT)/nds_part/place.stamp
-	@cat $(FLOW_OUT)/nds_part/place.stamp flow/common/abstract.tcl | sha256sum > $@.new
+# PARTITION VIEWS
+# The abstract and one timing view for each corner, each written in a session of its own from the routed block.
+$(FLOW_OUT)/nds_part/views.stamp: FORCE $(FLOW_OUT)/nds_part/final.stamp
+	@cat $(FLOW_OUT)/nds_part/final.stamp flow/common/abstract.tcl flow/common/timing_view.tcl $(PART_SDC) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 
-$(PART_LEF): $(FLOW_OUT)/nds_part/abstract.stamp | $(FLOW_OUT)/nds_part/place.odb
+$(PART_LEF): $(FLOW_OUT)/nds_part/views.stamp | $(FLOW_OUT)/nds_part/final.odb
 	FLOW_BLOCK=nds_part FLOW_OUT=$(FLOW_OUT)/nds_part $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
 	  flow/common/abstract.tcl > $(FLOW_OUT)/nds_part/abstract.log 2>&1 || (tail -n 20 $(FLOW_OUT)/nds_part/abstract.log; exit 1)
+
+$(FLOW_OUT)/nds_part/nds_part_%.lib: $(FLOW_OUT)/nds_part/views.stamp | $(FLOW_OUT)/nds_part/final.odb
+	FLOW_BLOCK=nds_part FLOW_OUT=$(FLOW_OUT)/nds_part FLOW_CORNER=$* FLOW_SDC=$(PART_SDC) $(PNR) -threads $(PNR_THREADS) \
+	  -no_splash -exit flow/common/timing_view.tcl > $(FLOW_OUT)/nds_part/view_$*.log 2>&1 \
+	  || (tail -n 20 $(FLOW_OUT)/nds_part/view_$*.log; exit 1)
+
+# GDS
+# The routed DEF is streamed by the open layout viewer with the kit's cell layouts. The fakerams have
+# no layout in the kit and keep their LEF view.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PART_MACRO_LEFS = $(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeram7_64x21.lef
+
+$(FLOW_OUT)/nds_part/final.gds: $(FLOW_OUT)/nds_part/final.stamp flow/common/gds.py | $(FLOW_OUT)/nds_part/final.def
+	klayout -zz -r flow/common/gds.py -rd design_def=$(FLOW_OUT)/nds_part/final.def \
+	  -rd lefs="$(CELL_LEFS) $(PART_MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd tech=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd top=nds_part -rd empty="fakeram.*" -rd out=$@ > $(FLOW_OUT)/nds_part/gds.log 2>&1 \
+	  || (tail -n 20 $(FLOW_OUT)/nds_part/gds.log; exit 1)
+
+# The top takes the routed partition's own layout in place of its abstract.
+TOP_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef $(PART_LEF)
+
+$(FLOW_OUT)/nds_top/final.gds: $(FLOW_OUT)/nds_top/final.stamp flow/common/gds.py $(FLOW_OUT)/nds_part/final.gds \
+  | $(FLOW_OUT)/nds_top/final.def
+	klayout -zz -r flow/common/gds.py -rd design_def=$(FLOW_OUT)/nds_top/final.def \
+	  -rd lefs="$(CELL_LEFS) $(TOP_MACRO_LEFS)" -rd cells="$(CELL_GDS) $(FLOW_OUT)/nds_part/final.gds" \
+	  -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd top=nds_top -rd empty="fakeram.*" -rd out=$@ \
+	  > $(FLOW_OUT)/nds_top/gds.log 2>&1 || (tail -n 20 $(FLOW_OUT)/nds_top/gds.log; exit 1)
+
+# PIN ORDER
+# The partition's pin order is committed beside its scripts; this rewrites it from the routed DEF.
+flow/nds_part/pin_order.txt: $(FLOW_OUT)/nds_part/final.def flow/common/pin_order.py
+	$(PYTHON) flow/common/pin_order.py $(FLOW_OUT)/nds_part/final.def > $@
 
 # FLOORPLAN AND SCAN CHECK
 flow-check: $(FLOW_OUT)/nds_part/floorplan.def $(FLOW_OUT)/nds_part/place.def

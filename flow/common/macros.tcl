@@ -56,3 +56,58 @@ proc macro_output_pins {} {
   }
   return $pins
 }
+
+# Data inputs of the block's macros, where their hold checks end
+proc macro_input_pins {} {
+  global block_macros
+  set pins {}
+  foreach macro $block_macros {
+    set cells [get_cells -quiet -hierarchical -filter "ref_name == $macro"]
+    if {[llength $cells] > 0} {
+      set pins [concat $pins [get_pins -of_objects $cells -filter "direction == input && name != clk"]]
+    }
+  }
+  return $pins
+}
+
+# Worst slack of the paths to (-to) or through (-through) a set of pins, in ps, from the timer's path report
+proc worst_slack_at {side pins delay corner} {
+  sta::with_output_to_variable text {report_checks -path_delay $delay $side $pins -corner $corner -digits 3}
+  if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} {
+    error "no path to the pins at the $corner corner"
+  }
+  return $slack
+}
+
+# Latency of a pin at one corner, midway between its early and late rising arrival
+proc clock_arrival {pin corner} {
+  sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# How far the latest macro clock pin runs ahead of the registers' mean arrival, in ps
+proc macro_advance {corner} {
+  global block_macros
+  set latest {}
+  foreach macro $block_macros {
+    foreach pin [get_pins -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $macro"] -filter "name == clk"] {
+      set arrival [clock_arrival $pin $corner]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return [expr {[mean_clock_arrival clk $corner] - $latest}]
+}
+
+# Worst slack of the whole block at one corner, in ps
+proc corner_slack {delay corner} {
+  sta::with_output_to_variable text {report_checks -path_delay $delay -corner $corner -digits 3}
+  if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} {
+    error "no $delay path at the $corner corner"
+  }
+  return $slack
+}

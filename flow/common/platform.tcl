@@ -15,15 +15,32 @@ foreach abstract $block_abstracts {
   read_lef $abstract
 }
 
-# SLOW CORNER
-foreach vt $vt_flavors {
-  set vt_name [dict get $vt_names $vt]
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt_name}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt_name}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt_name}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt_name}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt_name}_SS_nldm_220123.lib
+# CORNERS
+# Placement times the slow corner alone. From the clock tree on, the slow and fast corners are loaded
+# together so that setup and hold are repaired in one pass. The fakeram views are typical only and
+# serve every corner, under the SDC's wider derates.
+if {![info exists corners]} {
+  set corners {slow}
 }
-foreach macro $block_macros {
-  read_liberty $lib_dir/$macro.lib
+set corner_names {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set process [dict get $corner_names $corner]
+  foreach vt $vt_flavors {
+    set vt_name [dict get $vt_names $vt]
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt_name}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt_name}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt_name}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt_name}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt_name}_${process}_nldm_220123.lib
+  }
+  foreach macro $block_macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  foreach view $block_views {
+    read_liberty {*}$corner_option [format $view $corner]
+  }
 }

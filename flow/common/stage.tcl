@@ -4,13 +4,18 @@ set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
 
+# DESIGN
+# Stages from the clock tree on load both corners and take the port budgets from the built tree.
+set stages {floorplan pdn scan place cts groute droute final}
+set previous [lindex $stages [expr {[lsearch $stages $stage] - 1}]]
+set clocked [expr {[lsearch $stages $stage] > [lsearch $stages cts]}]
+if {[lsearch $stages $stage] >= [lsearch $stages cts]} {
+  set corners {slow fast}
+}
+
 source flow/$block/setup.tcl
 source flow/common/platform.tcl
 source flow/common/macros.tcl
-
-# DESIGN
-set stages {floorplan pdn scan place}
-set previous [lindex $stages [expr {[lsearch $stages $stage] - 1}]]
 if {$stage eq [lindex $stages 0]} {
   read_verilog $::env(FLOW_NETLIST)
   link_design $block
@@ -18,7 +23,13 @@ if {$stage eq [lindex $stages 0]} {
   read_db $out/$previous.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+if {$clocked} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
+if {$clocked} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {

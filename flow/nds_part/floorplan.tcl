@@ -18,7 +18,8 @@ puts [format "FLOORPLAN outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2,
 
 # DATA MACROS
 # Way 0 stands on the west edge flipped, way 1 east of the channel unflipped, so both face their pins into the channel.
-# Macro k of each way sits at the same height, so bit i of both ways meets across the channel.
+# Macro k of each way sits at the same height, so bit i of both ways meets across the channel. Macros of a
+# column stand a small gap apart, so that the pins at their ends can be reached without touching the next one.
 lassign [master_size $data_macro] data_width data_height
 set way1_x [snap_up [expr {$data_width + $channel_width}] $macro_grid]
 set column_bottom [snap_up $core_inset $macro_grid]
@@ -27,7 +28,7 @@ set index 0
 foreach inst $data_macros {
   set way [expr {$index / $macros_per_way}]
   set row [expr {$index % $macros_per_way}]
-  set y [snap [expr {$column_bottom + $row * $data_height}] $macro_grid]
+  set y [snap_up [expr {$column_bottom + $row * ($data_height + $macro_row_gap)}] $macro_grid]
   if {$way == 0} {
     place_macro -macro_name [$inst getName] -location "0 $y" -orientation MY
   } else {
@@ -35,15 +36,18 @@ foreach inst $data_macros {
   }
   incr index
 }
-set column_top [expr {$column_bottom + $macros_per_way * $data_height}]
+set column_top [expr {$y + $data_height}]
 
 # TAG MACROS
-# Each tag macro closes the north end of the channel against its own way's column.
+# Each tag macro closes the north end of the channel beside its own way's column. It stands off the column
+# by a gap, because the pins of the column's top macro behind it must still be reached from the channel.
 lassign [master_size $tag_macro] tag_width tag_height
 set tag_y [snap [expr {$column_top - $tag_height}] $macro_grid]
 lassign [macros_of $tag_macro] tag0 tag1
-place_macro -macro_name [$tag0 getName] -location "[snap_up $data_width $macro_grid] $tag_y" -orientation MY
-place_macro -macro_name [$tag1 getName] -location "[snap [expr {$way1_x - $tag_width}] $macro_grid] $tag_y" -orientation R0
+place_macro -macro_name [$tag0 getName] -location "[snap_up [expr {$data_width + $tag_gap}] $macro_grid] $tag_y" \
+  -orientation MY
+place_macro -macro_name [$tag1 getName] -location "[snap [expr {$way1_x - $tag_width - $tag_gap}] $macro_grid] $tag_y" \
+  -orientation R0
 foreach inst [concat $data_macros $tag0 $tag1] {
   $inst setPlacementStatus FIRM
 }

@@ -1,5 +1,6 @@
 set block_macros {fakeram7_64x256 fakeram7_64x21}
 set block_abstracts {}
+set block_views {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # ROUTING
@@ -24,6 +25,8 @@ set macros_per_way 3
 set channel_width 30.0
 set macro_grid 0.048
 set macro_halo 2.0
+set tag_gap 5.0
+set macro_row_gap 1.08
 
 # PINS
 set reader_ports {rd_*}
@@ -49,3 +52,33 @@ set tie_low TIELOx1_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree's long runs go, in place of the platform's average.
+# The slew aim is taken at the slow corner, so that the typical corner stays under the 60 ps clock-pin limit.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_aim 55
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set macro_leaf_buffer BUFx4_ASAP7_75t_L
+set macro_trunk_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_stage_least 60 ;# trunk and leaf of the macro branch, at least
+set macro_clock_advance 60
+
+# PORTS
+set port_buffer BUFx2_ASAP7_75t_R
+set constant_ports {scan_en test_mode}
+
+# TIMING REPAIR
+# The block keeps 6 ps of hold in hand, because hold inside a block reads 4 to 6 ps worse in flat timing
+# across the levels than in the block alone. Detailed routing waits for setup within 20 ps on global routes.
+set hold_margin 6
+set route_wns_floor -20
+
+# ROUTING AND FILL
+set route_iterations 64
+# Fillers come in every threshold flavour, since a gap takes the implant of its neighbours.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

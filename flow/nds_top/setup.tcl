@@ -1,5 +1,6 @@
 set block_macros {fakeram_256x128 fakeram7_256x32}
 set block_abstracts [list [file join [file dirname $out] nds_part nds_part.lef]]
+set block_views [list [file join [file dirname $out] nds_part nds_part_%s.lib]]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # ROUTING
@@ -61,3 +62,33 @@ set clock_port clk
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+# The partitions are sinks of the tree with their own insertion delay from their timing views. The line
+# cache macros are hung back on the tree like the partition's, with the same advance, which covers their hold.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew_aim 55
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set macro_leaf_buffer BUFx4_ASAP7_75t_L
+set macro_trunk_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_stage_least 60 ;# trunk and leaf of the macro branch, at least
+set macro_clock_advance 60
+# The partition's own registers sit about 250 ps behind its clock pin at the slow corner (its clock tree run).
+set block_clock_latency 250
+set block_clock_reach 60.0
+
+# PORTS
+set port_buffer BUFx2_ASAP7_75t_R
+set constant_ports {scan_en test_mode}
+
+# TIMING REPAIR
+set hold_margin 6
+set route_wns_floor -20
+
+# ROUTING AND FILL
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

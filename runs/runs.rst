@@ -1,0 +1,106 @@
+Runs
+====
+
+One line per run that decided something. Slack is in ps at the slow corner (setup) and the fast corner (hold,
+where a tree exists), from the flow's own reports unless the line names a sign-off run. Overflow is global
+routing's, DRC the detailed router's violations left, area the standard cells' without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - nds_part_open_tool_run
+     - placement (open tool)
+     - -69.1
+     - -15,300
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - nds_part_place_1
+     - placement
+     - +27.2
+     - 0
+     - -3.2 (ideal clocks)
+     - 0
+     - not routed
+     - 6,002.7
+   * - nds_part_place_2
+     - placement
+     - +38.5
+     - 0
+     - -3.4 (ideal clocks)
+     - 0
+     - not routed
+     - 5,841.6
+   * - nds_top_place_1
+     - placement
+     - +45.9
+     - 0
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - nds_part_cts_1 (trunk and leaves, kept)
+     - clock tree
+     - +14.2
+     - 0
+     - +6.1
+     - not routed
+     - not routed
+     - not read
+   * - nds_part_route_1 (macros abutting)
+     - detailed route, stopped
+     - +16.7 (global route)
+     - 0
+     - +8.4
+     - 0
+     - 176
+     - not read
+   * - nds_part_route_1 (tag gap)
+     - detailed route, stopped
+     - +15.0 (global route)
+     - 0
+     - +8.4
+     - 0
+     - 8
+     - not read
+   * - nds_part_route_1 (row gap)
+     - GDS and views
+     - +27.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,946.3
+   * - nds_part_final_1 (port buffers, scan enable repair)
+     - GDS and views; sign-off slack, electrical, clocks, routing, placement, macros, grid
+     - +11.9 (sign-off +13.8)
+     - 0
+     - +7.0 (sign-off +6.5)
+     - 0
+     - 0
+     - 5,982.4
+   * - nds_top_cts_1 (builder's balance)
+     - clock tree, stopped
+     - -544.0
+     - -57,418
+     - +5.6
+     - not routed
+     - not routed
+     - not read
+   * - nds_top_cts_1 (partition pins set)
+     - clock tree, stopped
+     - -129.3
+     - -3,794
+     - +5.7
+     - not routed
+     - not routed
+     - not read
