@@ -627,8 +627,8 @@ A write of CTRL reaches the reader ports at a fixed edge. Let R be the first ``l
 for the write. ``rdN_req_ready`` is sampled with the new setting from ``clk`` edge R+2 on. After ENABLE is cleared or INVALIDATE is
 written, a request can still be accepted at edge R+1 and at no later edge. After ENABLE is set, ``rdN_req_ready`` is sampled 1 from
 edge R+2 once the request buffer has room. The write takes effect in the lite domain at edge R-2, and the path to the port is one
-register in the core domain, the partition's input register and the ready flop. These edges follow from the RTL and have not been
-measured, and the bench runs check only that no request is accepted from edge R+7 on.
+register in the core domain, the partition's input register and the ready flop. The bench runs ``invalidate`` and ``csr`` check
+``rdN_req_ready`` and acceptance from edge R+2 on, after ENABLE is cleared or set and while an invalidate is held.
 
 Software changes the node base in this order:
 

@@ -280,6 +280,7 @@ module nds_tb;
   // AXI4-LITE MASTER
   longint lite_response_edge;        // edge at which the last write response was taken
   longint lite_accept_edge;          // edge at which the last write was accepted
+  longint lite_read_accept_edge;     // edge at which the last read was accepted
 
   initial begin
     lite_awvalid = 0;
@@ -384,8 +385,10 @@ module nds_tb;
     waited = 0;
     forever begin
       @(posedge lite_clock);
-      if (lite_arvalid && lite_arready === 1'b1)
+      if (lite_arvalid && lite_arready === 1'b1) begin
+        lite_read_accept_edge = cycle;
         break;
+      end
       if (++waited > 200) begin
         fail($sformatf("AXI4-Lite read of %h not accepted", address));
         @(negedge clk);
@@ -492,6 +495,7 @@ module nds_tb;
           if (data[1] && rst_n && !inv_pending) begin
             inv_pending = 1;
             inv_write_edge = lite_accept_edge;
+            inv_close_edge = lite_response_edge + 2;
             base_next_used = 0;
             clear_line_model();
           end
@@ -500,7 +504,6 @@ module nds_tb;
       STATUS: begin
         if (strobe[0] && data[2] && rst_n) begin
           status_error = 0;
-          capture_valid = 0;
           beat_capture_valid = 0;
         end
       end
@@ -528,10 +531,10 @@ module nds_tb;
       fail($sformatf("write of %h to %h answered BRESP %0d", data, address, resp));
     if (resp === 2'd0)
       model_write(address, data, strobe);
-    // The closed ports are checked from 8 edges after the edge that raised the write response.
+    // The ports are closed from the second edge after the one at which the write response was taken.
     if (closing && !forbid_accept) begin
       forbid_accept = 1;
-      forbid_from = lite_response_edge - 2 + 9;
+      forbid_from = lite_response_edge + 2;
     end
   endtask
 
@@ -610,12 +613,22 @@ module nds_tb;
     edges(24);
   endtask
 
+  // While STATUS reads INV_BUSY 1 the ports are closed, so no request may be accepted from the closing edge up to the
+  // edge that accepted the last such read.
   task automatic wait_invalidate();
     logic [31:0] status;
+    longint      busy_until;
+    busy_until = inv_close_edge - 1;
     for (int poll = 0; poll < 400; poll++) begin
       csr_read(STATUS, status);
-      if (!status[1]) begin
+      if (status[1])
+        busy_until = lite_read_accept_edge;
+      else begin
         settle();
+        foreach (accept_history[index])
+          if (accept_history[index] >= inv_close_edge && accept_history[index] <= busy_until)
+            fail($sformatf("request accepted at edge %0d while an invalidate was pending (ports closed from edge %0d)",
+                           accept_history[index], inv_close_edge));
         inv_pending = 0;
         base_active = base_next;
         return;
@@ -653,14 +666,13 @@ module nds_tb;
     csr_read(ERR_ID, id_word);
     if (status[2] !== status_error)
       fail($sformatf("%s: STATUS.ERROR %0d, expected %0d", where, status[2], status_error));
-    if (node_word[31] !== capture_valid)
-      fail($sformatf("%s: ERR_NODE.VALID %0d, expected %0d", where, node_word[31], capture_valid));
-    // When the error occurs is not fixed to the first bad beat or the end of its burst, so either capture is accepted.
-    if ((node_word[29:28] !== 2'(capture_kind) || node_word[25:0] !== capture_node || id_word[3:0] !== 4'(capture_id))
-        && (node_word[29:28] !== 2'(beat_capture_kind) || node_word[25:0] !== beat_capture_node
-            || id_word[3:0] !== 4'(beat_capture_id)))
-      fail($sformatf("%s: ERR_NODE %h ERR_ID %h, expected node %h kind %0d id %0d", where, node_word, id_word, capture_node,
-                     capture_kind, capture_id));
+    if (node_word[31] !== beat_capture_valid)
+      fail($sformatf("%s: ERR_NODE.VALID %0d, expected %0d", where, node_word[31], beat_capture_valid));
+    // The capture is made at the first bad beat, with the kind of that beat.
+    if (node_word[29:28] !== 2'(beat_capture_kind) || node_word[25:0] !== beat_capture_node
+        || id_word[3:0] !== 4'(beat_capture_id))
+      fail($sformatf("%s: ERR_NODE %h ERR_ID %h, expected node %h kind %0d id %0d", where, node_word, id_word,
+                     beat_capture_node, beat_capture_kind, beat_capture_id));
     if (node_word[30] !== 1'b0 || node_word[27:26] !== 2'b0 || id_word[31:4] !== '0)
       fail($sformatf("%s: unlisted bits of ERR_NODE %h or ERR_ID %h not 0", where, node_word, id_word));
   endtask
@@ -723,10 +735,6 @@ module nds_tb;
     clear_line_model();
     inv_pending = 0;
     status_error = 0;
-    capture_valid = 0;
-    capture_node = '0;
-    capture_kind = 0;
-    capture_id = 0;
     beat_capture_valid = 0;
     beat_capture_node = '0;
     beat_capture_kind = 0;
@@ -971,6 +979,33 @@ module nds_tb;
     drain();
   endtask
 
+  // A reader parked with no line whose own replay hits. A later read of its node takes a way while the earlier
+  // reader's replay waits behind a stream of new reads, so the earlier replay finds the node written. Its entry,
+  // freed by that hit, must not come back when the later reader's replay passes in the same set.
+  task automatic no_line_hit_round(input int port, input int first_readers, input int shift, input logic [5:0] set,
+                                   input logic [25:0] stream [$]);
+    logic [25:0] first;
+    logic [25:0] second;
+    logic [25:0] late;
+    longint      release_edge;
+    settle();
+    first = fresh_node(26'hFF, {18'd0, 2'd0, set});
+    second = fresh_node(26'hFF, {18'd0, 2'd1, set});
+    late = fresh_node(26'hFF, {18'd0, 2'd2, set});
+    release_edge = cycle + 60;
+    hold_node_until[int'(first)] = release_edge;
+    hold_node_until[int'(second)] = release_edge + 160;
+    for (int index = 0; index < first_readers; index++)
+      push_read(port, first, cycle + 4, 0, EXPECT_DATA);
+    for (int index = first_readers; index < 5; index++)
+      push_read(port, second, 0, 0, EXPECT_DATA);
+    push_read(port, late, 0, 0, EXPECT_DATA);
+    push_read(port, late, release_edge + shift, 0, EXPECT_DATA);
+    for (int index = 0; index < 60; index++)
+      push_read(port, stream[index % stream.size()], 0, 0, EXPECT_DATA);
+    drain();
+  endtask
+
   task automatic test_same_set();
     longint      misses;
     logic [25:0] cached [PORTS][$];
@@ -1034,6 +1069,19 @@ module nds_tb;
                        first_rsp_edge[port][int'(late[port])] - stream_end[port]));
     end
     check_counters("replay rule", misses, line_hits_before);
+
+    // Readers parked with no line behind five other entries, answered by their own replay's hit. The second node's
+    // burst is held back, so whole bursts go in any order.
+    begin
+      logic [25:0] stream [$];
+      r_order = R_ANY_ORDER;
+      for (int index = 0; index < 32; index++)
+        stream.push_back(cached[2][index]);
+      for (int shift = 12; shift <= 28; shift++)
+        no_line_hit_round(2, 3, shift, 6'(40 + shift % 24), stream);
+      r_order = R_IN_ORDER;
+    end
+    check_counters("no line, own hit");
   endtask
 
   // Random reads over a shared pool, so nodes merge, meet in sets and are evicted.
@@ -1194,6 +1242,144 @@ module nds_tb;
       drain();
     end
     check_counters("error with a reader parked without a line");
+
+    // Capture at the first bad beat: ERROR and ERR_NODE are loaded one edge after it is taken, with its kind, while
+    // CNT_AXI_ERRORS counts the burst at its last beat. Beat 1 is held back, and ERR_NODE is read around the bad beat.
+    csr_write(STATUS, 32'h4);
+    for (int round = 0; round < 30; round++) begin
+      longint      release_edge;
+      longint      target;
+      longint      after;
+      logic [31:0] word;
+      int          kind;
+      settle();
+      node = fresh_node('0, '0);
+      release_edge = cycle + 40;
+      release_edge += (release_edge + round / 3) % 2;
+      hold_node_until[int'(node)] = release_edge;
+      hold_beat1_until[int'(node)] = release_edge + 50;
+      target = release_edge;
+      case (round % 3)
+        0: begin
+          error_plan_code[int'(node)] = 2;
+          error_plan_beat[int'(node)] = 0;
+          kind = 1;
+        end
+        1: begin
+          error_plan_code[int'(node)] = 3;
+          error_plan_code_beat1[int'(node)] = 2;
+          error_plan_beat[int'(node)] = 2;
+          kind = 2;
+        end
+        default: begin
+          error_plan_code[int'(node)] = 3;
+          error_plan_beat[int'(node)] = 1;
+          kind = 2;
+          target = release_edge + 50;
+        end
+      endcase
+      push_read(round % PORTS, node, 0, 0, EXPECT_ERROR);
+      // The reads start at a different edge in every round, so one of them is accepted two edges after the bad beat.
+      while (cycle < target - 16 + round / 3)
+        edges(1);
+      while (cycle < target + 24) begin
+        csr_read(ERR_NODE, word);
+        if (!bad_beat_edge.exists(int'(node))) begin
+          if (word[31] !== 1'b0)
+            fail($sformatf("capture round %0d: ERR_NODE %h read before the bad beat", round, word));
+        end else begin
+          after = lite_read_accept_edge - bad_beat_edge[int'(node)];
+          if (after >= 2 && word !== {1'b1, 1'b0, 2'(kind), 2'b00, node})
+            fail($sformatf("capture round %0d: ERR_NODE %h read %0d edges after the bad beat, expected node %h kind %0d", round,
+                           word, after, node, kind));
+          if (after >= 2 && after < capture_first_read)
+            capture_first_read = after;
+        end
+      end
+      if (round % 3 != 2) begin
+        if (beat0_edge.exists(int'(node)) && burst_history[burst_history.size() - 1].done_edge < 0)
+          csr_expect(CNT_AXI_ERRORS, 32'(count_axi_error), "with beat 1 of an error burst still held");
+        else
+          fail($sformatf("capture round %0d: beat 1 not held back", round));
+      end
+      drain();
+      check_capture($sformatf("capture round %0d", round));
+      csr_write(STATUS, 32'h4);
+    end
+    $display("CAPTURE earliest ERR_NODE read after the bad beat: %0d edges", capture_first_read);
+
+    // A read parking in the cycle of an error fill of its node. The node's first reader holds the decoding line, and a
+    // second read on the same port is offered at every edge around the error block. Each read gets the error, or misses
+    // after the fill and gets the data of a new burst, and once one offset misses no later offset gets the error.
+    begin
+      bit missed;
+      int errors_before;
+      missed = 0;
+      for (int offset = 0; offset <= 16; offset++) begin
+        longint release_edge;
+        bit     second_error;
+        settle();
+        node = fresh_node('0, '0);
+        release_edge = cycle + 50;
+        hold_node_until[int'(node)] = release_edge;
+        error_plan_code[int'(node)] = 2 + (offset & 1);
+        error_plan_beat[int'(node)] = 0;
+        push_read(offset % PORTS, node, cycle + 4, 0, EXPECT_ERROR);
+        push_read(offset % PORTS, node, release_edge + offset, 0, EXPECT_ANY);
+        errors_before = int'(count_rsp_error);
+        drain();
+        second_error = count_rsp_error - errors_before == 2;
+        if (ar_of_node[int'(node)] != (second_error ? 1 : 2))
+          fail($sformatf("error fill race offset %0d: %0d AXI reads of node %h after the second read got %s", offset,
+                         ar_of_node[int'(node)], node, second_error ? "the error" : "data"));
+        if (second_error && missed)
+          fail($sformatf("error fill race offset %0d: error after an earlier offset missed", offset));
+        if (!second_error)
+          missed = 1;
+        if (offset == 0 && !second_error)
+          fail("error fill race: a read parked well before the error block missed");
+      end
+      if (!missed)
+        fail("error fill race: no read came after the error fill");
+    end
+    check_counters("error fill race");
+    csr_write(STATUS, 32'h4);
+
+    // Error block against a miss of another partition whose first lookup meets the tag write of the burst just ahead.
+    // The miss either merges before the block starts, and its reader gets the error, or waits until the entry closes
+    // and reads memory again. AR is held off meanwhile, so a second burst after the reader was answered shows. Earlier
+    // bursts, done before the two, move the error burst to another tracker entry.
+    for (int fillers = 0; fillers <= 4; fillers += 4) begin
+      for (int delay = 2; delay <= 5; delay++) begin
+        for (int offset = -8; offset <= 4; offset++) begin
+          logic [25:0] ahead;
+          longint      release_edge;
+          settle();
+          release_edge = cycle + 60;
+          for (int index = 0; index < fillers; index++) begin
+            ahead = fresh_node('0, '0);
+            hold_node_until[int'(ahead)] = release_edge - 30;
+            push_read(1, ahead, cycle + 4, 0, EXPECT_DATA);
+          end
+          ahead = fresh_node('0, '0);
+          node = fresh_node(26'hFF, 26'(ahead[7:0] + 8'd1));
+          hold_node_until[int'(ahead)] = release_edge;
+          hold_node_until[int'(node)] = release_edge + delay;
+          error_plan_code[int'(node)] = 2 + (offset & 1);
+          error_plan_beat[int'(node)] = (delay & 1) * 2;
+          push_read(1, ahead, cycle + 4, 0, EXPECT_DATA);
+          push_read(0, node, cycle + 20, 0, EXPECT_ERROR);
+          push_read(2 + (delay & 1), node, release_edge + offset, 0, EXPECT_ANY);
+          while (cycle < release_edge)
+            edges(1);
+          ar_hold = 1;
+          edges(60);
+          ar_hold = 0;
+          drain();
+        end
+      end
+    end
+    check_counters("error against a delayed lookup");
 
     // Errors in random traffic with interleaved beats
     csr_write(STATUS, 32'h4);
@@ -1516,6 +1702,87 @@ module nds_tb;
     end
     check_counters("invalidate sweep");
 
+    // Idle race. Requests on every port are offered from a few edges before the invalidate write takes effect to a
+    // few edges after the ports close, each for an uncached node, and the invalidate brings a new base. A request
+    // accepted up to edge R+1 is answered before the invalidate completes and reads the old base. A later one is held
+    // until the invalidate completes and reads the new base. None is lost.
+    begin
+      longint      start;
+      longint      lead;
+      longint      response_edge;
+      longint      done_edge;
+      logic [47:0] old_base;
+      logic [47:0] new_base;
+      logic [25:0] raced [PORTS];
+      logic [31:0] status;
+      lead = -1;
+      for (int round = -1; round < 3; round++) begin
+        drain();
+        old_base = base_active;
+        new_base = random_base();
+        set_base(new_base);
+        @(posedge lite_clock);
+        settle();
+        start = cycle;
+        if (round >= 0) begin
+          for (int index = 0; index < PORTS; index++) begin
+            raced[index] = fresh_node('0, '0);
+            // Offered from edge R-5 to edge R+6 over the rounds.
+            push_read(index, raced[index], start + lead - 6 + 4 * round + index, 0, EXPECT_DATA);
+          end
+        end
+        invalidate_start();
+        response_edge = lite_response_edge;
+        if (round < 0)
+          lead = response_edge - start;
+        else if (response_edge - start != lead)
+          fail($sformatf("idle race round %0d: write response %0d edges after the start, %0d in the first round", round,
+                         response_edge - start, lead));
+        done_edge = -1;
+        for (int poll = 0; poll < 400 && done_edge < 0; poll++) begin
+          csr_read(STATUS, status);
+          if (!status[1])
+            done_edge = lite_read_accept_edge;
+        end
+        wait_invalidate();
+        drain();
+        if (round < 0)
+          continue;
+        for (int index = 0; index < PORTS; index++) begin
+          longint accepted_at;
+          logic [47:0] address;
+          accepted_at = last_accept_of_node[int'(raced[index])];
+          $display("IDLE RACE round %0d port %0d: offered from edge R %0d, accepted at edge R %0d", round, index,
+                   lead - 5 + 4 * round + index - (response_edge - start), accepted_at - response_edge);
+          address = (accepted_at <= response_edge + 1 ? old_base : new_base) + {16'd0, 6'd0, raced[index], 6'd0};
+          if (!ar_address.exists(int'(raced[index])))
+            fail($sformatf("idle race round %0d port %0d: no AXI read of node %h", round, index, raced[index]));
+          else if (ar_address[int'(raced[index])] !== address)
+            fail($sformatf("idle race round %0d port %0d: node %h accepted %0d edges after the write response read at %h, expected %h",
+                           round, index, raced[index], accepted_at - response_edge, ar_address[int'(raced[index])], address));
+          if (accepted_at <= response_edge + 1 && first_rsp_edge[index][int'(raced[index])] >= done_edge)
+            fail($sformatf("idle race round %0d port %0d: node %h accepted before the ports closed was answered at edge %0d, after the invalidate completed (STATUS read at edge %0d)",
+                           round, index, raced[index], first_rsp_edge[index][int'(raced[index])], done_edge));
+        end
+      end
+    end
+    check_counters("idle race");
+
+    // With nothing in flight, a CTRL write closes or opens every port at the second edge after its write response.
+    for (int round = 0; round < 4; round++) begin
+      drain();
+      csr_write(CTRL, {31'd0, round[0]});
+      while (cycle < lite_response_edge + 1)
+        edges(1);
+      if (cycle != lite_response_edge + 1)
+        fail("ENABLE write: the sequencer missed the edge before the ports change");
+      for (int index = 0; index < PORTS; index++)
+        if (req_ready[index] !== round[0])
+          fail($sformatf("port %0d: req_ready %b at the second edge after the write of ENABLE %0d", index, req_ready[index],
+                         round[0]));
+    end
+    csr_write(CTRL, 32'h1);
+
     // Ports stay closed while an invalidate waits on a held burst.
     settle();
     node = fresh_node('0, '0);
@@ -1524,7 +1791,7 @@ module nds_tb;
     edges(40);
     invalidate_start();
     closed_manual = 1;
-    closed_from = lite_response_edge - 2 + 9;
+    closed_from = lite_response_edge + 2;
     csr_read(STATUS, data);
     if (!data[1])
       fail("STATUS.INV_BUSY not 1 after the invalidate write response");
@@ -1891,6 +2158,7 @@ module nds_tb;
     lite_read_tickets = 0;
     lite_response_edge = 0;
     lite_accept_edge = 0;
+    lite_read_accept_edge = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))

@@ -79,17 +79,8 @@ module nds_tb_mem (
     third_pending = 0;
   endfunction
 
-  function automatic void capture_error(logic [25:0] node, int kind, int id);
-    if (!capture_valid) begin
-      status_error = 1;
-      capture_valid = 1;
-      capture_node = node;
-      capture_kind = kind;
-      capture_id = id;
-    end
-  endfunction
-
   function automatic void capture_beat(logic [25:0] node, int kind, int id);
+    status_error = 1;
     if (!beat_capture_valid) begin
       beat_capture_valid = 1;
       beat_capture_node = node;
@@ -157,11 +148,15 @@ module nds_tb_mem (
         burst_code[arid][0] = error_plan_code[int'(node)];
       if (error_plan_beat[int'(node)] != 0)
         burst_code[arid][1] = error_plan_code[int'(node)];
+      if (error_plan_beat[int'(node)] == 2 && error_plan_code_beat1.exists(int'(node)))
+        burst_code[arid][1] = error_plan_code_beat1[int'(node)];
       error_plan_code.delete(int'(node));
       error_plan_beat.delete(int'(node));
+      error_plan_code_beat1.delete(int'(node));
     end
+    ar_address[int'(node)] = araddr;
     burst_record[arid] = burst_history.size();
-    burst_history.push_back('{node: node, ar_edge: cycle, done_edge: -1, error: 0});
+    burst_history.push_back('{node: node, ar_edge: cycle, done_edge: -1, error: 0, back_to_back: 0});
     count_ar++;
     if (ar_of_node.exists(int'(node)))
       ar_of_node[int'(node)]++;
@@ -183,7 +178,6 @@ module nds_tb_mem (
     r_accepted++;
     if (offer_stray) begin
       count_stray++;
-      capture_error('0, 3, id);
       capture_beat('0, 3, id);
       return;
     end
@@ -192,10 +186,14 @@ module nds_tb_mem (
       burst_beat0_edge[id] = cycle;
       beat0_edge[int'(node)] = cycle;
       beat0_back_to_back[int'(node)] = 0;
-    end else if (burst_beat0_edge[id] == cycle - 1)
+    end else if (burst_beat0_edge[id] == cycle - 1) begin
       beat0_back_to_back[int'(node)] = 1;
-    if (burst_code[id][offer_beat] >= 2 && (offer_beat == 0 || burst_code[id][0] < 2))
+      burst_history[burst_record[id]].back_to_back = 1;
+    end
+    if (burst_code[id][offer_beat] >= 2 && (offer_beat == 0 || burst_code[id][0] < 2)) begin
+      bad_beat_edge[int'(node)] = cycle;
       capture_beat(node, burst_code[id][offer_beat] - 1, id);
+    end
     burst_beats[id]++;
     if (burst_beats[id] < 2) begin
       bursts_half++;
@@ -205,10 +203,9 @@ module nds_tb_mem (
     bad = burst_code[id][0] >= 2 || burst_code[id][1] >= 2;
     burst_history[burst_record[id]].done_edge = cycle;
     burst_history[burst_record[id]].error = bad;
-    if (bad) begin
+    if (bad)
       count_axi_error++;
-      capture_error(node, (burst_code[id][0] >= 2 ? burst_code[id][0] : burst_code[id][1]) - 1, id);
-    end else if (!inv_pending) begin
+    else if (!inv_pending) begin
       line_valid[node[7:0]] = 1;
       line_node[node[7:0]] = node;
     end
@@ -227,6 +224,8 @@ module nds_tb_mem (
     if (cycle < burst_ar_edge[id] + longint'(r_latency))
       return 0;
     if (hold_node_until.exists(int'(burst_node[id])) && cycle < hold_node_until[int'(burst_node[id])])
+      return 0;
+    if (burst_beats[id] == 1 && hold_beat1_until.exists(int'(burst_node[id])) && cycle < hold_beat1_until[int'(burst_node[id])])
       return 0;
     return 1;
   endfunction

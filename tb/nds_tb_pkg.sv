@@ -35,6 +35,7 @@ package nds_tb_pkg;
     longint      ar_edge;
     longint      done_edge;          // -1 until both beats arrived
     bit          error;
+    bit          back_to_back;       // beat 1 taken at the edge after beat 0
   } burst_record_t;
 
   typedef struct {
@@ -77,6 +78,8 @@ package nds_tb_pkg;
   // Fill-to-wake limit and the fill bus's block spacing, both set by the unpacker's children per cycle.
   localparam int WAKE_LIMIT = (nds_pkg::CHILDREN_PER_CYCLE == 2) ? 12 : 11;
   localparam int BLOCK_SPACING = (nds_pkg::CHILDREN_PER_CYCLE == 2) ? 3 : 2;
+  // Edges after its last beat within which the block of a split burst, an error block included, starts on the fill bus.
+  localparam int SPLIT_BLOCK_WAIT = 196;
 
   bit     wake_measure;
   int     wake_max;
@@ -86,6 +89,8 @@ package nds_tb_pkg;
   longint last_accept_of_node [int];   // node -> last acceptance edge on any port
   bit     closed_manual;             // acceptances at or after closed_from fail while set
   longint closed_from;
+  longint accept_history [$];        // edges of recent acceptances on any port
+  longint inv_close_edge;            // first edge at which the ports are closed for the pending invalidate
   longint last_rsp_edge [PORTS][int];   // node -> edge of its last response on the port
   longint first_rsp_edge [PORTS][int];
   int     hit_latency_limit_check;   // 1: every response must come within 5 edges
@@ -102,6 +107,8 @@ package nds_tb_pkg;
   longint hold_node_until [int];     // node -> no beat of its burst before this edge
   int     error_plan_code [int];     // node -> RRESP of the next burst's bad beat
   int     error_plan_beat [int];     // node -> beat that carries it (0, 1, or 2 for both)
+  int     error_plan_code_beat1 [int];   // node -> RRESP of beat 1 when both beats are bad and the codes differ
+  longint hold_beat1_until [int];    // node -> beat 1 of its burst not before this edge
   int     stray_requests;            // beats to send with an ID that has no burst in flight
   bit     third_beat_request;        // send a third beat right after the next burst ends
 
@@ -114,6 +121,8 @@ package nds_tb_pkg;
   int     bursts_half;               // bursts with beat 0 taken and beat 1 not
   int     ar_of_node [int];          // node -> AR transfers in this run
   longint beat0_edge [int];          // node -> edge that accepted beat 0 of its last burst
+  longint bad_beat_edge [int];       // node -> edge that accepted the first bad beat of its last error burst
+  logic [47:0] ar_address [int];     // node -> ARADDR of its last burst
   bit     beat0_back_to_back [int];
   burst_record_t burst_history [$];
   longint r_accept_first;
@@ -121,17 +130,13 @@ package nds_tb_pkg;
   longint r_accepted;
   longint r_stalled;                 // edges with a beat offered and RREADY low
 
-  // EXPECTED ERROR CAPTURE
-  bit          capture_valid;
-  logic [25:0] capture_node;
-  int          capture_kind;
-  int          capture_id;
+  // EXPECTED ERROR CAPTURE, TAKEN AT THE FIRST BAD BEAT
   bit          status_error;
-  // The same capture taken at the first bad beat rather than at the end of the burst
   bit          beat_capture_valid;
   logic [25:0] beat_capture_node;
   int          beat_capture_kind;
   int          beat_capture_id;
+  longint      capture_first_read;   // fewest edges between a bad beat and an ERR_NODE read that saw it
 
   // LINE CACHE, BASE AND CSR MODEL
   bit          line_valid [256];
@@ -215,25 +220,30 @@ package nds_tb_pkg;
     return '0;
   endfunction
 
-  // An error response is explained by an error burst of the node whose block could still reach the reader's partition:
-  // its next burst starts only after that block has left on the fill bus, and the fill bus sends a block within 64 edges.
+  // An error response is explained by an error burst of the node whose block could still reach the reader. A miss merges
+  // into the burst's entry only until its block starts on the fill bus: at once for a burst taken back to back, within
+  // SPLIT_BLOCK_WAIT edges of the last beat for a split one, and in any case before the node's next burst starts. A read
+  // accepted up to the fill-to-wake limit after that start can still park on its partition's decoding line and be woken
+  // with the error.
   function automatic bit error_explained(logic [25:0] node, longint accepted_at, longint responded_at);
-    longint next_ar;
+    longint block_start;
     longint window_end;
     foreach (burst_history[index]) begin
       if (burst_history[index].node != node || !burst_history[index].error || burst_history[index].done_edge < 0)
         continue;
       if (burst_history[index].done_edge > responded_at)
         continue;
-      next_ar = burst_history[index].done_edge + 64;
+      block_start = burst_history[index].done_edge;
+      if (!burst_history[index].back_to_back)
+        block_start += SPLIT_BLOCK_WAIT;
       for (int later = index + 1; later < burst_history.size(); later++) begin
         if (burst_history[later].node == node) begin
-          if (burst_history[later].ar_edge < next_ar)
-            next_ar = burst_history[later].ar_edge;
+          if (burst_history[later].ar_edge < block_start)
+            block_start = burst_history[later].ar_edge;
           break;
         end
       end
-      window_end = next_ar + 16;
+      window_end = block_start + 1 + WAKE_LIMIT;
       if (accepted_at < window_end)
         return 1;
     end
@@ -283,6 +293,8 @@ package nds_tb_pkg;
     forbid_from = 0;
     closed_manual = 0;
     closed_from = 0;
+    accept_history.delete();
+    inv_close_edge = 0;
     count_reads = 0;
     count_rsp_data = 0;
     count_rsp_error = 0;
@@ -314,11 +326,8 @@ package nds_tb_pkg;
     r_accept_last = 0;
     r_accepted = 0;
     r_stalled = 0;
-    capture_valid = 0;
-    capture_node = '0;
-    capture_kind = 0;
-    capture_id = 0;
     status_error = 0;
+    capture_first_read = 1000;
     beat_capture_valid = 0;
     beat_capture_node = '0;
     beat_capture_kind = 0;

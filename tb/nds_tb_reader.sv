@@ -149,6 +149,12 @@ module nds_tb_reader #(
       if ($isunknown(req_ready) || $isunknown(rsp_valid))
         fail($sformatf("port %0d: unknown req_ready or rsp_valid", PORT));
 
+      // CLOSED PORT
+      if (forbid_accept && cycle >= forbid_from && req_ready === 1'b1)
+        fail($sformatf("port %0d: req_ready 1 with CTRL.ENABLE 0", PORT));
+      if (closed_manual && cycle >= closed_from && req_ready === 1'b1)
+        fail($sformatf("port %0d: req_ready 1 while an invalidate is pending", PORT));
+
       // REQUEST ACCEPTED
       if (req_valid && req_ready) begin
         if (forbid_accept && cycle >= forbid_from)
@@ -156,6 +162,9 @@ module nds_tb_reader #(
         if (closed_manual && cycle >= closed_from)
           fail($sformatf("port %0d: request accepted while an invalidate is pending", PORT));
         last_accept_of_node[int'(req_node)] = cycle;
+        accept_history.push_back(cycle);
+        if (accept_history.size() > 512)
+          void'(accept_history.pop_front());
         tag_busy[req_tag] = 1;
         tag_node[req_tag] = req_node;
         tag_edge[req_tag] = cycle;
