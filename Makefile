@@ -74,6 +74,13 @@ signoff-early: $(EARLY_PART) $(EARLY_TOP)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
 
+# README PICTURE
+# The routed partition with its signal wires, small enough for the README.
+doc/images/nds_part_routed.png: $(FLOW_OUT)/nds_part/final.def flow/common/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=nds_part FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=0.35 FLOW_WIRES=1 \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(FLOW_OUT)/nds_part/readme_picture.log 2>&1
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a target of its own; the runner keeps going after a failure.
 CI_STEPS = model-test signoff-ci synth flow-place-part $(FLOW_CI) equiv-place signoff-early

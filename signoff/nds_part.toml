@@ -1,10 +1,14 @@
 include = "signoff/nds_part.limits.toml"
 design = "designs/nds_part.json"
 
+# The layout folder; a trial layout elsewhere is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/syn/nds_part/synth.v"
-def = "build/flow/nds_part/final.def"
-gds = "build/flow/nds_part/final.gds"
+def = "$flow/nds_part/final.def"
+gds = "$flow/nds_part/final.gds"
 
 [[mode]]
 name = "func"

@@ -14,6 +14,11 @@ foreach abstract $block_abstracts {
 }
 read_def $::env(FLOW_DEF)
 
-# Cells and macros only: the rails and straps would cover them.
-save_image -resolution $::env(FLOW_RESOLUTION) -display_option {Layers/* false} \
+# Cells and macros only, or with the signal wires of a routed block: the rails and straps would cover them.
+if {[info exists ::env(FLOW_WIRES)] && $::env(FLOW_WIRES)} {
+  set layers {Nets/Signal true}
+} else {
+  set layers {Layers/* false}
+}
+save_image -resolution $::env(FLOW_RESOLUTION) -display_option $layers \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_IMAGE)
