@@ -601,6 +601,12 @@ module nds_tb;
     endcase
   endfunction
 
+  // A request taken from the queue and offered, but not yet accepted, is neither queued nor outstanding.
+  function automatic bit g_reader_offering();
+    return g_reader[0].u_reader.offer_valid || g_reader[1].u_reader.offer_valid || g_reader[2].u_reader.offer_valid
+           || g_reader[3].u_reader.offer_valid;
+  endfunction
+
   task automatic drain(input int limit = 20000, input string where = "drain");
     int waited;
     settle();
@@ -611,6 +617,20 @@ module nds_tb;
         report_hang(where);
     end
     edges(24);
+  endtask
+
+  // Drain for sequences whose next step needs every response of this one. A port that is open takes an offered
+  // request within a few edges, and drain alone can return while a request is offered but not yet accepted.
+  task automatic drain_offered(input string where);
+    int waited;
+    settle();
+    waited = 0;
+    while (g_reader_offering()) begin
+      @(negedge clk);
+      if (++waited > 2000)
+        report_hang(where);
+    end
+    drain(20000, where);
   endtask
 
   // While STATUS reads INV_BUSY 1 the ports are closed, so no request may be accepted from the closing edge up to the
@@ -882,6 +902,52 @@ module nds_tb;
     if (count_ar != 8 * 16)
       fail($sformatf("%0d AXI reads for %0d nodes", count_ar, 8 * 16));
     check_counters("fill stream", 8 * 16 * PORTS, 0);
+    decode_sweep(8 * 16 * PORTS);
+  endtask
+
+  // Every vector block through every partition. The four ports read the same node in the same order, so one burst
+  // usually serves all four, at the fill bus's rate. A line already given out keeps its node, and an invalidate first
+  // makes every read a miss in every partition.
+  task automatic decode_sweep(input longint misses_before);
+    logic [25:0] sweep [VECTORS];
+    bit          found [VECTORS];
+    int          missing;
+    int          line;
+    logic [25:0] node;
+    missing = VECTORS;
+    for (line = 0; line < VECTORS; line++)
+      found[line] = 0;
+    foreach (block_owner[owned]) begin
+      sweep[owned] = 26'(block_owner[owned]);
+      found[owned] = 1;
+      missing--;
+    end
+    for (int attempt = 0; attempt < 400000 && missing > 0; attempt++) begin
+      node = 26'(rng_step(sequence_rng));
+      line = node_line(node);
+      if (!found[line] && node_free(node)) begin
+        node_take(node);
+        sweep[line] = node;
+        found[line] = 1;
+        missing--;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("decode sweep: no node found for %0d vector lines", missing));
+      return;
+    end
+    invalidate();
+    r_order = R_IN_ORDER;
+    r_latency = 2;
+    settle();
+    for (line = 0; line < VECTORS; line++)
+      for (int port = 0; port < PORTS; port++)
+        push_read(port, sweep[line], 0, 0, EXPECT_DATA);
+    drain(30000, "decode sweep");
+    drain_offered("decode sweep");
+    if (count_rsp_data < longint'(VECTORS * PORTS))
+      fail($sformatf("decode sweep: %0d data responses, expected at least %0d", count_rsp_data, VECTORS * PORTS));
+    check_counters("decode sweep", misses_before + VECTORS * PORTS);
   endtask
 
   // TEST: MERGED MISSES
@@ -1082,6 +1148,112 @@ module nds_tb;
       r_order = R_IN_ORDER;
     end
     check_counters("no line, own hit");
+    lru_order();
+    held_line();
+  endtask
+
+  // LRU order in one partition set. A is read and hits, so the other way is next. B's miss takes that way and makes
+  // it the most recent, and its error fill leaves it invalid. C's miss then takes A's way, the LRU one, although the
+  // other way is invalid, so a read of A misses again and is served from the line cache.
+  task automatic lru_order();
+    logic [25:0] a [PORTS];
+    logic [25:0] b [PORTS];
+    logic [25:0] c [PORTS];
+    logic [31:0] misses_before;
+    logic [31:0] line_hits_before;
+    logic [31:0] hits_before;
+    logic [31:0] value;
+    r_order = R_IN_ORDER;
+    r_latency = 3;
+    csr_write(STATUS, 32'h4);
+    csr_read(CNT_MISSES, misses_before);
+    csr_read(CNT_LINE_HITS, line_hits_before);
+    for (int port = 0; port < PORTS; port++) begin
+      a[port] = fresh_node(26'hFF, 26'(8 + port));
+      b[port] = fresh_node(26'hFF, 26'(8 + port + 64));
+      c[port] = fresh_node(26'hFF, 26'(8 + port + 128));
+      error_plan_code[int'(b[port])] = 2;
+      error_plan_beat[int'(b[port])] = 0;
+    end
+    settle();
+    for (int port = 0; port < PORTS; port++) begin
+      push_read(port, a[port], 0, 0, EXPECT_DATA);
+      push_read(port, a[port], cycle + 60, 0, EXPECT_DATA);
+    end
+    drain_offered("same set order");
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, b[port], 0, 0, EXPECT_ERROR);
+    drain_offered("same set order");
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, c[port], 0, 0, EXPECT_DATA);
+    drain_offered("same set order");
+    csr_read(CNT_HITS, hits_before);
+    settle();
+    for (int port = 0; port < PORTS; port++) begin
+      push_read(port, c[port], 0, 0, EXPECT_DATA);
+      push_read(port, a[port], cycle + 20, 0, EXPECT_DATA);
+    end
+    drain_offered("same set order");
+    csr_expect(CNT_MISSES, misses_before + 32'(4 * PORTS), "LRU order: A, B, C and A again miss in every partition");
+    csr_expect(CNT_LINE_HITS, line_hits_before + 32'(PORTS), "LRU order: the second read of A hits the line cache");
+    csr_read(CNT_HITS, value);
+    if (value != hits_before + 32'(2 * PORTS))
+      fail($sformatf("LRU order: %0d partition hits for C and A, expected %0d", value - hits_before, 2 * PORTS));
+    check_counters("LRU order");
+    csr_write(STATUS, 32'h4);
+  endtask
+
+  // Held line with the pending table full. Fifteen readers park on bursts held back, in other sets, and X parks last,
+  // in Z's set and in the way that Z does not hold. Four bursts are released, and a stream of hits on Z starts. X's fill
+  // arrives during the stream, so X is woken but its replay waits behind the new reads, and every hit on Z makes X's way
+  // the LRU one. Y, in the same set, then misses and must take Z's way, because X's way is held.
+  task automatic held_line();
+    logic [25:0] z;
+    logic [25:0] x;
+    logic [25:0] y;
+    logic [25:0] parked [15];
+    longint      start;
+    logic [31:0] misses_before;
+    logic [31:0] line_hits_before;
+    r_order = R_ANY_ORDER;
+    r_latency = 3;
+    settle();
+    z = fresh_node(26'hFF, 26'd20);
+    x = fresh_node(26'hFF, 26'd84);
+    y = fresh_node(26'hFF, 26'd148);
+    for (int index = 0; index < 15; index++)
+      parked[index] = fresh_node(26'hFF, 26'(192 + 21 + index));
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, z, 0, 0, EXPECT_DATA);
+    drain_offered("same set order");
+    csr_read(CNT_MISSES, misses_before);
+    csr_read(CNT_LINE_HITS, line_hits_before);
+    settle();
+    start = cycle;
+    for (int index = 0; index < 15; index++)
+      hold_node_until[int'(parked[index])] = start + (index < 4 ? 60 : 400);
+    hold_node_until[int'(x)] = start + 100;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 15; index++)
+        push_read(port, parked[index], 0, 0, EXPECT_DATA);
+      push_read(port, x, 0, 0, EXPECT_DATA);
+      for (int index = 0; index < 120; index++)
+        push_read(port, z, 0, 0, EXPECT_DATA);
+      push_read(port, y, 0, 0, EXPECT_DATA);
+    end
+    drain_offered("same set order");
+    for (int port = 0; port < PORTS; port++) begin
+      if (!first_rsp_edge[port].exists(int'(x)) || first_rsp_edge[port][int'(x)] < start + 110)
+        fail($sformatf("held line: port %0d answered X before its fill could arrive", port));
+      else if (!last_rsp_edge[port].exists(int'(z)) || first_rsp_edge[port][int'(x)] < last_rsp_edge[port][int'(z)])
+        fail($sformatf("held line: port %0d returned X before the stream of hits on Z ended", port));
+    end
+    csr_expect(CNT_MISSES, misses_before + 32'(17 * PORTS), "held line: only the first lookups of the parked nodes, X and Y miss");
+    csr_expect(CNT_LINE_HITS, line_hits_before, "held line: X is not read again");
+    check_counters("held line");
+    r_order = R_IN_ORDER;
   endtask
 
   // Random reads over a shared pool, so nodes merge, meet in sets and are evicted.
@@ -1380,6 +1552,36 @@ module nds_tb;
       end
     end
     check_counters("error against a delayed lookup");
+
+    // Sixteen readers parked in every partition, each on its own error burst, so every pending entry is woken with the
+    // error and must return it. The bursts are held until all sixteen have parked, and the four ports share the nodes,
+    // so the sixteen bursts fit the tracker.
+    begin
+      logic [25:0] parked [16];
+      longint      release_edge;
+      int          errors_before;
+      settle();
+      release_edge = cycle + 100;
+      for (int index = 0; index < 16; index++) begin
+        parked[index] = fresh_node(26'hFF, 26'(index));
+        hold_node_until[int'(parked[index])] = release_edge + 3 * index;
+        error_plan_code[int'(parked[index])] = 2 + (index & 1);
+        error_plan_beat[int'(parked[index])] = index % 3;
+      end
+      for (int port = 0; port < PORTS; port++)
+        for (int index = 0; index < 16; index++)
+          push_read(port, parked[index], 0, 0, EXPECT_ERROR);
+      errors_before = int'(count_rsp_error);
+      drain_offered("sixteen error entries");
+      if (count_rsp_error - errors_before != 16 * PORTS)
+        fail($sformatf("sixteen error entries per partition: %0d error responses, expected %0d", count_rsp_error - errors_before,
+                       16 * PORTS));
+      for (int index = 0; index < 16; index++)
+        if (ar_of_node[int'(parked[index])] != 1)
+          fail($sformatf("sixteen error entries: %0d AXI reads of node %h, expected 1", ar_of_node[int'(parked[index])],
+                         parked[index]));
+      check_counters("sixteen error entries");
+    end
 
     // Errors in random traffic with interleaved beats
     csr_write(STATUS, 32'h4);
