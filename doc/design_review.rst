@@ -171,7 +171,9 @@ models, whose runs of the design end with "No error found" (section Run results)
      - An error fill frees its decoding-table entry in the same cycle as it clears the decoding flag. A reader parking on that line in
        that cycle is woken with the error.
      - Pipeline model, passes, and its variant ``pipeline_error_entry`` fails as expected. Bench run ``axi_error`` reads every failed
-       node again and passes on commit cb7b0e1. A read parking in the cycle of the error fill is not swept at the ports yet.
+       node again and passes on commit cb7b0e1. Since commit a8239ea it also sweeps a read at 17 offsets around the error fill, each
+       answered with the error and no second burst or with data after exactly one more burst; no probe confirmed that one offset
+       parks in the very cycle of the fill. The pipeline model's variant ``pipeline_late_wake`` fails as expected.
    * - 21
      - ``clk_lite_en`` was described only as the phase of the 530 MHz clock. Driven one cycle off, it puts ``lite_clk`` on the odd
        ``clk`` edges, between the boundary clock's edges. The AXI4-Lite paths at the ports then have 3 ps of the cycle instead of 946 ps.
@@ -187,7 +189,9 @@ models, whose runs of the design end with "No error found" (section Run results)
      - A line with readers woken on it, ready or with their replay in B or C, cannot be allocated. A reader parks with no line when
        both ways are decoding or held, and a replay that responds wakes the readers parked with no line in its set.
      - Bench runs ``same_set`` and ``full`` exercise readers parked with no line (three nodes per set) and pass on commit cb7b0e1. The
-       seven-node case is not a bench run yet, and the pipeline model's runs predate the rule.
+       seven-node case is not a bench run yet. The pipeline model holds the rule since commit 5688b7b and passes; its variant
+       ``pipeline_livelock`` (the plan without the rule, fixed-timing top) shows the livelock, and ``pipeline_release_wake`` shows the
+       deadlock that holding lines without the wake on a responding replay would cause.
    * - 23
      - ``ctl_idle`` could rise while the reader port's ready flop was still high for one cycle after the hold, so a request slipped in
        after the partition reported idle and its miss followed the invalidate.
