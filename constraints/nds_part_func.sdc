@@ -34,7 +34,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset_input
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reader_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $top_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
-set_load 3.0 [all_outputs]
+# The top adds its port buffer and wire to every partition output, about 3 fF on top of the 3 fF at the
+# block's own ports, so the partition sizes its output drivers for 6 fF.
+set_load 6.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

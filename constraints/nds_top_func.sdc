@@ -94,3 +94,9 @@ set_input_delay {*}$core -max 470 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# A scan flop captures its scan data only while scan_en is 1, and this mode holds scan_en at 0 by case
+# analysis, so no path from the scan data inputs carries functional data. The shift mode times their setup.
+# The equivalence check proves the netlist equal to the RTL, which reads no scan data, with scan_en at 0.
+# Their hold check stays here, because the layout flow repairs hold in this mode only and the shift mode
+# has the same hold budget at these ports.
+set_false_path -setup -from [get_ports {scan_in[*]}]

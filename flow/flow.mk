@@ -98,8 +98,9 @@ $(FLOW_OUT)/nds_part/final.gds: $(FLOW_OUT)/nds_part/final.stamp flow/common/gds
 	  -rd top=nds_part -rd empty="fakeram.*" -rd out=$@ > $(FLOW_OUT)/nds_part/gds.log 2>&1 \
 	  || (tail -n 20 $(FLOW_OUT)/nds_part/gds.log; exit 1)
 
-# The top takes the routed partition's own layout in place of its abstract.
-TOP_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef $(PART_LEF)
+# The top takes the routed partition's own layout in place of its abstract. The streamer looks for a relative
+# LEF path beside the DEF, and places a mirrored instance of a block that it cannot find off its outline.
+TOP_MACRO_LEFS = $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef $(abspath $(PART_LEF))
 
 $(FLOW_OUT)/nds_top/final.gds: $(FLOW_OUT)/nds_top/final.stamp flow/common/gds.py $(FLOW_OUT)/nds_part/final.gds \
   | $(FLOW_OUT)/nds_top/final.def

@@ -104,3 +104,67 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not routed
      - not routed
      - not read
+   * - nds_top_route_1 (try 1: scan exception, bounded tree)
+     - global route, stopped
+     - +23.8 (tree)
+     - 0
+     - +2.6
+     - 1,461 gcell edges
+     - not routed
+     - 3,114.3 (placed)
+   * - nds_top_route_1 (try 2: side strips emptied)
+     - detailed route, stopped
+     - +27.1 (global route)
+     - 0
+     - +7.5
+     - 2 gcell edges
+     - 5,673
+     - 3,130.4 (placed)
+   * - nds_top_route_1 (try 3: taller spine, density 0.45)
+     - detailed route, stopped
+     - +17.9 (global route)
+     - 0
+     - +7.0
+     - 0
+     - 1,387
+     - 3,126.1 (placed)
+   * - nds_top_route_1 (try 4: M8 and M9 spacing)
+     - detailed route, stopped
+     - +50.8 (global route)
+     - 0
+     - +8.9
+     - 0
+     - 1,054
+     - 3,123.5 (placed)
+   * - nds_top_route_1 (try 5: core inset, fill bus strips)
+     - GDS; sign-off slack, electrical, clocks
+     - +64.0 (sign-off +67.3)
+     - 0
+     - +8.1 (sign-off +7.8; shift -56.9)
+     - 0
+     - 0
+     - 4,380.6
+   * - nds_top_route_1 (try 6: hold kept on scan inputs, output port buffers)
+     - GDS
+     - +50.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,340.9
+   * - nds_top_route_1 (try 7: taps only of cut rows)
+     - GDS; sign-off slack, electrical, clocks
+     - +57.2 (sign-off +56.5)
+     - 0
+     - +8.8 (sign-off +8.6)
+     - 0
+     - 0
+     - 4,413.5
+   * - nds_part_ir_1 (tag macro straps)
+     - GDS; sign-off slack, routing, grid, power, IR drop (0.56%)
+     - +16.0 (sign-off +23.4)
+     - 0
+     - +7.2 (sign-off +7.1)
+     - 0
+     - 0
+     - 5,942.5

@@ -7,7 +7,8 @@ lassign [master_size $partition_master] part_width part_height
 set channel [snap_up $partition_channel $outline_grid]
 set width [expr {2 * $part_width + $channel + 2 * $edge_margin_x}]
 set height [expr {2 * $part_height + $spine_height + 2 * $edge_margin_y}]
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $core_inset $width [expr {$height - $core_inset}]" \
+initialize_floorplan -die_area "0 0 $width $height" \
+  -core_area "$core_inset_x $core_inset [expr {$width - $core_inset_x}] [expr {$height - $core_inset}]" \
   -site $site_name
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,6 +55,65 @@ foreach inst $line_cache step $line_cache_plan {
 # KEEP-OUTS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# FILL BUS STRIPS
+# The fill bus runs from its sender between the data macros to the partitions' fill pins through the strips
+# above and below the line-cache row, and cells placed there took the room that detailed routing needed.
+# The rows of those strips are cut at the ends of the macro row, and the taps between are taken out.
+set cache_boxes [lmap inst $line_cache {$inst getBBox}]
+set cache_x_min [tcl::mathfunc::min {*}[lmap box $cache_boxes {$box xMin}]]
+set cache_x_max [tcl::mathfunc::max {*}[lmap box $cache_boxes {$box xMax}]]
+set cache_y_min [tcl::mathfunc::min {*}[lmap box $cache_boxes {$box yMin}]]
+set cache_y_max [tcl::mathfunc::max {*}[lmap box $cache_boxes {$box yMax}]]
+set fill_strips [list [list [expr {round($spine_bottom * $dbu)}] $cache_y_min] \
+  [list $cache_y_max [expr {round($spine_top * $dbu)}]]]
+set cut_rows 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $cache_x_min || [$box xMin] >= $cache_x_max} {
+    continue
+  }
+  foreach strip $fill_strips {
+    lassign $strip strip_bottom strip_top
+    if {[$box yMin] < $strip_bottom || [$box yMax] > $strip_top} {
+      continue
+    }
+    set site [$row getSite]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set west_sites [expr {($cache_x_min - $row_x) / $spacing}]
+    set east_x [expr {$row_x + int(ceil(double($cache_x_max - $row_x) / $spacing)) * $spacing}]
+    set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create [ord::get_db_block] ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
+    }
+    incr cut_rows
+    break
+  }
+}
+set strip_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [$box xMax] <= $cache_x_min || [$box xMin] >= $cache_x_max} {
+    continue
+  }
+  foreach strip $fill_strips {
+    lassign $strip strip_bottom strip_top
+    if {[$box yMin] >= $strip_bottom && [$box yMax] <= $strip_top} {
+      odb::dbInst_destroy $inst
+      incr strip_cells
+      break
+    }
+  }
+}
+puts [format "FILL BUS STRIPS %d rows cut over %.3f um, %d taps taken out" $cut_rows \
+  [expr {($cache_x_max - $cache_x_min) / double($dbu)}] $strip_cells]
 
 # PINS
 # Each reader port's pins stand over its partition's own reader pins, so the port passes straight

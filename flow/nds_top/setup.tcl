@@ -15,10 +15,17 @@ set supply_pin_layer M9
 set site_name asap7sc7p5t
 set partition_master nds_part
 set partition_channel 8.0
-set spine_height 96.12
+# The line-cache macros are 84 um tall, so the spine leaves about 9 um above and below them for the fill
+# bus wires that run to the partitions' fill pins.
+set spine_height 101.52
 set edge_margin_x 2.16
-set edge_margin_y 2.16
+# The reader ports pass straight from their pins to the partitions' own pins, and their port and repair
+# buffers must stand between the partition and the edge. This leaves six rows along each reader edge
+# clear of the keep-out.
+set edge_margin_y 3.24
 set core_inset 0.54
+# The core stops short of the west and east edges, so that the supply straps leave the edge pins alone.
+set core_inset_x 1.08
 set outline_grid 0.432
 
 # PARTITIONS
@@ -50,7 +57,9 @@ set west_ports {axi_* lite_* tex_in* clk clk_lite_en rst_n rst_lite_n scan_en te
 set east_ports {tex_out*}
 
 # TEXTURE STAGES
-set texture_depth 6.0
+# The 528 stage 1 registers share the west edge with about 600 more input pins, so they spread over the
+# whole band that the floorplan allows.
+set texture_depth 10.0
 
 # SCAN
 set scan_chains 8
@@ -61,7 +70,9 @@ set scan_band_height 4.32
 set clock_port clk
 
 # PLACEMENT
-set place_density 0.55
+# The fill bus sender and its fanout to four partitions gather around the middle of the spine, where
+# detailed routing found no room at 0.55.
+set place_density 0.45
 
 # CLOCK TREE
 # The partitions are sinks of the tree with their own insertion delay from their timing views. The line
@@ -72,6 +83,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_slew_aim 55
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+set clock_skew_limit 30
 set macro_leaf_buffer BUFx4_ASAP7_75t_L
 set macro_trunk_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_stage_least 60 ;# trunk and leaf of the macro branch, at least
@@ -90,5 +102,7 @@ set route_wns_floor -20
 
 # ROUTING AND FILL
 set route_iterations 64
+# The router ends a call whose count falls slowly; the top's route gets this long to go on.
+set route_time_limit 1200
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
