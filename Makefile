@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early ci model-test flow-place-part equiv-place
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early ci model-test flow-place-part equiv-place scan-sim
 
 all: synth
 
@@ -73,6 +73,12 @@ signoff-ci:
 signoff-early: $(EARLY_PART) $(EARLY_TOP)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
+
+# SCAN SHIFT
+# Shifts a random stream through every chain of each routed level and checks each chain's length and polarity.
+scan-sim:
+	$(PYTHON) scripts/scan_shift_sim.py --level nds_part --threads 2
+	$(PYTHON) scripts/scan_shift_sim.py --level nds_top --threads 2
 
 # README PICTURE
 # The routed partition with its signal wires, small enough for the README.
