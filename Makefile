@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early ci model-test flow-place-part equiv-place scan-sim
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early ci model-test flow-place-part equiv-place scan-sim flat-timing targets
 
 all: synth
 
@@ -79,6 +79,17 @@ signoff-early: $(EARLY_PART) $(EARLY_TOP)
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py --level nds_part --threads 2
 	$(PYTHON) scripts/scan_shift_sim.py --level nds_top --threads 2
+
+# FLAT TIMING AND TARGETS
+# Flat timing of both routed levels with sign-off's parasitics, and the targets that sign-off does not measure.
+TARGETS_DIR ?= build/targets
+
+flat-timing:
+	mkdir -p $(TARGETS_DIR)
+	FLAT_OUT=$(TARGETS_DIR) FLOW_OUT=$(FLOW_OUT) sta -no_init -exit scripts/flat_timing.tcl
+
+targets: flat-timing
+	$(PYTHON) scripts/check_targets.py --flat-dir $(TARGETS_DIR)
 
 # README PICTURE
 # The routed partition with its signal wires, small enough for the README.

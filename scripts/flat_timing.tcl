@@ -1,0 +1,202 @@
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/targets"}]
+set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/nds_top_func.sdc"}]
+set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
+set partitions {u_part0 u_part1 u_part2 u_part3}
+set corner_process {slow SS fast FF}
+set corner_check {slow {max setup} fast {min hold}}
+set crossing_count 10000
+file mkdir $out
+sta::set_thread_count $threads
+
+proc stop {message} {
+  puts "FLAT FAIL $message"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file readable $path]} { stop "cannot read $path" }
+  return $path
+}
+
+# Reports and warnings go to the log as usual, and a copy is kept for the checks below.
+proc captured {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  puts [join [lrange [split $text "\n"] 0 20] "\n"]
+  if {$failed} { stop "$command: $message" }
+  return $text
+}
+
+# Fill and tap cells have no timing view and are linked as empty black boxes.
+proc no_warnings {text what} {
+  foreach line [split $text "\n"] {
+    if {[regexp {module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(L|R|SL) not found} $line]} continue
+    if {[regexp {^(Warning|Error)} $line]} { stop "$what: $line" }
+  }
+}
+
+# CORNERS
+# Each corner is timed in a session of its own. With both loaded, the fast corner's generated clock (lite_clk)
+# took its source latency from the slow corner and hold read 126 ps worse than it is.
+if {![info exists ::env(FLAT_CORNER)]} {
+  set failed 0
+  foreach corner {slow fast} {
+    set ::env(FLAT_CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -no_init -exit [info script] > $out/flat_$corner.log 2>@1}]} {
+      set failed 1
+    }
+    set log [open $out/flat_$corner.log]
+    foreach line [split [read $log] "\n"] {
+      if {[string match "FLAT *" $line]} { puts $line }
+    }
+    close $log
+  }
+  exit $failed
+}
+set corner $::env(FLAT_CORNER)
+if {![dict exists $corner_process $corner]} { stop "unknown corner $corner" }
+set corner_process [list $corner [dict get $corner_process $corner]]
+
+# LIBERTY
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+define_corners $corner
+foreach {corner process} $corner_process {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+        SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      captured [list read_liberty -corner $corner [need_file $lib_dir/asap7sc7p5t_[format $group $vt $process]]]
+    }
+  }
+  # The fakeram views exist at the typical corner only and serve both corners under the SDC's wider derates.
+  foreach macro {fakeram7_64x256 fakeram7_64x21 fakeram_256x128 fakeram7_256x32} {
+    captured [list read_liberty -corner $corner [need_file $lib_dir/$macro.lib]]
+  }
+}
+
+# NETLISTS
+no_warnings [captured [list read_verilog [need_file $flow_out/nds_part/final.v]]] "partition netlist"
+no_warnings [captured [list read_verilog [need_file $flow_out/nds_top/final.v]]] "top netlist"
+set link_text [captured {link_design nds_top}]
+no_warnings $link_text "link"
+foreach partition $partitions {
+  set instance [get_cells -quiet $partition]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "nds_part"} {
+    stop "link: $partition is not an nds_part instance"
+  }
+}
+
+# PARASITICS
+# Sign-off's own extraction is preferred over the flow's, corner by corner.
+proc parasitics {level signoff_run process} {
+  global flow_out signoff_out
+  set signoff_spef $signoff_out/$signoff_run/parasitics/$process.spef
+  if {[file exists $signoff_spef]} { return $signoff_spef }
+  return [need_file $flow_out/$level/final.spef]
+}
+
+foreach {corner process} $corner_process {
+  set top_spef [parasitics nds_top top_full $process]
+  set part_spef [parasitics nds_part part_full2 $process]
+  puts "FLAT $corner parasitics top $top_spef partition $part_spef"
+  no_warnings [captured [list read_spef -name $corner -corner $corner $top_spef]] "top SPEF $corner"
+  foreach partition $partitions {
+    no_warnings [captured [list read_spef -name $corner -corner $corner -path $partition $part_spef]] "$partition SPEF $corner"
+  }
+}
+
+# CONSTRAINTS
+# The SDC's port budgets count from the built tree, as in the flow's stages after clock tree synthesis.
+set ::clock_tree_built 1
+no_warnings [captured [list read_sdc [need_file $sdc]]] "SDC"
+set_propagated_clock [all_clocks]
+
+# ANNOTATION
+# A driver with no load (spare outputs of adders and macros) has no wire in the SPEF and times nothing, so only
+# loaded nets must be annotated.
+proc load_count {nets} {
+  set loads 0
+  foreach net $nets {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "input"} { incr loads }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} { incr loads }
+    }
+  }
+  return $loads
+}
+
+foreach {corner process} $corner_process {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { stop "annotation report not parsed" }
+  set unloaded 0
+  set loaded {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set nets [expr {[$pin net] eq "NULL" ? {} : [$pin net]}]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set nets [get_nets -quiet -of_objects [get_ports $name]]
+    } else {
+      stop "annotation report: unknown driver $name"
+    }
+    if {[load_count $nets]} { lappend loaded $name } else { incr unloaded }
+  }
+  if {$unloaded + [llength $loaded] != $unannotated} {
+    stop "annotation report: $unannotated drivers counted, [expr {$unloaded + [llength $loaded]}] listed"
+  }
+  puts "FLAT $corner unannotated drivers $unannotated, of which $unloaded drive no load"
+  if {[llength $loaded]} { stop "[llength $loaded] loaded nets without parasitics at $corner: [lrange $loaded 0 9]" }
+  if {[regexp {Found (\d+) partially unannotated drivers} $text -> partial] && $partial > 0} {
+    stop "$partial nets partly without parasitics at $corner"
+  }
+}
+
+# WORST PATHS
+# A later search frees the path ends of an earlier one, so each is read out at once.
+proc worst_of {corner delay args} {
+  set ends [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} { stop "$corner: no timed path found" }
+  set path_end [lindex $ends 0]
+  return [list [expr {[$path_end slack] * 1e12}] [get_full_name [[$path_end path] pin]]]
+}
+
+set boundary_pins {}
+foreach partition $partitions {
+  set boundary_pins [concat $boundary_pins [get_pins $partition/*]]
+}
+
+set failed 0
+foreach {corner process} $corner_process {
+  lassign [dict get $corner_check $corner] delay check
+  lassign [worst_of $corner $delay] worst_slack worst_pin
+  lassign [worst_of $corner $delay -through $boundary_pins] crossing_slack crossing_pin
+  report_checks -scenes $corner -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    -format full_clock_expanded > $out/flat_${check}_$corner.rpt
+  report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 -format full_clock_expanded > $out/flat_${check}_crossing_$corner.rpt
+
+  # Launch and capture clock latency of each path across a partition pin, for the port clock check
+  report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count $crossing_count \
+    -endpoint_path_count 1 -digits 2 -format full_clock > $out/flat_ports_$corner.rpt
+
+  set summary [format "FLAT %s worst %s %.1f ps at %s, worst crossing %s %.1f ps at %s" \
+    $corner $check $worst_slack $worst_pin $check $crossing_slack $crossing_pin]
+  puts $summary
+  set file [open $out/flat_summary_$corner.txt w]
+  puts $file $summary
+  close $file
+  if {$worst_slack < 0} { set failed 1 }
+}
+
+if {$failed} { stop "negative slack" }
+puts "FLAT PASS"
+exit 0
