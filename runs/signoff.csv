@@ -1,0 +1,17 @@
+name,figure,value
+nds_part,bench_cycles,4483
+nds_part,bench_fill_to_wake_max_cycles,12
+nds_part,bench_hit_latency_max_cycles,4
+nds_part,bench_hit_reads_per_kcycle,4000
+nds_part,cell_area_um2,5940.18
+nds_part,core_area_um2,27221
+nds_part,die_area_um2,27411.3
+nds_part,excepted_endpoints,0
+nds_part,exceptions,4
+nds_part,hold_slack_ns,0.004862
+nds_part,period_ns,0.943
+nds_part,power_mw,48.8177
+nds_part,setup_slack_ns,0.028809
+nds_part,synth_cells,31278
+nds_part,timed_endpoints,39840
+nds_part,wire_length_um,408241
