@@ -46,11 +46,23 @@ what = "unread_input"
 names = ["lite_awaddr[0]", "lite_awaddr[1]", "lite_araddr[0]", "lite_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset inside a word is not decoded"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen*", "axi_arsize*", "axi_arburst*"]
+reason = "every read is one burst of two 32-byte beats, INCR, so ARLEN, ARSIZE and ARBURST are fixed by the specification"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the top's 8 chains and the partitions' 96"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan data, captured only while scan_en is 1, which the functional mode holds at 0; the shift mode times these paths"
 
 [[crossing]]
 scheme = "reset"
