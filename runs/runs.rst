@@ -168,3 +168,27 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,942.5
+   * - signoff_part_full_1 (whole sign-off, first)
+     - whole sign-off: fails IR drop (1.56%) and the partition's mutant draw (25 of 30)
+     - sign-off +13.8
+     - 0
+     - sign-off +6.5
+     - 0
+     - 0
+     - 5,983.6
+   * - signoff_part_full_3 (whole sign-off after the grid fix, commit 0c4f8eb)
+     - whole sign-off: SIGNOFF PASS
+     - sign-off +28.8
+     - 0
+     - sign-off +4.9
+     - 0
+     - 0
+     - 5,940.2
+   * - top_full (whole sign-off of the top, commit 0c4f8eb)
+     - whole sign-off: fails structure, crossings, electrical; DRC not finished
+     - sign-off +62.5
+     - 0
+     - sign-off +9.9
+     - 0
+     - 0
+     - 4,498.9 (flow)
