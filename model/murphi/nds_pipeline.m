@@ -111,7 +111,7 @@ var
   grants : GrantCount;
   quiet : boolean;                        -- the reader has stopped sending
 
--- HELPERS
+-- FUNCTIONS
 
 function IsAccess(s : Stage) : boolean;
 begin

@@ -103,7 +103,7 @@ var
   inv_pending : boolean;
   quiet : boolean;              -- no more requests, evictions or invalidates
 
--- HELPERS
+-- FUNCTIONS
 
 function SetOf(n : Node) : CacheSet;
 begin
