@@ -379,8 +379,8 @@ Area
      - 28,000
      - 17,000
    * - cells (measured)
-     - 31,652 (synthesis of commit cb7b0e1)
-     - to be measured
+     - 31,278 synthesized, 37,660 placed (commit 0c4f8eb, sign-off run part_full3)
+     - 15,758 synthesized, 37,441 placed (commit 0c4f8eb, flow final stage)
    * - cell limit of the sign-off configuration
      - 56,000
      - 34,000
@@ -479,7 +479,8 @@ their M6 pins, an M8 and M9 mesh, and bumps on a 50 um pitch, each modelled as a
 The drops of the two levels add, so the 3% static limit is shared out as 0.8% in the partition (5.0 mV at 0.63 V) and 2.2% in the top
 (13.9 mV). The top takes the larger share because its current flows from the bumps to every partition. We expect about 250 mW on
 0.144 mm2, 1.7 W/mm2 (estimate). Macro power for the drop is 2.0 mW for each 64x256 and 256x128 macro and 0.5 mW for each tag macro,
-13 mW per partition and 8.5 mW in the top. The measured drops are to be measured.
+13 mW per partition and 8.5 mW in the top. The sign-off runs of commit 0c4f8eb measured 0.48% in the partition (part_full3) and
+1.53% in the top (top_full), 2.01% together.
 
 
 Macro clock
@@ -490,7 +491,9 @@ the macros about 60 ps ahead of the flops that drive them. The hold check then s
 meets it with 44 ps to spare before uncertainty, which removes the hold buffers, and the C stage gets 60 ps back at the macro outputs.
 The B stage gives up those 60 ps, but it is a register driving the macro inputs. The C path (240 ps derated macro clock-to-output,
 20-bit compare, select fanout to 768 multiplexers, setup) is estimated at about 880 ps of the 915 ps left after uncertainty, and the
-first placement reports it before any other path. Macro-input hold slack and the C-stage slack are to be measured.
+first placement reports it before any other path. After routing (commit 0c4f8eb) the macros are clocked 56 ps ahead at the slow
+corner and 38 ps at the fast one, the macro inputs keep +27.5 ps of hold at the fast corner with no hold buffer, and the C stage
+has +57.6 ps of setup at the slow corner (flow final stage of the partition).
 
 
 ECO provision
@@ -537,7 +540,7 @@ Open decisions
 --------------
 
 - The partition width, and with it the top width, follow from the synthesis at 52% utilization with the height fixed at 288 row
-  pairs. The partition's 31,652 cells at two children per cycle have not been placed yet.
+  pairs. On the netlist of commit 0c4f8eb this gives a partition of 176.256 um x 155.52 um (52.0% at the floorplan) and a top of
+  365.04 um x 419.04 um. These outlines are derived again on the frozen netlist.
 - The spine height is set by the west pin density and the spine tracks, in whole row pairs.
-- The C-stage slack with the 60 ps macro clock advance is to be measured after the first clock tree. Without the clock tree the run
-  record Placement of the partition on the second netlist gives +23.5 ps after legalization.
+- The C-stage slack with the macro clock advance is +57.6 ps after routing (see Macro clock).
