@@ -185,7 +185,7 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 5,940.2
    * - top_full (whole sign-off of the top, commit 0c4f8eb)
-     - whole sign-off: fails structure, crossings, electrical; DRC not finished
+     - whole sign-off: fails structure, crossings, electrical, levels; DRC and LVS pass
      - sign-off +62.5
      - 0
      - sign-off +9.9

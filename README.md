@@ -17,8 +17,8 @@ the north edge under the reader pins, and the unpacker to the east.
 ## Status
 
 The design is **not signed off**. Both levels reach GDS. The partition is signed off: its whole sign-off run
-gives SIGNOFF PASS. The top's whole run fails on three items and had not finished DRC when these figures were
-taken. Figures come from the partition's sign-off run `part_full3` and the top's run `top_full`, both on the
+gives SIGNOFF PASS. The top's whole run fails on four items (structure, crossings, electrical and levels) and
+passes the other 25, DRC and LVS among them. Figures come from the partition's sign-off run `part_full3` and the top's run `top_full`, both on the
 layouts of commit 0c4f8eb, unless a row names another run. RTL freeze is not declared.
 
 | Target | Limit | Measured | Run |
@@ -35,7 +35,7 @@ layouts of commit 0c4f8eb, unless a row names another run. RTL freeze is not dec
 | Partition outline | 52% at the floorplan | 176.256 um x 155.52 um (288 row pairs), 52.0% at the floorplan, 57.0% after routing | `part_full3`; `make targets` |
 | Top outline | channels of at most 12 um | 365.04 um x 419.04 um, 8.2 um between the partitions of a row | `top_full`; `make targets` |
 | Static IR drop | 0.8% partition, 2.2% top | partition 0.48%, top 1.53%, 2.01% together against 3% | `part_full3`, `top_full` |
-| Power at the workload (TT) | none | 48.8 mW a partition | `part_full3` |
+| Power at the workload (TT) | none | 48.8 mW a partition, 50.8 mW the top without its partitions | `part_full3`, `top_full` |
 | Line and branch coverage | >= 90% | 99.2% and 98.9% | `part_full3` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | `part_full3`; top: function run of commit ad55647 |
 | Macro inputs, hold at FF | no hold buffer per input | +27.5 ps with none (macros clocked 56 ps early) | flow final stage of the partition |
@@ -67,7 +67,8 @@ Open (each with its figure in `signoff/pending`):
   the planned fix is a plain register after each synchronizer. The scan-data crossing into the partitions is now
   listed with its reason.
 - Top, electrical: `rd2_req_ready` has no port buffer at the top.
-- Top, DRC: not judged yet; the whole run's DRC had not finished after an hour.
+- Top, levels: the check found no whole run of the partition in sign-off's default folder for this GDS; the passing
+  run `part_full3` was written to a folder of its own.
 - Flat timing across the levels: hold at FF -27.6 ps, all from the top's `scan_in` ports into the partitions' scan
   flops (`make flat-timing`); port-register skew across the boundary -74.2 ps at SS (`make targets`).
 - Placed cells over all levels: 188,081 against about 129,000.
