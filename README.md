@@ -35,7 +35,7 @@ layouts of commit 0c4f8eb, unless a row names another run. RTL freeze is not dec
 | Partition outline | 52% at the floorplan | 176.256 um x 155.52 um (288 row pairs), 52.0% at the floorplan, 57.0% after routing | `part_full3`; `make targets` |
 | Top outline | channels of at most 12 um | 365.04 um x 419.04 um, 8.2 um between the partitions of a row | `top_full`; `make targets` |
 | Static IR drop | 0.8% partition, 2.2% top | partition 0.48%, top 1.53%, 2.01% together against 3% | `part_full3`, `top_full` |
-| Power at the workload (TT) | none | 48.8 mW a partition, 50.8 mW the top without its partitions | `part_full3`, `top_full` |
+| Power at the workload (TT) | none | 48.8 mW a partition; 50.8 mW in the top's own run | `part_full3`, `top_full` |
 | Line and branch coverage | >= 90% | 99.2% and 98.9% | `part_full3` |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | `part_full3`; top: function run of commit ad55647 |
 | Macro inputs, hold at FF | no hold buffer per input | +27.5 ps with none (macros clocked 56 ps early) | flow final stage of the partition |
