@@ -19,7 +19,8 @@ the north edge under the reader pins, and the unpacker to the east.
 The design is **not signed off**. Both levels reach GDS. The partition is signed off: its whole sign-off run
 gives SIGNOFF PASS. The top's whole run fails on four items (structure, crossings, electrical and levels) and
 passes the other 25, DRC and LVS among them. Figures come from the partition's sign-off run `part_full3` and the top's run `top_full`, both on the
-layouts of commit 0c4f8eb, unless a row names another run. RTL freeze is not declared.
+layouts of commit 0c4f8eb, unless a row names another run. RTL freeze is not declared. `make ci` passed all seven
+steps in a fresh clone with an empty home folder on commit 201960b, in about 15 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
