@@ -12,8 +12,6 @@ module nds_clk_rst (
 );
 
   logic lite_enable;   // no reset, so a reset never stops lite_clk
-  logic core_sync_n;
-  logic lite_sync_n;
 
   // LITE CLOCK
   always_ff @(posedge clk) begin
@@ -28,20 +26,19 @@ module nds_clk_rst (
   );
 
   // RESET SYNCHRONIZERS
+  // In test mode the logic takes its reset from the ports, so shifting never resets a domain.
   nds_sync u_core_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .rst_out_n (core_sync_n)
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
   );
 
   nds_sync u_lite_sync (
     .clk       (lite_clk),
     .rst_in_n  (rst_lite_n),
-    .rst_out_n (lite_sync_n)
+    .test_mode (test_mode),
+    .rst_out_n (lite_rst_n)
   );
-
-  // In test mode the logic takes its reset from the ports, so shifting never resets a domain.
-  assign core_rst_n = test_mode ? rst_n : core_sync_n;
-  assign lite_rst_n = test_mode ? rst_lite_n : lite_sync_n;
 
 endmodule
