@@ -600,13 +600,21 @@ Mapped addresses respond OKAY (0). Bits not listed read 0.
      - ro
      - 0
      - core
+   * - 0x040
+     - CNT_REPLAYS
+     - 31:0
+     - Woken pending entries granted by the partitions' bank arbiters, error returns included.
+     - ro
+     - 0
+     - core
 
-Offsets 0x018, 0x01C and 0x040 to 0xFFC are unmapped.
+Offsets 0x018, 0x01C and 0x044 to 0xFFC are unmapped.
 
 The counters are 32 bits wide, wrap, and count on ``clk``, so no event pulse is lost. Several partitions can add to one counter in
 the same cycle. A read returns the value at the ``lite_clk`` edge that accepts it. Events are registered on their way to the counters,
 so a counter lags its port by a few cycles, and the testbench compares counters while STATUS.IDLE reads 1. At that point CNT_FILLS
-equals CNT_LINE_HITS plus CNT_AXI_READS.
+equals CNT_LINE_HITS plus CNT_AXI_READS. Every miss parks its reader and every parked reader is granted exactly once, so at that point
+CNT_REPLAYS is at least CNT_MISSES, and exceeds it by the number of readers that parked on a line already decoding or with no line.
 
 The capture is made when an error occurs while ERROR is 0. It sets ERROR and ERR_NODE.VALID together and loads NODE, KIND and ERR_ID.
 An AXI error occurs at the first bad beat of its burst, not at the end of the burst. For a beat taken at edge r (``axi_rvalid`` and

@@ -40,6 +40,7 @@ module nds_csr (
   input  logic [3:0]   evt_read,
   input  logic [3:0]   evt_hit,
   input  logic [3:0]   evt_miss,
+  input  logic [3:0]   evt_replay,
   input  logic         line_hit_event,
   input  logic         axi_read_event,
   input  logic         fill_event,
@@ -67,6 +68,7 @@ module nds_csr (
   localparam logic [9:0] ADDR_FILLS      = 10'h00D;
   localparam logic [9:0] ADDR_AXI_ERRORS = 10'h00E;
   localparam logic [9:0] ADDR_STRAY      = 10'h00F;
+  localparam logic [9:0] ADDR_REPLAYS    = 10'h010;
 
   // LITE REGISTERS
   logic        enable;
@@ -147,7 +149,7 @@ module nds_csr (
     case (write_addr)
       ADDR_CTRL, ADDR_STATUS, ADDR_BASE_LO, ADDR_BASE_HI, ADDR_ERR_NODE, ADDR_ERR_ID,
       ADDR_READS, ADDR_HITS, ADDR_MISSES, ADDR_LINE_HITS,
-      ADDR_AXI_READS, ADDR_FILLS, ADDR_AXI_ERRORS, ADDR_STRAY:
+      ADDR_AXI_READS, ADDR_FILLS, ADDR_AXI_ERRORS, ADDR_STRAY, ADDR_REPLAYS:
         write_mapped = 1'b1;
       default:
         write_mapped = 1'b0;
@@ -233,12 +235,13 @@ module nds_csr (
   logic        capture_carry;
   logic [31:0] read_result;
   logic [31:0] capture_result;
-  logic [2:0]  count_index;
+  logic [3:0]  count_index;
+  logic        count_word;
 
   // Event counters, read here and counted below.
-  logic [7:0][15:0] count_low;
-  logic [7:0][15:0] count_high;
-  logic [7:0]       count_carry;
+  logic [8:0][15:0] count_low;
+  logic [8:0][15:0] count_high;
+  logic [8:0]       count_carry;
 
   always_ff @(posedge lite_clk) begin
     if (!lite_rst_n) begin
@@ -256,8 +259,9 @@ module nds_csr (
 
   assign ar_accept = arvalid_q & arready_q;
   assign rvalid_next = (lite_rvalid & !lite_rready) | ar_accept;
-  assign count_index = araddr_in[4:2];
-  assign read_carry = (araddr_in[11:5] == 7'd1) & count_carry[count_index];
+  assign count_word = (araddr_in >= ADDR_READS) & (araddr_in <= ADDR_REPLAYS);
+  assign count_index = 4'(araddr_in[6:2] - 5'd8);
+  assign read_carry = count_word & count_carry[count_index];
   assign read_result = {read_value[31:16] + {15'd0, read_carry}, read_value[15:0]};
   assign capture_result = {read_capture[31:16] + {15'd0, capture_carry}, read_capture[15:0]};
 
@@ -271,7 +275,7 @@ module nds_csr (
       ADDR_ERR_NODE:   read_value = {error_flag, 1'b0, error_kind_q, 2'd0, error_node_q};
       ADDR_ERR_ID:     read_value = {28'd0, error_id_q};
       ADDR_READS, ADDR_HITS, ADDR_MISSES, ADDR_LINE_HITS,
-      ADDR_AXI_READS, ADDR_FILLS, ADDR_AXI_ERRORS, ADDR_STRAY:
+      ADDR_AXI_READS, ADDR_FILLS, ADDR_AXI_ERRORS, ADDR_STRAY, ADDR_REPLAYS:
         read_value = {count_high[count_index], count_low[count_index]};
       default: begin
         read_value  = 32'd0;
@@ -417,7 +421,8 @@ module nds_csr (
   logic [3:0]       read_q;
   logic [3:0]       hit_q;
   logic [3:0]       miss_q;
-  logic [7:0][2:0]  count_amount;
+  logic [3:0]       replay_q;
+  logic [8:0][2:0]  count_amount;
   logic             line_hit_q;
   logic             axi_read_q;
   logic             fill_q;
@@ -433,6 +438,7 @@ module nds_csr (
       read_q        <= 4'd0;
       hit_q         <= 4'd0;
       miss_q        <= 4'd0;
+      replay_q      <= 4'd0;
       line_hit_q    <= 1'b0;
       axi_read_q    <= 1'b0;
       fill_q        <= 1'b0;
@@ -443,6 +449,7 @@ module nds_csr (
       read_q          <= evt_read;
       hit_q           <= evt_hit;
       miss_q          <= evt_miss;
+      replay_q        <= evt_replay;
       line_hit_q      <= line_hit_event;
       axi_read_q      <= axi_read_event;
       fill_q          <= fill_event;
@@ -456,10 +463,11 @@ module nds_csr (
       count_amount[5] <= {2'd0, fill_q};
       count_amount[6] <= {2'd0, burst_error_q};
       count_amount[7] <= {2'd0, stray_q};
+      count_amount[8] <= count_of(replay_q);
     end
   end
 
-  for (genvar c = 0; c < 8; c++) begin : g_count
+  for (genvar c = 0; c < 9; c++) begin : g_count
     logic [16:0] low_sum;
 
     assign low_sum = {1'b0, count_low[c]} + {14'd0, count_amount[c]};

@@ -128,6 +128,7 @@ module nds_top (
   logic [3:0]             evt_read;
   logic [3:0]             evt_hit;
   logic [3:0]             evt_miss;
+  logic [3:0]             evt_replay;
   logic [3:0]             port_accept;
   logic [3:0]             port_respond;
   logic [3:0][23:0]       part_scan_out;
@@ -159,7 +160,7 @@ module nds_top (
     .evt_read       (evt_read[0]),
     .evt_hit        (evt_hit[0]),
     .evt_miss       (evt_miss[0]),
-    .evt_replay     (),
+    .evt_replay     (evt_replay[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[23:0]),
@@ -193,7 +194,7 @@ module nds_top (
     .evt_read       (evt_read[1]),
     .evt_hit        (evt_hit[1]),
     .evt_miss       (evt_miss[1]),
-    .evt_replay     (),
+    .evt_replay     (evt_replay[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[47:24]),
@@ -227,7 +228,7 @@ module nds_top (
     .evt_read       (evt_read[2]),
     .evt_hit        (evt_hit[2]),
     .evt_miss       (evt_miss[2]),
-    .evt_replay     (),
+    .evt_replay     (evt_replay[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[71:48]),
@@ -261,7 +262,7 @@ module nds_top (
     .evt_read       (evt_read[3]),
     .evt_hit        (evt_hit[3]),
     .evt_miss       (evt_miss[3]),
-    .evt_replay     (),
+    .evt_replay     (evt_replay[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[95:72]),
@@ -572,6 +573,7 @@ module nds_top (
     .evt_read          (evt_read),
     .evt_hit           (evt_hit),
     .evt_miss          (evt_miss),
+    .evt_replay        (evt_replay),
     .line_hit_event    (hit_push),
     .axi_read_event    (ar_fire),
     .fill_event        (fill_event),

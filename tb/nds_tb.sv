@@ -297,7 +297,7 @@ module nds_tb;
   function automatic bit csr_mapped(logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    return word <= 12'h014 || (word >= 12'h020 && word <= 12'h03C);
+    return word <= 12'h014 || (word >= CNT_READS && word <= CNT_REPLAYS);
   endfunction
 
   // The master samples at the rising edge of the 530 MHz clock and drives at the next falling edge of clk.
@@ -697,11 +697,18 @@ module nds_tb;
       fail($sformatf("%s: unlisted bits of ERR_NODE %h or ERR_ID %h not 0", where, node_word, id_word));
   endtask
 
-  // Counters against the bench's own counts, with the block idle.
-  task automatic check_counters(input string where, input longint misses = -1, input longint line_hits = -1);
+  // Counters against the bench's own counts, with the block idle. Every parked reader is granted once, so CNT_REPLAYS
+  // grows at least as CNT_MISSES does between two idle points, and exactly as much when no read met another of its
+  // partition set on its port.
+  task automatic check_counters(input string where, input longint misses = -1, input longint line_hits = -1,
+                                input longint replays = -1);
     logic [31:0] status;
-    logic [31:0] value [8];
+    logic [31:0] value [COUNTERS];
+    logic [31:0] replays_added;
+    logic [31:0] misses_added;
     bit          idle;
+    bit          exact;
+    string       replay_check;
     idle = 0;
     for (int poll = 0; poll < 20 && !idle; poll++) begin
       csr_read(STATUS, status);
@@ -709,7 +716,7 @@ module nds_tb;
     end
     if (!idle)
       fail($sformatf("%s: STATUS.IDLE not 1 with no request in flight", where));
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < COUNTERS; index++)
       csr_read(CNT_READS + 12'(4 * index), value[index]);
     if (value[0] !== 32'(count_reads))
       fail($sformatf("%s: CNT_READS %0d, bench accepted %0d", where, value[0], count_reads));
@@ -730,8 +737,39 @@ module nds_tb;
       fail($sformatf("%s: CNT_AXI_ERRORS %0d, bench sent %0d error bursts", where, value[6], count_axi_error));
     if (value[7] !== 32'(count_stray))
       fail($sformatf("%s: CNT_STRAY %0d, bench sent %0d stray beats", where, value[7], count_stray));
-    $display("COUNTERS %s edge %0d: reads %0d hits %0d misses %0d line_hits %0d axi_reads %0d fills %0d axi_errors %0d stray %0d",
-             where, cycle, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+
+    // Replays
+    if ($isunknown(value[8]) || value[8] < value[2])
+      fail($sformatf("%s: CNT_REPLAYS %0d below CNT_MISSES %0d", where, value[8], value[2]));
+    if (value[2] != 0 && value[8] == 0)
+      fail($sformatf("%s: CNT_REPLAYS 0 with CNT_MISSES %0d", where, value[2]));
+    if (replays >= 0 && value[8] !== 32'(replays))
+      fail($sformatf("%s: CNT_REPLAYS %0d, expected %0d", where, value[8], replays));
+    exact = 0;
+    if (idle && replay_snapshot_valid && queued_reads() == 0) begin
+      misses_added = value[2] - snapshot_misses;
+      replays_added = value[8] - snapshot_replays;
+      exact = shared_set_accepts == 0;
+      if (replays_added < misses_added)
+        fail($sformatf("%s: CNT_REPLAYS grew by %0d and CNT_MISSES by %0d since the last idle check", where, replays_added,
+                       misses_added));
+      else if (exact && replays_added != misses_added)
+        fail($sformatf("%s: CNT_REPLAYS grew by %0d and CNT_MISSES by %0d since the last idle check, with no read meeting another of its partition set on its port",
+                       where, replays_added, misses_added));
+    end
+    replay_snapshot_valid = idle && queued_reads() == 0;
+    snapshot_misses = value[2];
+    snapshot_replays = value[8];
+    shared_set_accepts = 0;
+    if (replays >= 0)
+      replay_check = "replays as the stimulus gives";
+    else if (exact)
+      replay_check = "replays added equal misses added";
+    else
+      replay_check = "replays at least misses";
+    $display("COUNTERS %s edge %0d: reads %0d hits %0d misses %0d line_hits %0d axi_reads %0d fills %0d axi_errors %0d stray %0d replays %0d (%s)",
+             where, cycle, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8],
+             replay_check);
   endtask
 
   // RESETS
@@ -760,6 +798,10 @@ module nds_tb;
     beat_capture_kind = 0;
     beat_capture_id = 0;
     closed_manual = 0;
+    replay_snapshot_valid = 1;
+    snapshot_misses = '0;
+    snapshot_replays = '0;
+    shared_set_accepts = 0;
   endtask
 
   // base_active follows BASE in every cycle of the reset.
@@ -901,7 +943,8 @@ module nds_tb;
       fail($sformatf("fill-to-wake measured on %0d responses, expected %0d", wake_samples, 8 * 16 * PORTS));
     if (count_ar != 8 * 16)
       fail($sformatf("%0d AXI reads for %0d nodes", count_ar, 8 * 16));
-    check_counters("fill stream", 8 * 16 * PORTS, 0);
+    // Sixteen nodes of distinct partition sets in each phase, each read once per port: every reader parks on its own miss.
+    check_counters("fill stream", 8 * 16 * PORTS, 0, 8 * 16 * PORTS);
     decode_sweep(8 * 16 * PORTS);
   endtask
 
@@ -993,11 +1036,13 @@ module nds_tb;
       iterations += 8;
     end
     r_gap_percent = 0;
-    check_counters("merge", 4 * iterations);
+    // One read of each node on each port, and no two nodes of a round in one partition set.
+    check_counters("merge", 4 * iterations, -1, 4 * iterations);
   endtask
 
   // TEST: SAME-SET SEQUENCES AND THE BASE REPLAY RULE
-  task automatic same_set_round(input int gap, input bit all_ports, input bit triple, inout longint misses);
+  task automatic same_set_round(input int gap, input bit all_ports, input bit triple, inout longint misses,
+                                inout longint replays);
     logic [25:0] x;
     logic [25:0] y;
     logic [25:0] x2;
@@ -1026,11 +1071,13 @@ module nds_tb;
       push_read(port, y, 0, gap, EXPECT_DATA);
       push_read(port, x, 0, gap, EXPECT_DATA);
       misses += 2;
+      replays += 3;
       // X X
       x = fresh_node('0, '0);
       push_read(port, x, cycle + 40, gap, EXPECT_DATA);
       push_read(port, x, 0, gap, EXPECT_DATA);
       misses += 1;
+      replays += 2;
       // X X' in one partition set, and X X' in one line-cache set
       x = fresh_node('0, '0);
       x2 = fresh_node(26'h3F, 26'(x[5:0]));
@@ -1041,6 +1088,7 @@ module nds_tb;
       push_read(port, x, cycle + 120, gap, EXPECT_DATA);
       push_read(port, x2, 0, gap, EXPECT_DATA);
       misses += 4;
+      replays += 4;
     end
     drain();
   endtask
@@ -1074,6 +1122,7 @@ module nds_tb;
 
   task automatic test_same_set();
     longint      misses;
+    longint      replays;
     logic [25:0] cached [PORTS][$];
     logic [25:0] late [PORTS];
     longint      stream_end [PORTS];
@@ -1082,22 +1131,24 @@ module nds_tb;
     r_order = R_IN_ORDER;
     r_latency = 3;
     misses = 0;
+    replays = 0;
     for (int gap = 0; gap < 4; gap++)
-      same_set_round(gap, 0, 0, misses);
-    same_set_round(0, 1, 0, misses);
+      same_set_round(gap, 0, 0, misses, replays);
+    same_set_round(0, 1, 0, misses, replays);
     r_order = R_INTERLEAVE;
     r_latency = 8;
-    same_set_round(0, 1, 0, misses);
-    same_set_round(1, 1, 0, misses);
-    check_counters("same set", misses, 0);
+    same_set_round(0, 1, 0, misses, replays);
+    same_set_round(1, 1, 0, misses, replays);
+    // The second read of X in X Y X and in X X parks on the line that the first one is decoding.
+    check_counters("same set", misses, 0, replays);
 
     // Both ways decoding. Which node is evicted depends on timing, so the misses are not counted here.
     r_order = R_IN_ORDER;
     r_latency = 3;
     for (int gap = 0; gap < 3; gap++)
-      same_set_round(gap, 1, 1, misses);
+      same_set_round(gap, 1, 1, misses, replays);
     r_order = R_INTERLEAVE;
-    same_set_round(0, 1, 1, misses);
+    same_set_round(0, 1, 1, misses, replays);
     check_counters("both ways decoding");
 
     // Base replay rule: a replay waits while a new read is offered every cycle.
@@ -1217,6 +1268,7 @@ module nds_tb;
     longint      start;
     logic [31:0] misses_before;
     logic [31:0] line_hits_before;
+    logic [31:0] replays_before;
     r_order = R_ANY_ORDER;
     r_latency = 3;
     settle();
@@ -1230,6 +1282,7 @@ module nds_tb;
     drain_offered("same set order");
     csr_read(CNT_MISSES, misses_before);
     csr_read(CNT_LINE_HITS, line_hits_before);
+    csr_read(CNT_REPLAYS, replays_before);
     settle();
     start = cycle;
     for (int index = 0; index < 15; index++)
@@ -1252,6 +1305,7 @@ module nds_tb;
     end
     csr_expect(CNT_MISSES, misses_before + 32'(17 * PORTS), "held line: only the first lookups of the parked nodes, X and Y miss");
     csr_expect(CNT_LINE_HITS, line_hits_before, "held line: X is not read again");
+    csr_expect(CNT_REPLAYS, replays_before + 32'(17 * PORTS), "held line: each miss parks its reader, and no other reader parks");
     check_counters("held line");
     r_order = R_IN_ORDER;
   endtask
@@ -2034,6 +2088,7 @@ module nds_tb;
     logic [25:0] node;
     int          waited;
     logic [31:0] data;
+    logic [31:0] replays_before;
     longint      accepted_before;
 
     // Tracker and miss buffers full: AR held off under misses on every port.
@@ -2060,7 +2115,7 @@ module nds_tb;
     edges(100);
     r_hold_all = 0;
     drain();
-    check_counters("tracker full", 96, 0);
+    check_counters("tracker full", 96, 0, 96);
 
     // More than 16 misses outstanding on one port, some sets taken three times.
     settle();
@@ -2075,7 +2130,9 @@ module nds_tb;
     drain();
     check_counters("one port");
 
-    // Pending table full of readers parked on one decoding line.
+    // Pending table full of readers parked on one decoding line. Only the sixteen parked readers replay, because the
+    // reads still buffered are granted only once a replay has hit and freed its entry.
+    csr_read(CNT_REPLAYS, replays_before);
     settle();
     r_gap_percent = 0;
     node = fresh_node('0, '0);
@@ -2089,6 +2146,7 @@ module nds_tb;
     settle();
     hold_node_until.delete(int'(node));
     drain();
+    csr_expect(CNT_REPLAYS, replays_before + 32'd16, "pending table full: one miss and fifteen readers parked on its line");
 
     // Response queue full: rsp_ready held low under a stream of hits.
     settle();
@@ -2113,15 +2171,15 @@ module nds_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     logic [25:0] nodes [4];
-    logic [11:0] unmapped [8];
-    unmapped = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC, 12'h01B};
+    logic [11:0] unmapped [9];
+    unmapped = '{12'h018, 12'h01C, 12'h044, 12'h047, 12'h048, 12'h100, 12'h800, 12'hFFC, 12'h01B};
 
     // State after the bring-up invalidate
     csr_expect(CTRL, 32'h0, "after reset");
     csr_expect(STATUS, 32'h1, "after reset");
     csr_expect(ERR_NODE, 32'h0, "after reset");
     csr_expect(ERR_ID, 32'h0, "after reset");
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < COUNTERS; index++)
       csr_expect(CNT_READS + 12'(4 * index), 32'h0, "after reset");
 
     // Unmapped addresses
@@ -2160,11 +2218,11 @@ module nds_tb;
     csr_expect(STATUS, 32'h1, "after write of read-only bits");
     csr_write(ERR_NODE, 32'hFFFF_FFFF);
     csr_write(ERR_ID, 32'hFFFF_FFFF);
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < COUNTERS; index++)
       csr_write(CNT_READS + 12'(4 * index), 32'hFFFF_FFFF, 4'hF, index % 3);
     csr_expect(ERR_NODE, 32'h0, "after write");
     csr_expect(ERR_ID, 32'h0, "after write");
-    check_counters("csr writes ignored", 0, 0);
+    check_counters("csr writes ignored", 0, 0, 0);
 
     // Base and enable in use, with a write and a read in flight together
     set_base(random_base());
@@ -2181,7 +2239,9 @@ module nds_tb;
       push_read(index, nodes[index], 0, 0, EXPECT_DATA);
     end
     drain();
-    check_counters("csr traffic", 4, 0);
+    check_counters("csr traffic", 4, 0, 4);
+    csr_write(CNT_REPLAYS, 32'h0);
+    csr_expect(CNT_REPLAYS, 32'h4, "after a write of 0");
 
     // Uncontended hits, one at a time
     settle();
@@ -2191,7 +2251,7 @@ module nds_tb;
         push_read(index, nodes[index], 0, 12, EXPECT_DATA);
     drain();
     hit_latency_limit_check = 0;
-    check_counters("csr hits", 4, 0);
+    check_counters("csr hits", 4, 0, 4);
 
     // Error capture and its clear
     settle();
@@ -2206,7 +2266,7 @@ module nds_tb;
       csr_expect(CNT_AXI_ERRORS, 32'h1, "beside the clear");
     join
     check_capture("csr error cleared");
-    check_counters("csr error");
+    check_counters("csr error", 5, 0, 5);
 
     // Resets taken straight from the ports in test mode, without the shift: the block works as before.
     settle();
@@ -2215,7 +2275,7 @@ module nds_tb;
     lite_reset(10);
     repeat (2) @(posedge lite_clock);
     csr_expect(CTRL, 32'h0, "after resets in test mode");
-    check_counters("test mode resets", 0, 0);
+    check_counters("test mode resets", 0, 0, 0);
     csr_write(CTRL, 32'h1);
     settle();
     for (int index = 0; index < 4; index++) begin
@@ -2223,7 +2283,8 @@ module nds_tb;
       push_read(index, nodes[index], 0, 3, EXPECT_DATA);
     end
     drain();
-    check_counters("test mode traffic", 4, 0);
+    // The second read of each node parks on the line that the first one is decoding.
+    check_counters("test mode traffic", 4, 0, 8);
     settle();
     test_mode = 0;
   endtask

@@ -19,6 +19,8 @@ package nds_tb_pkg;
   localparam logic [11:0] CNT_FILLS      = 12'h034;
   localparam logic [11:0] CNT_AXI_ERRORS = 12'h038;
   localparam logic [11:0] CNT_STRAY      = 12'h03C;
+  localparam logic [11:0] CNT_REPLAYS    = 12'h040;
+  localparam int          COUNTERS       = 9;   // CNT_READS to CNT_REPLAYS
 
   // EXPECTED RESPONSE KINDS
   localparam int EXPECT_ANY   = 0;   // data, or an error if an error burst of the node justifies it
@@ -75,6 +77,13 @@ package nds_tb_pkg;
   longint window_responses;
   int     window_latency_max;
   longint window_first_edge;
+  // A read parks on a decoding line or with no line only while another read of its partition set is in flight on its
+  // port. Without such a read since the last idle snapshot, CNT_REPLAYS grows exactly as CNT_MISSES does.
+  int     set_waiting [PORTS][64];   // port, node[5:0] -> accepted requests without a response
+  longint shared_set_accepts;        // since the last snapshot
+  bit     replay_snapshot_valid;
+  logic [31:0] snapshot_misses;
+  logic [31:0] snapshot_replays;
   // Fill-to-wake limit and the fill bus's block spacing, both set by the unpacker's children per cycle.
   localparam int WAKE_LIMIT = (nds_pkg::CHILDREN_PER_CYCLE == 2) ? 12 : 11;
   localparam int BLOCK_SPACING = (nds_pkg::CHILDREN_PER_CYCLE == 2) ? 3 : 2;
@@ -287,7 +296,13 @@ package nds_tb_pkg;
       accepted[port] = 0;
       responded[port] = 0;
       last_accept_edge[port] = 0;
+      for (int set = 0; set < 64; set++)
+        set_waiting[port][set] = 0;
     end
+    shared_set_accepts = 0;
+    replay_snapshot_valid = 1;
+    snapshot_misses = '0;
+    snapshot_replays = '0;
     window_open = 0;
     forbid_accept = 1;
     forbid_from = 0;

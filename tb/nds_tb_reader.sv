@@ -73,6 +73,8 @@ module nds_tb_reader #(
         node_waiting[int'(tag_node[tag])]--;
       end
     end
+    for (int set = 0; set < 64; set++)
+      set_waiting[PORT][set] = 0;
     outstanding[PORT] = 0;
     held = 0;
   endfunction
@@ -175,6 +177,9 @@ module nds_tb_reader #(
           node_waiting[int'(req_node)]++;
         else
           node_waiting[int'(req_node)] = 1;
+        if (set_waiting[PORT][req_node[5:0]] > 0)
+          shared_set_accepts++;
+        set_waiting[PORT][req_node[5:0]]++;
         outstanding[PORT]++;
         accepted[PORT]++;
         count_reads++;
@@ -214,6 +219,7 @@ module nds_tb_reader #(
             check_response(rsp_tag);
             tag_busy[rsp_tag] = 0;
             node_waiting[int'(tag_node[rsp_tag])]--;
+            set_waiting[PORT][tag_node[rsp_tag][5:0]]--;
             outstanding[PORT]--;
             responded[PORT]++;
             if (window_open)
