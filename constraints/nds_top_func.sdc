@@ -100,3 +100,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Their hold check stays here, because the layout flow repairs hold in this mode only and the shift mode
 # has the same hold budget at these ports.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+# The scan outputs are defined only in the shift mode, which times their setup against its own budget. Here
+# they follow the last flop of each chain, whose functional value the interface leaves undefined at the pin,
+# and chains 0 to 95 end inside the partitions, up to 300 um from the west edge.
+set_false_path -setup -to [get_ports {scan_out[*]}]

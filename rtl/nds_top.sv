@@ -109,9 +109,6 @@ module nds_top (
     .lite_rst_n  (lite_rst_n)
   );
 
-  // Chains are stitched by the layout flow.
-  assign scan_out = 104'd0;
-
   // PARTITIONS
   logic [3:0]             miss_valid;
   logic [3:0]             miss_ready;
@@ -132,6 +129,10 @@ module nds_top (
   logic [3:0]             port_accept;
   logic [3:0]             port_respond;
   logic [3:0][23:0]       part_scan_out;
+
+  // Each partition's 24 chains come out unjoined. The top's own eight are stitched by the layout flow.
+  assign scan_out[95:0] = part_scan_out;
+  assign scan_out[103:96] = 8'd0;
 
   nds_part u_part0 (
     .clk            (clk),

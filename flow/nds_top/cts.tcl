@@ -300,6 +300,7 @@ puts [format "TREE wns %.1f ps, worst hold %.1f ps, before repair" $tree_wns $tr
 # Every input that switches meets a buffer of its own before any logic, and every output leaves through one.
 # The earlier repairs can leave a port straight on logic, and the reader outputs come straight from the
 # partitions' pins, so each such port gets one here, kept from the later repairs.
+set port_buffer_count 0
 foreach bterm [$db_block getBTerms] {
   set net [$bterm getNet]
   set direction [$bterm getIoType]
@@ -311,11 +312,27 @@ foreach bterm [$db_block getBTerms] {
     continue
   }
   if {$direction eq "OUTPUT" && [llength $others] != 1} {
+    # An output that the top also reads gets a buffer of its own on the way to the pin, beside the pin.
+    # The pin's new net takes the port's name, so that the netlist, SPEF and SDC agree on it.
+    set buffer [odb::dbInst_create $db_block [$db findMaster $port_buffer] port_buffer_out_[incr port_buffer_count]]
+    set port_name [$net getName]
+    $net rename [$buffer getName]_in
+    set pin_net [odb::dbNet_create $db_block $port_name]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    set_dont_touch [get_cells [$buffer getName]]
     continue
   }
   set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer]
   set_dont_touch $buffer
 }
+global_connect
+detailed_placement
 
 # SCAN ENABLE TREE
 # The functional mode holds scan_en at 0, and the repair leaves nets under case analysis as they are, so the
