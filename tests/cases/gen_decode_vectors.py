@@ -105,6 +105,55 @@ def random_block(rng):
     return block
 
 
+# The last lines hold blocks for the fraction-only paths of a bound, which random q rarely reaches because q must land
+# within one step of a negative origin. Every child takes q_hi x from an x case, leaving 1 - fraction with bit 3 of the
+# rounded-up FP18 pattern set, and q_lo y from a y case, leaving -fraction with the leading one of the 24-bit fraction
+# at or below bit 13 and an exponent of at least 26, so that the leading-zero count sets the result. The z axis repeats
+# a y case. These blocks replace the last random ones, so every other line keeps its value.
+FRACTION_X_CASES = [
+    (127, -(2 - Fraction(1, 2) - Fraction(8, 1024)), 2),              # exact
+    (127, -(2 - Fraction(1, 2) - Fraction(15, 2048)), 2),             # rounds up to fraction 8
+    (100, -(201 - Fraction(1, 8) - Fraction(19, 8192)) / 2 ** 27, 201),
+    (1, -(2 - Fraction(27, 1024)) / 2 ** 126, 2),                     # subnormal result
+    (1, -(1 - Fraction(37, 2048)) / 2 ** 126, 1),                     # subnormal origin
+    (127, -(6 - Fraction(1, 16) - Fraction(15, 8192)), 6),
+]
+
+FRACTION_Y_CASES = [
+    (127, -(1 + Fraction(1, 2 ** 20)), 1),
+    (127, -(1 + Fraction(1, 2 ** 11)), 1),                            # leading one at bit 13
+    (127, -(1 + Fraction(1, 2 ** 11) + Fraction(1, 2 ** 18) + Fraction(1, 2 ** 23)), 1),
+    (140, -(100 + Fraction(1, 2 ** 12) + Fraction(1, 2 ** 17)) * 2 ** 13, 100),
+    (127, -(1 + Fraction(1, 2 ** 12) + Fraction(1, 2 ** 23)), 1),     # inexact
+    (30, -(3 + Fraction(1, 2 ** 14)) / 2 ** 97, 3),
+]
+
+
+def fp32_exact(value):
+    bits = f32(float(value))
+    assert fmt.fp32_value(bits) == value, value
+    return bits
+
+
+def targeted_blocks():
+    blocks = []
+    for index, x_case in enumerate(FRACTION_X_CASES):
+        y_case = FRACTION_Y_CASES[index]
+        z_case = FRACTION_Y_CASES[(index + 3) % len(FRACTION_Y_CASES)]
+        block = fmt.Block()
+        for axis, (exponent, origin, q) in enumerate((x_case, y_case, z_case)):
+            block.origin[axis] = fp32_exact(origin)
+            block.exponent[axis] = exponent
+        for c, child in enumerate(block.children):
+            child.kind = 1 + (index + c) % 2
+            child.delta = (97 * index + 31 * c) & 0x3FF
+            child.q_lo = [x_case[2] - 1, y_case[2], z_case[2]]
+            child.q_hi = [x_case[2], y_case[2] + c % 2, z_case[2] + 1]
+        block.base = 0x5EED0000 + index
+        blocks.append(block)
+    return blocks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--count", type=int, default=2048)
@@ -114,10 +163,12 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
+    targeted = targeted_blocks()
     words = []
-    for index in range(args.count):
+    for index in range(args.count - len(targeted)):
         block = corner_block(index, rng) if index < args.corners else random_block(rng)
         words.append(fmt.pack(block))
+    words += [fmt.pack(block) for block in targeted]
 
     with open(os.path.join(args.out, "decode_blocks.hex"), "w") as blocks, \
             open(os.path.join(args.out, "decode_nodes.hex"), "w") as nodes:
