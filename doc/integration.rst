@@ -109,14 +109,16 @@ Scan
 The block has 104 scan chains on ``scan_in[103:0]`` and ``scan_out[103:0]``. Partition p holds chains 24p to 24p+23, and the top's own
 flops chains 96 to 103. Shift runs at 100 MHz on ``clk`` with ``scan_en`` and ``test_mode`` both 1. In shift every clock gate passes,
 ``lite_clk`` follows ``clk`` and the resets come straight from the ports. The reset synchronizers and the SRAM macros are not scanned.
-Chain lengths are to be measured after scan insertion and are delivered with the netlist. Only the functional and shift modes are
-timed.
+The chains hold at most 504 flops (scan shift simulation of the routed top), and their order is in the routed netlists. ``scan_out``
+carries chain data only in the shift mode, so the chip must not sample it in the functional mode, where its setup is not timed. Only
+the functional and shift modes are timed.
 
 
 Hand-off views
 --------------
 
-The views are built by make from a clean checkout for the base revision and for the ECO revision. None has been built yet.
+``make handoff`` builds the views of the base revision from a clean checkout and gathers them in ``build/handoff/``, one folder a
+level. The ECO revision's views are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -124,22 +126,29 @@ The views are built by make from a clean checkout for the base revision and for 
 
    * - View
      - Content
-     - Status
+     - Files
    * - GDS
-     - merged layout of the top with the four partitions
-     - planned
+     - merged layout of the top with the four partitions, and the partition's own
+     - ``nds_top.gds``, ``nds_part.gds``
    * - LEF
-     - abstract of ``nds_top`` with pins, pin order, obstructions and power pins
-     - planned
+     - abstracts of ``nds_top`` and ``nds_part`` with pins, obstructions over every layer used, and power pins
+     - ``nds_top.lef``, ``nds_part.lef``
    * - Liberty
-     - timing model of ``nds_top``, one per corner (SS 0.63 V 100 C, FF)
-     - planned
+     - timing models of ``nds_top`` and ``nds_part``, one per corner (slow, typical, fast), each written in a session of its own
+     - ``nds_top_slow.lib`` and the rest
    * - netlist
      - Verilog netlists of ``nds_top`` and ``nds_part`` after scan insertion and routing
-     - planned
+     - ``nds_top.v``, ``nds_part.v``
    * - SPEF
-     - parasitics of the top and of the partition, per corner
-     - planned
+     - parasitics of the top and of the partition from the layout flow's extraction
+     - ``nds_top.spef``, ``nds_part.spef``
    * - SDC
-     - constraints of the top, per mode (functional, shift)
-     - planned
+     - constraints of each level, per mode (functional, shift)
+     - ``nds_top_func.sdc`` and the rest
+   * - pin order
+     - the partition's pins by edge, layer and position, generated from its routed layout
+     - ``pin_order.txt``
+
+The timing models leave out the exceptions that end at a pin (the functional mode's false path to ``scan_out``), so they are tighter
+than the block there. The SDC files take their port budgets from the mean clock arrival at the registers through a helper that the
+sign-off tool installs (``/opt/signoff/sdc.tcl``); a chip flow without it must replace those reference points.

@@ -19,7 +19,7 @@ FLOW_COMMON = flow/common/stage.tcl flow/common/platform.tcl flow/common/macros.
 EARLY_PART = $(FLOW_OUT)/nds_part/place.def
 FLOW_CI += flow-check
 
-.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures FORCE
+.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures handoff FORCE
 FORCE:
 
 flow: flow-part flow-top
@@ -83,6 +83,43 @@ $(FLOW_OUT)/nds_part/nds_part_%.lib: $(FLOW_OUT)/nds_part/views.stamp | $(FLOW_O
 	FLOW_BLOCK=nds_part FLOW_OUT=$(FLOW_OUT)/nds_part FLOW_CORNER=$* FLOW_SDC=$(PART_SDC) $(PNR) -threads $(PNR_THREADS) \
 	  -no_splash -exit flow/common/timing_view.tcl > $(FLOW_OUT)/nds_part/view_$*.log 2>&1 \
 	  || (tail -n 20 $(FLOW_OUT)/nds_part/view_$*.log; exit 1)
+
+# TOP VIEWS
+# The top's abstract and timing views for the chip that places it, written the same way as the partition's.
+TOP_LEF = $(FLOW_OUT)/nds_top/nds_top.lef
+TOP_VIEWS = $(foreach corner,slow typical fast,$(FLOW_OUT)/nds_top/nds_top_$(corner).lib)
+
+$(FLOW_OUT)/nds_top/views.stamp: FORCE $(FLOW_OUT)/nds_top/final.stamp
+	@cat $(FLOW_OUT)/nds_top/final.stamp flow/common/abstract.tcl flow/common/timing_view.tcl $(TOP_SDC) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+
+$(TOP_LEF): $(FLOW_OUT)/nds_top/views.stamp | $(FLOW_OUT)/nds_top/final.odb
+	FLOW_BLOCK=nds_top FLOW_OUT=$(FLOW_OUT)/nds_top $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
+	  flow/common/abstract.tcl > $(FLOW_OUT)/nds_top/abstract.log 2>&1 || (tail -n 20 $(FLOW_OUT)/nds_top/abstract.log; exit 1)
+
+$(FLOW_OUT)/nds_top/nds_top_%.lib: $(FLOW_OUT)/nds_top/views.stamp | $(FLOW_OUT)/nds_top/final.odb
+	FLOW_BLOCK=nds_top FLOW_OUT=$(FLOW_OUT)/nds_top FLOW_CORNER=$* FLOW_SDC=$(TOP_SDC) $(PNR) -threads $(PNR_THREADS) \
+	  -no_splash -exit flow/common/timing_view.tcl > $(FLOW_OUT)/nds_top/view_$*.log 2>&1 \
+	  || (tail -n 20 $(FLOW_OUT)/nds_top/view_$*.log; exit 1)
+
+# HAND-OFF
+# GDS, abstract, timing views, netlists and parasitics of the routed levels, the constraints of each mode and
+# the partition's pin order, gathered in one folder.
+HANDOFF_DIR ?= build/handoff
+
+handoff: flow-part flow-top $(TOP_LEF) $(TOP_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/nds_top $(HANDOFF_DIR)/nds_part
+	cp $(FLOW_OUT)/nds_top/final.gds $(HANDOFF_DIR)/nds_top/nds_top.gds
+	cp $(TOP_LEF) $(TOP_VIEWS) $(HANDOFF_DIR)/nds_top/
+	cp $(FLOW_OUT)/nds_top/final.v $(HANDOFF_DIR)/nds_top/nds_top.v
+	cp $(FLOW_OUT)/nds_top/final.spef $(HANDOFF_DIR)/nds_top/nds_top.spef
+	cp constraints/nds_top_func.sdc constraints/nds_top_shift.sdc $(HANDOFF_DIR)/nds_top/
+	cp $(FLOW_OUT)/nds_part/final.gds $(HANDOFF_DIR)/nds_part/nds_part.gds
+	cp $(PART_LEF) $(PART_VIEWS) $(HANDOFF_DIR)/nds_part/
+	cp $(FLOW_OUT)/nds_part/final.v $(HANDOFF_DIR)/nds_part/nds_part.v
+	cp $(FLOW_OUT)/nds_part/final.spef $(HANDOFF_DIR)/nds_part/nds_part.spef
+	cp constraints/nds_part_func.sdc constraints/nds_part_shift.sdc flow/nds_part/pin_order.txt $(HANDOFF_DIR)/nds_part/
 
 # GDS
 # The routed DEF is streamed by the open layout viewer with the kit's cell layouts. The fakerams have
