@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early ci model-test flow-place-part equiv-place scan-sim flat-timing targets
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early signoff signoff-part signoff-top ci model-test flow-place-part equiv-place scan-sim flat-timing flat-func flat-shift targets
 
 all: synth
 
@@ -65,14 +65,26 @@ sim:
 	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS)
 
 # SIGN-OFF
-# The top's bench holds all four partitions, so its coverage and mutants cover the partition's RTL too.
+# The top's bench holds all four partitions, so its mutants cover the partition's RTL too.
 signoff-ci:
-	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/nds_part.ci
+	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/nds_part.ci
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/nds_top.ci
 
 signoff-early: $(EARLY_PART) $(EARLY_TOP)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
+
+# Both levels from their netlists to GDS and hand-off views, the whole sign-off of each level in sign-off's own
+# folders (the top's run looks for the partition's there), then the project's own checks. With -k every step
+# runs after a failure, in the order listed. It runs outside CI and takes about three hours.
+signoff: flow-part flow-top
+	$(MAKE) --no-print-directory -k signoff-part signoff-top scan-sim xcheck targets
+
+signoff-part:
+	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS)
 
 # SCAN SHIFT
 # Shifts a random stream through every chain of each routed level and checks each chain's length and polarity.
@@ -84,9 +96,15 @@ scan-sim:
 # Flat timing of both routed levels with sign-off's parasitics, and the targets that sign-off does not measure.
 TARGETS_DIR ?= build/targets
 
-flat-timing:
+flat-timing: flat-func flat-shift
+
+flat-func:
 	mkdir -p $(TARGETS_DIR)
 	FLAT_OUT=$(TARGETS_DIR) FLOW_OUT=$(FLOW_OUT) sta -no_init -exit scripts/flat_timing.tcl
+
+flat-shift:
+	mkdir -p $(TARGETS_DIR)/shift
+	FLAT_OUT=$(TARGETS_DIR)/shift FLAT_SDC=constraints/nds_top_shift.sdc FLOW_OUT=$(FLOW_OUT) sta -no_init -exit scripts/flat_timing.tcl
 
 targets: flat-timing
 	$(PYTHON) scripts/check_targets.py --flat-dir $(TARGETS_DIR)

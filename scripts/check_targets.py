@@ -17,8 +17,9 @@ IR_PARTITION_PCT = 0.8
 IR_TOP_PCT = 2.2
 IR_TOTAL_PCT = 3.0
 SLVT_LIMIT_PCT = 35.0
-# Sign-off's bound for registers on port paths in ASAP7 reads "5% or 30 ps"; the smaller is taken.
-PORT_SKEW_LIMIT_PS = min(0.05 * PERIOD_PS, 30.0)
+# Sign-off's clocks check bounds the registers on port paths at 5% of the period from their mean in ASAP7
+# (its report reads "at most 0.04715" ns at 943 ps).
+PORT_SKEW_LIMIT_PS = 0.05 * PERIOD_PS
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
 
@@ -278,6 +279,8 @@ def crossing_paths(path):
 
 
 def port_clocks(args, corner):
+    """Sign-off's port-skew window applied across the boundary: every register on a path that crosses a partition
+    pin stands within the limit of the mean latency of all such registers, on both sides of the pin."""
     path = os.path.join(args.flat_dir, f"flat_ports_{corner}.rpt")
     rows = crossing_paths(path)
     if not rows:
@@ -292,10 +295,16 @@ def port_clocks(args, corner):
         skews.append((capture_latency - launch_latency, launch, capture))
     if not inside or not outside:
         raise Unreadable(f"{path}: registers on one side of the boundary only")
-    worst = max(skews, key=lambda entry: abs(entry[0]))
-    verdict = abs(worst[0]) <= PORT_SKEW_LIMIT_PS
-    return verdict, (f"{corner}: worst skew {worst[0]:+.1f} ps ({worst[1]} to {worst[2]}), limit {PORT_SKEW_LIMIT_PS:g} ps, "
-                     f"{len(rows)} register paths; clock latency at partition port registers {min(inside.values()):.1f} "
+    latencies = dict(inside)
+    latencies.update(outside)
+    mean = sum(latencies.values()) / len(latencies)
+    farthest = max(latencies, key=lambda register: abs(latencies[register] - mean))
+    offset = latencies[farthest] - mean
+    widest = max(skews, key=lambda entry: abs(entry[0]))
+    verdict = abs(offset) <= PORT_SKEW_LIMIT_PS
+    return verdict, (f"{corner}: farthest register {offset:+.1f} ps from the mean of {mean:.1f} ps ({farthest}), "
+                     f"limit {PORT_SKEW_LIMIT_PS:g} ps, {len(rows)} register paths; widest pair {widest[0]:+.1f} ps "
+                     f"({widest[1]} to {widest[2]}); clock latency at partition port registers {min(inside.values()):.1f} "
                      f"to {max(inside.values()):.1f} ps ({len(inside)}), at top registers {min(outside.values()):.1f} "
                      f"to {max(outside.values()):.1f} ps ({len(outside)})")
 
@@ -307,8 +316,8 @@ def main():
     parser.add_argument("--flat-dir", default="build/targets")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
-    args.part_report = os.path.join(args.signoff, "part_full2", "report.json")
-    args.top_report = os.path.join(args.signoff, "top_full", "report.json")
+    args.part_report = os.path.join(args.signoff, "nds_part", "report.json")
+    args.top_report = os.path.join(args.signoff, "nds_top", "report.json")
     args.part_def = os.path.join(args.flow, "nds_part", "final.def")
     args.top_def = os.path.join(args.flow, "nds_top", "final.def")
     args.floorplan_def = os.path.join(args.flow, "nds_part", "floorplan.def")

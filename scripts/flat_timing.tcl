@@ -99,8 +99,8 @@ proc parasitics {level signoff_run process} {
 }
 
 foreach {corner process} $corner_process {
-  set top_spef [parasitics nds_top top_full $process]
-  set part_spef [parasitics nds_part part_full2 $process]
+  set top_spef [parasitics nds_top nds_top $process]
+  set part_spef [parasitics nds_part nds_part $process]
   puts "FLAT $corner parasitics top $top_spef partition $part_spef"
   no_warnings [captured [list read_spef -name $corner -corner $corner $top_spef]] "top SPEF $corner"
   foreach partition $partitions {
@@ -113,6 +113,18 @@ foreach {corner process} $corner_process {
 set ::clock_tree_built 1
 no_warnings [captured [list read_sdc [need_file $sdc]]] "SDC"
 set_propagated_clock [all_clocks]
+
+# In the shift mode the constraints hold scan_en at 1, which reaches the clock gates' test pins, and the
+# timer then passes no edge through a gate: lite_clk and every gated leaf lost their latency (hold read
+# -121.8 ps from lite_clk registers). The case moves from the port to the scan flops' own SE pins, so the
+# gates pass the clock and the flops still shift.
+if {[string match "*shift*" [file tail $sdc]]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  if {![llength $scan_flops]} { stop "shift mode: no scan flop found" }
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  puts "FLAT $corner shift mode: scan_en held at 1 on the SE pins of [llength $scan_flops] scan flops"
+}
 
 # ANNOTATION
 # A driver with no load (spare outputs of adders and macros) has no wire in the SPEF and times nothing, so only
