@@ -76,15 +76,19 @@ signoff-early: $(EARLY_PART) $(EARLY_TOP)
 
 # Both levels from their netlists to GDS and hand-off views, the whole sign-off of each level in sign-off's own
 # folders (the top's run looks for the partition's there), then the project's own checks. With -k every step
-# runs after a failure, in the order listed. It runs outside CI and takes about three hours.
+# runs after a failure, in the order listed. It runs outside CI and takes about three hours. The first run after
+# a change that moves the main figures renews them (make signoff SIGNOFF_FLAGS=--record), and runs/signoff.csv is
+# then committed.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-part flow-top
 	$(MAKE) --no-print-directory -k signoff-part signoff-top scan-sim xcheck targets
 
 signoff-part:
-	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # SCAN SHIFT
 # Shifts a random stream through every chain of each routed level and checks each chain's length and polarity.
