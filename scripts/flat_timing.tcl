@@ -98,13 +98,15 @@ proc parasitics {level signoff_run process} {
   return [need_file $flow_out/$level/final.spef]
 }
 
+# One corner is loaded a session, so each SPEF is read as the default parasitics. Read under a name, it was
+# counted as annotated but left out of the delays (a partition clock stage read 20.9 ps for 52.7 ps).
 foreach {corner process} $corner_process {
   set top_spef [parasitics nds_top nds_top $process]
   set part_spef [parasitics nds_part nds_part $process]
   puts "FLAT $corner parasitics top $top_spef partition $part_spef"
-  no_warnings [captured [list read_spef -name $corner -corner $corner $top_spef]] "top SPEF $corner"
+  no_warnings [captured [list read_spef $top_spef]] "top SPEF $corner"
   foreach partition $partitions {
-    no_warnings [captured [list read_spef -name $corner -corner $corner -path $partition $part_spef]] "$partition SPEF $corner"
+    no_warnings [captured [list read_spef -path $partition $part_spef]] "$partition SPEF $corner"
   }
 }
 
@@ -144,7 +146,7 @@ proc load_count {nets} {
 
 foreach {corner process} $corner_process {
   sta::redirect_string_begin
-  report_parasitic_annotation -name $corner -report_unannotated
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { stop "annotation report not parsed" }
   set unloaded 0
@@ -186,34 +188,15 @@ foreach partition $partitions {
   set boundary_pins [concat $boundary_pins [get_pins $partition/*]]
 }
 
-# PATH ENDS
-# Paths between registers, macros and clock gates of both levels are judged. Paths from and to the top's
-# ports are judged by the top's own sign-off, which counts their budgets from the mean clock arrival at the
-# top's registers, the partitions being macros there. In the flat netlist the same constraints count from
-# the mean of every register, the partitions' included, which stood 20 to 25 ps earlier at the fast corner,
-# so port paths are reported here and not judged.
-set macro_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-if {![llength $macro_cells] || ![llength $gate_cells]} { stop "no macro or clock gate found" }
-set starts [concat [all_registers -clock_pins] [get_pins -of_objects $macro_cells -filter "name == clk"]]
-set ends [concat [all_registers -data_pins] [get_pins -of_objects $macro_cells -filter "direction == input && name != clk"] \
-  [get_pins -of_objects $gate_cells -filter "name == ENA || name == SE"]]
-
 set failed 0
 foreach {corner process} $corner_process {
   lassign [dict get $corner_check $corner] delay check
-  lassign [worst_of $corner $delay -from $starts -to $ends] worst_slack worst_pin
-  lassign [worst_of $corner $delay -from $starts -through $boundary_pins -to $ends] crossing_slack crossing_pin
-  lassign [worst_of $corner $delay -from [all_inputs]] input_slack input_pin
-  lassign [worst_of $corner $delay -to [all_outputs]] output_slack output_pin
-  report_checks -scenes $corner -path_delay $delay -from $starts -to $ends -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 -format full_clock_expanded > $out/flat_${check}_$corner.rpt
-  report_checks -scenes $corner -path_delay $delay -from $starts -through $boundary_pins -to $ends -group_path_count 10 \
-    -endpoint_path_count 1 -digits 1 -format full_clock_expanded > $out/flat_${check}_crossing_$corner.rpt
-  report_checks -scenes $corner -path_delay $delay -from [all_inputs] -group_path_count 10 -endpoint_path_count 1 -digits 1 \
-    -format full_clock_expanded > $out/flat_${check}_ports_$corner.rpt
-  puts [format "FLAT %s ports, not judged: %s %.1f ps from the inputs at %s, %.1f ps to the outputs at %s" \
-    $corner $check $input_slack $input_pin $output_slack $output_pin]
+  lassign [worst_of $corner $delay] worst_slack worst_pin
+  lassign [worst_of $corner $delay -through $boundary_pins] crossing_slack crossing_pin
+  report_checks -scenes $corner -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    -format full_clock_expanded > $out/flat_${check}_$corner.rpt
+  report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count 10 -endpoint_path_count 1 \
+    -digits 1 -format full_clock_expanded > $out/flat_${check}_crossing_$corner.rpt
 
   # Launch and capture clock latency of each path across a partition pin, for the port clock check
   report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count $crossing_count \

@@ -354,12 +354,6 @@ set before_hold {}
 foreach inst [$db_block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-
-# Flat timing of both levels counts the scan inputs' budget from the mean arrival of every register, the
-# partitions' included, which stood about 24 ps earlier at the fast corner than the top's own registers that
-# this stage counts from. The scan data inputs, which go straight to the partitions' first flops, get that
-# margin here and keep it through the later repairs.
-set_input_delay {*}[at_mean_arrival clk] -min -$scan_hold_margin [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -98,8 +98,6 @@ set constant_ports {scan_en test_mode}
 
 # TIMING REPAIR
 set hold_margin 6
-# The flat analysis read hold 24.4 ps short at the partitions' first scan flops (run nds_top_scan_out_2).
-set scan_hold_margin 40
 set route_wns_floor -20
 
 # ROUTING AND FILL
