@@ -192,3 +192,19 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 4,498.9 (flow)
+   * - nds_top_scan_out_2 (partitions' chains out, port buffers, reset select, commit 3e4b446)
+     - GDS
+     - +27.0 at the tree (sign-off +64.5)
+     - 0
+     - +6.8 at the tree (sign-off +6.9)
+     - 0
+     - 0 (1 after the first call)
+     - 4,463.4
+   * - signoff_top_full_2 (whole sign-off of both levels, commits e0cc441 and 3e4b446)
+     - whole sign-off: partition SIGNOFF PASS; top fails levels and record, DRC and LVS pass
+     - sign-off +28.8 and +64.5
+     - 0
+     - sign-off +4.9 and +6.9
+     - 0
+     - 0
+     - 5,940.2 and 4,463.4
