@@ -226,6 +226,14 @@ with ``rst_n``, and the interconnect's read path must be reset with it, because 
 Every flop except the synchronizers' own is on a chain. The synchronizer flops are non-scan with an asynchronous reset, so shifting
 never resets a domain.
 
+The test-mode select of each synchronized reset is built inside ``nds_sync`` from an instantiated AO22 and an inverter of the kit.
+Synthesis had mapped the behavioural select of the core reset to an OA222 that also held the term (``rst_n`` or synchronized reset),
+so with ``test_mode`` held at 0 the raw reset still reached the partitions and 843 registers through that term. The AND-OR of kit
+cells has no such term, and case analysis on ``test_mode`` closes the raw path.
+
+``scan_out`` is defined only in the shift mode. In the functional mode it follows the last flop of each chain, and its setup there is
+a false path.
+
 
 Sizes and margins
 -----------------
@@ -536,11 +544,26 @@ out the second entry of the request buffer and the invalidate hold, and its runs
 of stage C. The bench runs exercise each of these parts.
 
 
-Open decisions
---------------
+RTL freeze
+----------
 
-- The partition width, and with it the top width, follow from the synthesis at 52% utilization with the height fixed at 288 row
-  pairs. On the netlist of commit 0c4f8eb this gives a partition of 176.256 um x 155.52 um (52.0% at the floorplan) and a top of
-  365.04 um x 419.04 um. These outlines are derived again on the frozen netlist.
+The RTL is frozen at commit 35c7e53. The last changes before it each answered a sign-off report or a test: the partitions' chains
+brought to the top's scan outputs (structure check and scan shift simulation of the top), the reset bypass built from kit cells
+(crossings check of the top) and CNT_REPLAYS (the partition's mutant run, survivor ``evt_replay`` stuck at 0). From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+
+Outlines
+~~~~~~~~
+
+Both outlines are derived from the frozen netlist at 52% utilization, with the height of a partition fixed at 288 row pairs.
+
+- The partition's core stops one row pair short of the north and south edges, so its core is 155.52 - 2 x 0.54 = 154.44 um tall.
+  Synthesis of the frozen RTL gives 4,694.3 um2 of standard cells (before scan flops and taps are put in) beside
+  9,460.0 um2 of macros. At 52% the core must be 14,154.3 / (0.52 x 154.44) = 176.25 um wide, which the 0.432 um outline grid makes
+  176.256 um. The partition is 176.256 um x 155.52 um (27,411 um2 of die, 27,221 um2 of core, 52.0% at the floorplan).
+- The top holds two partitions in a row with an 8.232 um channel between them and 2.16 um at each side, 365.04 um in all on the
+  0.432 um grid. Its height is two partitions, the 101.52 um spine and 3.24 um along each reader edge, 419.04 um. The die is 152,966
+  um2, of which the four partitions take 109,645 um2. The top's own 5,969 um2 of macros and 4,462 um2 of cells after routing fill
+  24% of the rest, because the spine is sized for its wires (texture bus, AXI4 read data and fill bus) and the west pins rather
+  than for its cells.
 - The spine height is set by the west pin density and the spine tracks, in whole row pairs.
-- The C-stage slack with the macro clock advance is +57.6 ps after routing (see Macro clock).
