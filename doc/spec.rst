@@ -371,9 +371,12 @@ Area
    * - Item
      - Partition
      - Top
-   * - outline
+   * - outline, first cut
      - 170 um x 155.52 um
      - 352 um x 408 um
+   * - outline, frozen netlist (see RTL freeze)
+     - 176.256 um x 155.52 um
+     - 365.04 um x 419.04 um
    * - area
      - 26,438 um2
      - 143,616 um2
@@ -387,8 +390,8 @@ Area
      - 28,000
      - 17,000
    * - cells (measured)
-     - 31,278 synthesized, 37,660 placed (commit 0c4f8eb, sign-off run part_full3)
-     - 15,758 synthesized, 37,441 placed (commit 0c4f8eb, flow final stage)
+     - 31,278 synthesized, 37,660 placed (sign-off run signoff_release_1)
+     - 15,951 synthesized, 37,007 placed (sign-off run signoff_release_1)
    * - cell limit of the sign-off configuration
      - 56,000
      - 34,000
@@ -487,8 +490,8 @@ their M6 pins, an M8 and M9 mesh, and bumps on a 50 um pitch, each modelled as a
 The drops of the two levels add, so the 3% static limit is shared out as 0.8% in the partition (5.0 mV at 0.63 V) and 2.2% in the top
 (13.9 mV). The top takes the larger share because its current flows from the bumps to every partition. We expect about 250 mW on
 0.144 mm2, 1.7 W/mm2 (estimate). Macro power for the drop is 2.0 mW for each 64x256 and 256x128 macro and 0.5 mW for each tag macro,
-13 mW per partition and 8.5 mW in the top. The sign-off runs of commit 0c4f8eb measured 0.48% in the partition (part_full3) and
-1.53% in the top (top_full), 2.01% together.
+13 mW per partition and 8.5 mW in the top. The sign-off runs of signoff_release_1 measured 0.48% in the partition and 1.55% in the top,
+2.04% together, at 48.8 mW a partition and 245.4 mW at the top with the partitions' macros.
 
 
 Macro clock

@@ -208,3 +208,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,463.4
+   * - signoff_release_1 (make signoff from a clean checkout, commits 3bb93c4 and fa4a19b)
+     - whole sign-off: SIGNOFF PASS at both levels; port-register window and placed cells open
+     - sign-off +28.8 and +62.8
+     - 0
+     - sign-off +4.9 and +8.3
+     - 0
+     - 0
+     - 5,940.2 and 4,461.6

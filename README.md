@@ -16,29 +16,37 @@ the north edge under the reader pins, and the unpacker to the east.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS. The partition is signed off: its whole sign-off run
-gives SIGNOFF PASS. The top's whole run fails on four items (structure, crossings, electrical and levels) and
-passes the other 25, DRC and LVS among them. Figures come from the partition's sign-off run `part_full3` and the top's run `top_full`, both on the
-layouts of commit 0c4f8eb, unless a row names another run. RTL freeze is not declared. `make ci` passed all seven
-steps in a fresh clone with an empty home folder on commit 201960b, in about 15 minutes.
+The design is **not signed off**, though every level's sign-off run passes. `make signoff` rebuilt both levels from
+a clean checkout (commit fa4a19b, run `signoff_release_1`) to GDS, and the whole sign-off run of each level gave
+SIGNOFF PASS, in both modes and at every corner, the top's run reading the partition's views and GDS. Two of the
+project's own target checks still miss: the port-register window across the partition boundary and the placed-cell
+count (both in `signoff/pending`). In the clean checkout the lock check had no locked folder to compare with and
+reported N/A; in the working checkout it passes. The RTL is frozen at commit 35c7e53, and the ECO revision is not
+started. `make ci` passed all seven steps in a fresh clone with an empty home folder on commit 1f66b53, in 13
+minutes. Figures come from `signoff_release_1` unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS, functional | >= 0 at 943 ps | partition +28.8 ps, top +62.5 ps | `part_full3`, `top_full` |
-| Hold slack at FF, functional | >= 0 | partition +4.9 ps, top +9.9 ps | `part_full3`, `top_full` |
+| Setup slack at SS, functional | >= 0 at 943 ps | partition +28.8 ps, top +62.8 ps | `signoff_release_1` |
+| Hold slack at FF, functional | >= 0 | partition +4.9 ps, top +8.3 ps | `signoff_release_1` |
+| Setup and hold, shift (100 MHz) | >= 0 | partition +6.22 ns and +4.9 ps, top +4.24 ns and +8.3 ps | `signoff_release_1` |
+| Flat timing across the levels | >= 0 | functional setup +29.4 ps at SS, hold +4.9 ps at FF; shift setup +4.22 ns at SS, hold +4.9 ps at FF | `signoff_release_1` (`make targets`) |
 | Hit reads per 1,000 cycles, four ports | >= 4,000 | 4,000 | bench `workload` |
 | Hit latency | <= 5 cycles | 4 | bench `workload` |
 | Fill-to-wake latency | <= 12 cycles at two children per cycle | 12 | bench `fill_stream` |
-| Cells per partition | about 28,000 | 31,278 synthesized, 37,660 placed | `part_full3` |
-| Cells in the top | about 17,000 | 15,758 synthesized, 37,441 placed (with 5,396 hold cells and 4,509 port buffers) | synthesis; flow final stage of the top |
-| Placed cells, all levels | about 129,000 | 188,081 (4 x 37,660 + 37,441), open | `part_full3`; flow final stage of the top |
-| SLVT share | <= 35% of cells | 5.6% partition, 0.9% top (synthesis) | `make slvt` |
-| Partition outline | 52% at the floorplan | 176.256 um x 155.52 um (288 row pairs), 52.0% at the floorplan, 57.0% after routing | `part_full3`; `make targets` |
-| Top outline | channels of at most 12 um | 365.04 um x 419.04 um, 8.2 um between the partitions of a row | `top_full`; `make targets` |
-| Static IR drop | 0.8% partition, 2.2% top | partition 0.48%, top 1.53%, 2.01% together against 3% | `part_full3`, `top_full` |
-| Power at the workload (TT) | none | 48.8 mW a partition; 50.8 mW in the top's own run | `part_full3`, `top_full` |
-| Line and branch coverage | >= 90% | 99.2% and 98.9% | `part_full3` |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20; top 30 of 30 and 19 of 20 | `part_full3`; top: function run of commit ad55647 |
+| Cells per partition | about 28,000 | 31,278 synthesized, 37,660 placed | `signoff_release_1` |
+| Cells in the top | about 17,000 | 15,951 synthesized, 37,007 placed | `signoff_release_1` |
+| Placed cells, all levels | about 129,000 | 187,647 (4 x 37,660 + 37,007), open | `signoff_release_1` (`make targets`) |
+| SLVT share | <= 35% of cells | 7.4% of logic cells over all levels | `make targets` |
+| Partition outline | 52% at the floorplan | 176.256 um x 155.52 um (288 row pairs), 52.0% at the floorplan | `make targets` |
+| Top outline | channels of at most 12 um | 365.04 um x 419.04 um, 8.232 um between the partitions of a row | `make targets` |
+| Static IR drop | 0.8% partition, 2.2% top, 3% together | partition 0.48%, top 1.55%, 2.04% together | `signoff_release_1` |
+| Port registers across the partition boundary | within 47.15 ps of their mean | +91.8 ps at SS, -54.8 ps at FF, open | `signoff_release_1` (`make targets`) |
+| Scan chains, shift simulation | every chain shifts | 104 of 104 at the top, 24 of 24 in the partition, at most 504 flops a chain | `signoff_release_1` (`make scan-sim`) |
+| Control outputs after reset, four-state | none unknown | none in 400 cycles | `make xcheck` |
+| Power at the workload (TT) | none | partition 48.8 mW, top 245.4 mW with the partitions' macros | `signoff_release_1` |
+| Line and branch coverage | >= 90% | partition 99.2% and 98.9%, top 99.3% and 98.5% | `signoff_release_1` |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20, top 30 of 30 and 19 of 20 | `signoff_release_1` |
 | Macro inputs, hold at FF | no hold buffer per input | +27.5 ps with none (macros clocked 56 ps early) | flow final stage of the partition |
 
 ## Closed and open
@@ -48,34 +56,30 @@ Closed:
 - Specification, interface, integration notes, model notes and the design review table (`doc/`).
 - Reference model of the block format and FP18 rounding, with 2048 generated vectors; Murphi models of the protocol
   and of the partition pipeline, each rule variant of the plan shown failing (`make model`, outside CI).
-- Full-size RTL of both levels. `CHILDREN_PER_CYCLE` is 2, which comes nearest the 28,000-cell plan (31,278 cells
-  against 34,077 at 3).
-- Self-checking top-level testbench: all twelve runs pass; coverage and mutants pass at both levels.
-- The partition: floorplan, power grid, scan, clock tree with the macro clock advance, routing, GDS, LEF and one
-  Liberty view a corner, and a whole sign-off run that passes every check.
-- The top: placement, clock tree, routing and GDS with positive setup and hold.
-- The four-state check that no control output is unknown after reset (`make xcheck`), the partition's scan shift
-  simulation (`make scan-sim`), the SLVT share, the channel widths and the partition utilization at the floorplan
-  (`make targets`).
+- Full-size RTL of both levels, frozen at commit 35c7e53 (Specification, section RTL freeze). `CHILDREN_PER_CYCLE`
+  is 2, which comes nearest the 28,000-cell plan (31,278 cells against 34,077 at 3).
+- Self-checking top-level testbench: all twelve runs pass; coverage and mutants pass at both levels, and CI checks
+  coverage at both.
+- Both levels from synthesis to GDS with scan, clock trees, power grids and routing, and their hand-off views
+  (`make handoff`).
+- A whole sign-off run of each level with SIGNOFF PASS, from a clean checkout (`make signoff`).
+- The project's own checks: the scan shift simulation through every chain (`make scan-sim`), the four-state check
+  (`make xcheck`), flat timing in both modes at both corners, and the SLVT share, outlines, channels, IR split and
+  fill-to-wake latency (`make targets`).
 
-Open (each with its figure in `signoff/pending`):
+Open (each with its figure in `signoff/pending` where a check measures it):
 
-- Top, structure: `scan_out[95:0]` are tied low in the top's RTL, so the partitions' chains do not reach the top's
-  pins (96 of 104 chains fail the scan shift simulation). The RTL fix overflowed global routing and is recorded in
-  `runs/nds_top_scan_out_1.rst`; the committed RTL keeps the tie-off.
-- Top, crossings: the asynchronous assertion of `rst_n` reaches the partitions' `rst_n` pins and the top's
-  synchronously reset registers through the synchronizer's output, which sign-off's reset scheme does not accept;
-  the planned fix is a plain register after each synchronizer. The scan-data crossing into the partitions is now
-  listed with its reason.
-- Top, electrical: `rd2_req_ready` has no port buffer at the top.
-- Top, levels: the check found no whole run of the partition in sign-off's default folder for this GDS; the passing
-  run `part_full3` was written to a folder of its own.
-- Flat timing across the levels: hold at FF -27.6 ps, all from the top's `scan_in` ports into the partitions' scan
-  flops (`make flat-timing`); port-register skew across the boundary -74.2 ps at SS (`make targets`).
-- Placed cells over all levels: 188,081 against about 129,000.
-- `evt_replay` of each partition is read by no counter at the top.
-- Two rounding mutants of the unpacker are reached by no decode vector.
-- RTL freeze is not declared.
+- Port registers across the partition boundary: +91.8 ps at SS and -54.8 ps at FF against 47.15 ps. The top's tree aims each partition's
+  clock pin from the flow's estimate at the slow corner, the top's tree changes more between the corners than the
+  partition's, and `u_part1`'s pin is 45 ps later than aimed (`runs/targets_2.rst`).
+- Placed cells over all levels: 187,647 against about 129,000. The unpackers (about 17,000 cells each), the
+  hold cells (about 1,800 a partition and 3,100 in the top) and the top's port buffers (about 4,500) make up the difference.
+- Mutant survivors, each read from the RTL and the bench and not proved: in the partition's draw, 8 (`node_q` bit 20
+  inverted after the beat-0 load, which beat 1 sets right in every legal stream) and 93 and 109 (the fill-found
+  flags stuck at 1, which change only a fill that matches no decoding entry, and the top sends none); in the
+  top's draw, the same fill-found flag.
+- The F1 idle fix of the design review is not shown by a top-level run (the top waits four cycles after the hold).
+- The testbench ends with exit status 0 when it prints BENCH FAIL, so only its printed verdict counts.
 - The functional ECO (revised arbiter rule) and its second revision are not started.
 
 ## Using it
@@ -86,18 +90,17 @@ open tools Verilator, Yosys, OpenROAD and KLayout. `make model` needs Debian's `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, function sign-off of both levels (bench, and coverage and mutants on the top), synthesis, the partition through global placement with its floorplan check, the placed netlist against the RTL, and the early sign-off of both levels |
+| `make ci` | the test command that CI runs: model tests, function sign-off of both levels (bench and coverage, and mutants on the top), synthesis, the partition through global placement with its floorplan check, the placed netlist against the RTL, and the early sign-off of both levels |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off of each level, then the project's own checks (about three hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make synth` | synthesis of both levels and the SLVT check |
-| `make flow-part` | the partition from synthesis to GDS and its hand-off views |
+| `make flow-part` | the partition from synthesis to GDS and its views |
 | `make flow-top` | the top from synthesis to GDS, on the partition's views |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
 | `make model` | both Murphi models (about 15 minutes) |
 | `make xcheck` | the four-state check that no control output is unknown after reset |
 | `make scan-sim` | the scan shift simulation through every chain of both routed levels |
-| `make targets` | flat timing across the levels and the targets that sign-off does not measure |
+| `make targets` | flat timing across the levels in both modes and the targets that sign-off does not measure |
 | `make sim RUN="+test=merge"` | one bench run by hand |
-
-`signoff run signoff/nds_part.toml` and then `signoff run signoff/nds_top.toml` give the sign-off verdicts; a
-whole run takes about 35 minutes a level.
 
 ## Layout
 
