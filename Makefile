@@ -113,6 +113,13 @@ flat-shift:
 targets: flat-timing
 	$(PYTHON) scripts/check_targets.py --flat-dir $(TARGETS_DIR)
 
+# TOP PICTURE
+# The routed top with its signal wires, for the specification's floorplan.
+doc/images/nds_top_routed.png: $(FLOW_OUT)/nds_top/final.def flow/common/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=nds_top FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=0.5 FLOW_WIRES=1 \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(FLOW_OUT)/nds_top/doc_picture.log 2>&1
+
 # README PICTURE
 # The routed partition with its signal wires, small enough for the README.
 doc/images/nds_part_routed.png: $(FLOW_OUT)/nds_part/final.def flow/common/picture.tcl

@@ -476,6 +476,12 @@ macro 0 mirrored (FN) and macro 1 unmirrored (N), and macros 2 and 3 (beat 1) do
 to the tracker. The fill bus sender sits between the two pairs and drives the shared fill wires north and south to the partitions'
 south edges.
 
+.. figure:: images/nds_top_routed.png
+   :width: 60%
+
+   The routed top of run signoff_release_1 with its signal wires (``make doc/images/nds_top_routed.png``): the
+   spine between the partition rows, the line-cache macros in its middle, the M7 straps over the partitions.
+
 The texture bus crosses the spine in one cycle from stage 1 to stage 2, 348 um of wire with buffers. It shares the spine with the
 AXI4 read data and the fill bus, and the spine is sized for their tracks rather than its cells (estimate: 900 horizontal tracks needed
 against about 3,500 on M4 and M6).
