@@ -480,7 +480,7 @@ south edges.
    :width: 60%
 
    The routed top of run signoff_release_1 with its signal wires (``make doc/images/nds_top_routed.png``): the
-   spine between the partition rows, the line-cache macros in its middle, the M7 straps over the partitions.
+   spine between the partition rows carries the top's wiring, and supply straps cross the partitions.
 
 The texture bus crosses the spine in one cycle from stage 1 to stage 2, 348 um of wire with buffers. It shares the spine with the
 AXI4 read data and the fill bus, and the spine is sized for their tracks rather than its cells (estimate: 900 horizontal tracks needed
