@@ -14,6 +14,10 @@ pending list), then the scan shift simulation, the four-state check and the targ
    PASS  levels       1 of 1 items passed, 0 s
    PASS nds_top scan shift: 104 chains, longest 504 flops, 1264 cycles
    PASS nds_part scan shift: 24 chains, longest 357 flops, 970 cycles
+   XCHECK PASS: no control output unknown in 400 cycles after reset
+   TARGET slvt PASS: 7.4% of logic cells over all levels (partition 7.7%, top 6.3%; with fill and taps, partition 4.3%, top 4.5%), limit 35%
+   TARGET ir_drop PASS: partition 0.484% (limit 0.8), top 1.551% (limit 2.2), sum 2.036% (limit 3)
+   targets: 4 passed, 3 failed
 
 The partition's layout came out identical to that of commit 0c4f8eb (37,632 cells in the flow's final stage, the
 same slack to the picosecond), and the top's to the build of ``nds_top_scan_out_2`` without the later scan-input
@@ -65,7 +69,9 @@ Slack by level, mode and corner (ns for shift setup, ps otherwise; TNS is 0 ever
      - +15.4
      - +8.3
 
-Flat timing of the two routed levels (sign-off's parasitics, each partition by ``-path``) gives setup +29.4 ps at
+The targets step failed on the placed-cell count and on the port-register window at both corners, and passed
+the utilization, channels, IR split and SLVT share. Flat timing of the two routed levels (sign-off's parasitics,
+each partition by ``-path``) gives setup +29.4 ps at
 SS and hold +4.9 ps at FF in the functional mode, and setup +4.22 ns and hold +4.9 ps in the shift mode. The
 port-register window misses at both corners (+91.8 ps at SS, -54.8 ps at FF against 47.15 ps), for the reasons in
 ``targets_2``. Placed cells over all levels are 187,647 (4 x 37,660 + 37,007) against about 129,000.
