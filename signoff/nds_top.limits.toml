@@ -70,3 +70,11 @@ min = 4000
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 5
+
+[[goal]]
+figure = "bench_fill_to_wake_max_cycles"
+max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 152967
