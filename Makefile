@@ -53,8 +53,8 @@ model:
 	$(MAKE) -C model/murphi
 
 # TESTBENCH
-# Builds the bench and runs one of its runs for a look at its output (make sim RUN="+test=merge").
-# Whether the bench passes is sign-off's bench check.
+# Builds the bench and runs one of its runs (make sim RUN="+test=merge"). The run fails on a non-zero exit
+# status, which the bench gives after BENCH FAIL, or when its last line is not BENCH PASS.
 RUN ?= +test=workload
 
 sim:
@@ -62,7 +62,8 @@ sim:
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR)/obj_dir -o bench $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
-	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS)
+	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1; status=$$?; \
+	  cat $(BENCH_DIR)/run.log; test $$status -eq 0 && grep -v '^- ' $(BENCH_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # SIGN-OFF
 # The top's bench holds all four partitions, so its mutants cover the partition's RTL too.

@@ -216,3 +216,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,461.6
+   * - bench_exit_status_1 (bench on scratch copies with one fault each, and a forced timeout)
+     - bench: every bad input exits 1 and fails ``make sim``; the design as committed exits 0
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -189,10 +189,11 @@ module nds_tb;
     $display("SUMMARY test %s seed %0d edges %0d reads %0d responses %0d errors %0d AR %0d", test_name, seed, cycle,
              accepted[0] + accepted[1] + accepted[2] + accepted[3], responded[0] + responded[1] + responded[2] + responded[3],
              count_rsp_error, count_ar);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
+    if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%0d errors", errors);
+    end
+    $display("BENCH PASS");
     $finish;
   endtask
 
@@ -2426,7 +2427,8 @@ module nds_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    max_edges = 40000;
+    if (!$value$plusargs("max_edges=%d", max_edges))
+      max_edges = 40000;
     sequence_rng = {32'h5E9_0000, seed} | 64'd1;
     load_vectors();
     if (errors != 0)

@@ -166,7 +166,7 @@ package nds_tb_pkg;
     $display("ERROR edge %0d: %s", cycle, text);
     if (errors >= 60) begin
       $display("BENCH FAIL (stopped after %0d errors)", errors);
-      $finish;
+      $fatal(1, "stopped after %0d errors", errors);
     end
   endfunction
 
