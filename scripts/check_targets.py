@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
 import json
 import os
 import re
 import subprocess
 import sys
 
+import cell_classes
+from cell_classes import Unreadable, read_text
+
 PERIOD_PS = 943.0
-CELL_TARGET = 129000
-CELL_TOLERANCE = 0.10  # "about": within 10%
+CELL_ESTIMATE = 129000
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 1.0  # points, as in the floorplan check
 CHANNEL_LIMIT_UM = 12.0
@@ -22,19 +23,6 @@ SLVT_LIMIT_PCT = 35.0
 PORT_SKEW_LIMIT_PS = 0.05 * PERIOD_PS
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
-
-
-class Unreadable(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt", encoding="utf-8") as handle:
-            return handle.read()
-    except OSError as error:
-        raise Unreadable(f"{path}: {error.strerror}")
 
 
 def report_figure(path, name):
@@ -97,19 +85,19 @@ def is_logic(master):
 
 # TARGETS
 def placed_cells(args):
-    part = report_figure(args.part_report, "placed_cells")
-    top = report_figure(args.top_report, "placed_cells")
-    total = 4 * part + top
-    _, _, part_components = def_layout(args.part_def)
-    _, _, top_components = def_layout(args.top_def)
-    part_layout = sum(1 for _, master, _ in part_components if is_logic(master))
-    top_layout = sum(1 for _, master, _ in top_components if is_logic(master) and master != "nds_part")
-    low = CELL_TARGET * (1 - CELL_TOLERANCE)
-    high = CELL_TARGET * (1 + CELL_TOLERANCE)
-    verdict = low <= total <= high
-    return verdict, (f"{total:.0f} placed cells (4 x {part:.0f} + {top:.0f}, sign-off), "
-                     f"layouts 4 x {part_layout} + {top_layout} = {4 * part_layout + top_layout} without fill and taps, "
-                     f"target about {CELL_TARGET} ({low:.0f} to {high:.0f})")
+    results = cell_classes.breakdown(args.flow, args.syn, args.platform)
+    verdict, lines = cell_classes.report(results)
+    print("\n".join(lines))
+    part = results["nds_part"]["placed"]
+    top = results["nds_top"]["placed"]
+    missed = [f"{level} {kind} {count} against {target:.0f}" for level, result in results.items()
+              for kind, count, target, _, passed in result["rows"] if not passed]
+    missed += [f"{level} {len(result['unmatched'])} cells in no class" for level, result in results.items()
+               if result["unmatched"]]
+    text = (f"{4 * part + top} placed cells (4 x {part} + {top}) beside the estimate of about {CELL_ESTIMATE}; "
+            + (f"off budget: {'; '.join(missed)}" if missed else
+               f"every class within {cell_classes.TOLERANCE:.0%} of its budget"))
+    return verdict, text
 
 
 def partition_utilization(args, sizes, classes):
@@ -313,21 +301,17 @@ def main():
     parser = argparse.ArgumentParser(description="Layout targets across both levels that sign-off does not measure")
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--syn", default="build/syn")
     parser.add_argument("--flat-dir", default="build/targets")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     args = parser.parse_args()
     args.part_report = os.path.join(args.signoff, "nds_part", "report.json")
     args.top_report = os.path.join(args.signoff, "nds_top", "report.json")
-    args.part_def = os.path.join(args.flow, "nds_part", "final.def")
     args.top_def = os.path.join(args.flow, "nds_top", "final.def")
     args.floorplan_def = os.path.join(args.flow, "nds_part", "floorplan.def")
     args.part_netlist = os.path.join(args.flow, "nds_part", "final.v")
     args.top_netlist = os.path.join(args.flow, "nds_top", "final.v")
-    lefs = [os.path.join(args.platform, "lef", name) for name in
-            ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef", "fakeram7_64x21.lef",
-             "fakeram_256x128.lef", "fakeram7_256x32.lef")]
-    lefs.append(os.path.join(args.flow, "nds_part", "nds_part.lef"))
+    lefs = cell_classes.lef_paths(args.platform, args.flow)
 
     try:
         sizes, classes = lef_sizes(lefs)
