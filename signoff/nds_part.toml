@@ -35,6 +35,14 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# The partition's own bench drives what the partition interface allows and the top never sends, such as a fill
+# that matches no decoding entry.
+[[extra_bench]]
+top = "nds_part_tb"
+files = ["tb/nds_tb_pkg.sv", "tb/nds_part_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=dropped_fill"]
+timescale = "1ns/1ps"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
