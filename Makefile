@@ -54,13 +54,16 @@ model:
 
 # TESTBENCH
 # Builds the bench and runs one of its runs (make sim RUN="+test=merge"). The run fails on a non-zero exit
-# status, which the bench gives after BENCH FAIL, or when its last line is not BENCH PASS.
+# status, which the bench gives after BENCH FAIL, or when its last line is not BENCH PASS. SIM_CHECKS are checks
+# bound to modules inside the design, which sign-off's bench may not use, so only this target runs them.
 RUN ?= +test=workload
+SIM_CHECKS ?= tb/nds_tb_idle.sv
 
 sim:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module $(BENCH_TOP) \
-	  -Mdir $(BENCH_DIR)/obj_dir -o bench $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  -Mdir $(BENCH_DIR)/obj_dir -o bench $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SIM_CHECKS) \
+	  > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)
 	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1; status=$$?; \
 	  cat $(BENCH_DIR)/run.log; test $$status -eq 0 && grep -v '^- ' $(BENCH_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'

@@ -197,9 +197,10 @@ models, whose runs of the design end with "No error found" (section Run results)
        after the partition reported idle and its miss followed the invalidate.
      - medium
      - Fixed in commit 6047b3b. Idle also waits for ``rd_req_ready`` to fall.
-     - Bench run ``invalidate`` (44 offsets) passes on commit cb7b0e1. The top trusts ``ctl_idle`` only four cycles after it raises
-       the hold, which would also hide the fault, so no project run shows the fix. The review showed fault and fix in a simulation of
-       the partition alone.
+     - The top trusts ``ctl_idle`` only four cycles after it raises the hold, which hides the fault from the top's ports. The idle
+       check bound to every partition by ``make sim`` (idle against the ready and the requests in flight) passes ``invalidate``
+       and fails it with the fix taken out, 34 errors. The partition bench ``nds_part_tb``, which sign-off runs, makes the same
+       check and fails all three runs without the fix (run record Partition idle against its ready port).
    * - 24
      - Three children per cycle with blocks at the highest rate, one every two cycles. The next block's write takes stage A in the
        cycle of the woken replay, so the reader's response comes 12 cycles after beat 0 against the limit of 11.

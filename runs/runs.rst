@@ -224,3 +224,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - idle_check_1 (partition idle against its ready port, fix of review row 23 taken out in a scratch copy)
+     - bench: ``make sim`` with the bound idle check and the partition bench fail without the fix and pass with it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -189,6 +189,9 @@ module nds_tb;
     $display("SUMMARY test %s seed %0d edges %0d reads %0d responses %0d errors %0d AR %0d", test_name, seed, cycle,
              accepted[0] + accepted[1] + accepted[2] + accepted[3], responded[0] + responded[1] + responded[2] + responded[3],
              count_rsp_error, count_ar);
+    if (idle_checkers != 0)
+      $display("IDLE %0d partitions: %0d idle edges checked, %0d holds met a ready port, %0d requests accepted at the last edge the hold allows",
+               idle_checkers, idle_reports, hold_with_ready, hold_slips);
     if (errors != 0) begin
       $display("BENCH FAIL (%0d errors)", errors);
       $fatal(1, "%0d errors", errors);

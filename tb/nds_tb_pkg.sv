@@ -104,6 +104,12 @@ package nds_tb_pkg;
   longint first_rsp_edge [PORTS][int];
   int     hit_latency_limit_check;   // 1: every response must come within 5 edges
 
+  // PARTITION IDLE CHECKS
+  int     idle_checkers = 0;         // partitions watched by nds_tb_idle_check
+  longint idle_reports;              // edges at which a partition's ctl_idle was sampled 1
+  longint hold_with_ready;           // holds that reached a partition with its rd_req_ready at 1
+  longint hold_slips;                // requests accepted at the last edge at which the hold allows it
+
   // MEMORY CONTROL
   int     ar_percent;
   bit     ar_hold;
@@ -321,6 +327,9 @@ package nds_tb_pkg;
     wake_samples = 0;
     wake_over_limit = 0;
     hit_latency_limit_check = 0;
+    idle_reports = 0;
+    hold_with_ready = 0;
+    hold_slips = 0;
     ar_percent = 100;
     ar_hold = 0;
     r_order = R_IN_ORDER;
