@@ -67,16 +67,15 @@
     "plusargs": [
       "+test=workload",
       "+test=fill_stream",
-      "+test=merge",
+      "+test=merge,full",
       "+test=same_set",
       "+test=axi_order +seed=1",
       "+test=axi_order +seed=2",
       "+test=axi_error",
-      "+test=reset_core",
-      "+test=reset_lite",
+      "+test=reset_core,reset_lite",
       "+test=invalidate",
-      "+test=full",
-      "+test=csr"
+      "+test=csr",
+      "+test=arb_base"
     ]
   },
   "spec": "doc/spec.rst",

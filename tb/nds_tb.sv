@@ -1128,8 +1128,6 @@ module nds_tb;
     longint      misses;
     longint      replays;
     logic [25:0] cached [PORTS][$];
-    logic [25:0] late [PORTS];
-    longint      stream_end [PORTS];
     logic [31:0] misses_before;
     logic [31:0] line_hits_before;
     r_order = R_IN_ORDER;
@@ -1155,7 +1153,8 @@ module nds_tb;
     same_set_round(0, 1, 1, misses, replays);
     check_counters("both ways decoding");
 
-    // Base replay rule: a replay waits while a new read is offered every cycle.
+    // One node cached in every set of every partition, for the streams of hits below. Run arb_base holds the base
+    // replay rule.
     csr_read(CNT_MISSES, misses_before);
     csr_read(CNT_LINE_HITS, line_hits_before);
     misses = misses_before;
@@ -1169,27 +1168,7 @@ module nds_tb;
         push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
     misses += 64 * PORTS;
     drain();
-    settle();
-    for (int port = 0; port < PORTS; port++) begin
-      late[port] = fresh_node('0, '0);
-      push_read(port, late[port], cycle + 4, 0, EXPECT_DATA);
-      for (int index = 0; index < 300; index++)
-        push_read(port, cached[port][rand_below(sequence_rng, 64)], 0, 0, EXPECT_DATA);
-    end
-    misses += PORTS;
-    drain();
-    for (int port = 0; port < PORTS; port++) begin
-      stream_end[port] = last_accept_edge[port];
-      if (!first_rsp_edge[port].exists(int'(late[port])))
-        fail($sformatf("replay rule: no response for node %h on port %0d", late[port], port));
-      else if (first_rsp_edge[port][int'(late[port])] <= stream_end[port])
-        fail($sformatf("replay rule: port %0d returned the replay at edge %0d, before its last new read at edge %0d", port,
-                       first_rsp_edge[port][int'(late[port])], stream_end[port]));
-      else if (first_rsp_edge[port][int'(late[port])] > stream_end[port] + 16)
-        fail($sformatf("replay rule: port %0d returned the replay %0d edges after the new reads stopped", port,
-                       first_rsp_edge[port][int'(late[port])] - stream_end[port]));
-    end
-    check_counters("replay rule", misses, line_hits_before);
+    check_counters("cached sets", misses, line_hits_before);
 
     // Readers parked with no line behind five other entries, answered by their own replay's hit. The second node's
     // burst is held back, so whole bursts go in any order.
@@ -2087,6 +2066,185 @@ module nds_tb;
     check_counters("enable toggles");
   endtask
 
+  // TEST: BANK ARBITER AGAINST WOKEN REPLAYS
+  // Readers park on a late node L, and their partition's port gets a stream of hits that starts exactly at f8, the
+  // edge at which L's block wakes them (f0 is two edges after R beat 0 of a burst taken back to back). Every read of
+  // the stream is granted at or after f8, and responses leave each port in the order of their grants, so the reads
+  // answered ahead of a replay are the new reads granted while it was ready. Reads before the wake stop by f4. A
+  // port may also park two readers on L, park one on a second node M whose block follows three edges behind (its
+  // write takes a cycle of the stream), or hold rd_rsp_ready low for 30 edges in mid-stream.
+  typedef struct {
+    int stream;                      // reads of the stream from f8
+    int late_readers;                // readers parked on L
+    bit second_node;                 // a reader parked on M as well
+    int stall_after;                 // responses of the stream before the stall, -1 for none
+  } arb_port_t;
+
+  // New reads granted before replay number index of a port, in the order the replays are granted, when a read of
+  // the stream is offered in every cycle. Base rule: the stream goes first.
+  function automatic int arb_expected(int index, int stream);
+    return stream;
+  endfunction
+
+  task automatic arb_round(input string name, input arb_port_t plan [PORTS], input logic [25:0] cached [PORTS][$]);
+    logic [25:0] late;
+    logic [25:0] second;
+    longint      hold_edge;
+    longint      wake_edge;
+    longint      pre_last;
+    int          waited;
+    settle();
+    late = fresh_node(26'h20, 26'h00);
+    second = fresh_node(26'h20, 26'h00);
+    hold_edge = cycle + 90;
+    hold_node_until[int'(late)] = hold_edge;
+    hold_node_until[int'(second)] = hold_edge;
+    for (int port = 0; port < PORTS; port++) begin
+      response_log[port].delete();
+      for (int index = 0; index < plan[port].late_readers; index++)
+        push_read(port, late, cycle + 4, 0, EXPECT_DATA);
+      if (plan[port].second_node)
+        push_read(port, second, cycle + 4, 0, EXPECT_DATA);
+      // Hits before the wake, which no replay is ready for.
+      for (int index = 0; index < 40; index++)
+        push_read(port, cached[port][rand_below(sequence_rng, cached[port].size())], cycle + 20, 0, EXPECT_DATA);
+    end
+    response_log_on = 1;
+    waited = 0;
+    while (!beat0_edge.exists(int'(late))) begin
+      edges(1);
+      if (++waited > 2000)
+        report_hang({name, ": no beat of the late node"});
+    end
+    wake_edge = beat0_edge[int'(late)] + 10;
+    if (cycle > wake_edge - 3)
+      fail($sformatf("%s: beat 0 seen too late to start the stream at f8", name));
+    for (int port = 0; port < PORTS; port++) begin
+      pre_last = last_accept_edge[port];
+      if (read_queue[port].size() != 0 || pre_last > wake_edge - 4)
+        fail($sformatf("%s: port %0d still takes hits before the wake (last at edge %0d, f8 at edge %0d)", name, port,
+                       pre_last, wake_edge));
+      for (int index = 0; index < plan[port].stream; index++)
+        push_read(port, cached[port][rand_below(sequence_rng, cached[port].size())], index == 0 ? wake_edge - 1 : 0, 0,
+                  EXPECT_DATA);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (plan[port].stall_after < 0)
+        continue;
+      waited = 0;
+      while (arb_stream_answered(port, wake_edge) < plan[port].stall_after) begin
+        edges(1);
+        if (++waited > 400)
+          report_hang({name, ": stream never reached the stall"});
+      end
+      ready_percent[port] = 0;
+      edges(30);
+      ready_percent[port] = 100;
+    end
+    drain_offered(name);
+    response_log_on = 0;
+    if (!beat0_back_to_back[int'(late)])
+      fail($sformatf("%s: the late node's burst was split, so f8 is not known", name));
+    $display("ARB %s: beat 0 of L at edge %0d, f8 at edge %0d, M's beat 0 at edge %0d", name, beat0_edge[int'(late)], wake_edge,
+             beat0_edge.exists(int'(second)) ? beat0_edge[int'(second)] : -1);
+    for (int port = 0; port < PORTS; port++)
+      arb_check(name, port, plan[port], late, second, wake_edge);
+  endtask
+
+  function automatic int arb_stream_answered(int port, longint wake_edge);
+    int count;
+    count = 0;
+    foreach (response_log[port][index])
+      if (response_log[port][index].accepted >= wake_edge)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void arb_check(string name, int port, arb_port_t plan, logic [25:0] late, logic [25:0] second,
+                                    longint wake_edge);
+    int    stream_seen;
+    int    replays;
+    int    ahead [$];
+    string order;
+    string counts;
+    stream_seen = 0;
+    replays = 0;
+    order = "";
+    foreach (response_log[port][index]) begin
+      if (response_log[port][index].accepted >= wake_edge) begin
+        stream_seen++;
+        order = {order, "r"};
+      end else if (response_log[port][index].node == late || response_log[port][index].node == second) begin
+        ahead.push_back(stream_seen);
+        order = {order, response_log[port][index].node == late ? "L" : "M"};
+      end
+    end
+    if (stream_seen != plan.stream)
+      fail($sformatf("%s port %0d: %0d reads of the stream answered, %0d sent", name, port, stream_seen, plan.stream));
+    if (plan.stream > 0 && !arb_stream_started(port, wake_edge))
+      fail($sformatf("%s port %0d: the stream did not start at f8", name, port));
+    if (ahead.size() != plan.late_readers + int'(plan.second_node))
+      fail($sformatf("%s port %0d: %0d replays answered, %0d readers parked", name, port, ahead.size(),
+                     plan.late_readers + int'(plan.second_node)));
+    foreach (ahead[index])
+      if (ahead[index] != arb_expected(index, plan.stream))
+        fail($sformatf("%s port %0d: replay %0d granted after %0d new reads of the stream, expected %0d (order %s)", name, port,
+                       index, ahead[index], arb_expected(index, plan.stream), order));
+    // With no stream the replay answers at f12, the fill-to-wake latency, which confirms the wake at f8.
+    if (plan.stream == 0 && ahead.size() > 0 && arb_replay_edge(port, late, wake_edge) != wake_edge + 4)
+      fail($sformatf("%s port %0d: replay with no stream answered at edge %0d, f12 is edge %0d", name, port,
+                     arb_replay_edge(port, late, wake_edge), wake_edge + 4));
+    counts = "";
+    foreach (ahead[index])
+      counts = {counts, index == 0 ? "" : " and ", $sformatf("%0d", ahead[index])};
+    $display("ARB %s port %0d: stream of %0d, replays after %s new reads (%s)", name, port, plan.stream, counts, order);
+  endfunction
+
+  function automatic longint arb_replay_edge(int port, logic [25:0] late, longint wake_edge);
+    foreach (response_log[port][index])
+      if (response_log[port][index].node == late && response_log[port][index].accepted < wake_edge)
+        return response_log[port][index].taken;
+    return -1;
+  endfunction
+
+  function automatic bit arb_stream_started(int port, longint wake_edge);
+    foreach (response_log[port][index])
+      if (response_log[port][index].accepted == wake_edge)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic test_arb_base();
+    logic [25:0] cached [PORTS][$];
+    arb_port_t   plan [PORTS];
+    r_order = R_IN_ORDER;
+    r_latency = 2;
+    for (int port = 0; port < PORTS; port++)
+      for (int index = 0; index < 32; index++)
+        cached[port].push_back(fresh_node(26'h3F, 26'(32 + index)));
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      foreach (cached[port][index])
+        push_read(port, cached[port][index], 0, 0, EXPECT_DATA);
+    drain();
+    check_counters("arbiter warm", 32 * PORTS, 0, 32 * PORTS);
+
+    // Streams of 7, 8, 9 and 40 reads against one woken reader.
+    plan[0] = '{stream: 7, late_readers: 1, second_node: 0, stall_after: -1};
+    plan[1] = '{stream: 8, late_readers: 1, second_node: 0, stall_after: -1};
+    plan[2] = '{stream: 9, late_readers: 1, second_node: 0, stall_after: -1};
+    plan[3] = '{stream: 40, late_readers: 1, second_node: 0, stall_after: -1};
+    arb_round("stream lengths", plan, cached);
+
+    // Two readers on L, a second block during the stream, a stall, and no stream.
+    plan[0] = '{stream: 40, late_readers: 2, second_node: 0, stall_after: -1};
+    plan[1] = '{stream: 40, late_readers: 1, second_node: 1, stall_after: -1};
+    plan[2] = '{stream: 40, late_readers: 1, second_node: 0, stall_after: 4};
+    plan[3] = '{stream: 0, late_readers: 1, second_node: 0, stall_after: -1};
+    arb_round("replays, write and stall", plan, cached);
+    check_counters("arbiter");
+  endtask
+
   // TEST: FULL TABLES
   task automatic test_full();
     logic [25:0] node;
@@ -2294,125 +2452,110 @@ module nds_tb;
   endtask
 
   // TEST PROCESSES
-  // Each test runs in its own process, which keeps every simulation routine small enough to compile quickly.
-  bit test_started;
-  bit test_finished;
+  // Each test runs in its own process, which keeps every simulation routine small enough to compile quickly. A run
+  // may name several tests, separated by commas, which then run one after another.
+  string active_test;
+  bit    test_finished;
 
   function automatic bit known_test(string name);
-    return name inside {"workload", "fill_stream", "merge", "same_set", "axi_order", "axi_error", "reset_core", "reset_lite", "invalidate", "full", "csr"};
+    return name inside {"workload", "fill_stream", "merge", "same_set", "axi_order", "axi_error", "reset_core", "reset_lite", "invalidate", "full", "csr", "arb_base"};
   endfunction
 
-  task automatic wait_for_test(input string name, output bit selected);
+  function automatic void split_tests(input string list, output string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
+
+  task automatic wait_for_test(input string name);
     settle();
-    while (!test_started)
+    while (active_test != name)
       settle();
-    selected = test_name == name;
   endtask
 
   initial begin
-    bit selected;
-    wait_for_test("workload", selected);
-    if (selected) begin
-      test_workload();
-      test_finished = 1;
-    end
+    wait_for_test("workload");
+    test_workload();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("fill_stream", selected);
-    if (selected) begin
-      test_fill_stream();
-      test_finished = 1;
-    end
+    wait_for_test("fill_stream");
+    test_fill_stream();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("merge", selected);
-    if (selected) begin
-      test_merge();
-      test_finished = 1;
-    end
+    wait_for_test("merge");
+    test_merge();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("same_set", selected);
-    if (selected) begin
-      test_same_set();
-      test_finished = 1;
-    end
+    wait_for_test("same_set");
+    test_same_set();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("axi_order", selected);
-    if (selected) begin
-      test_axi_order();
-      test_finished = 1;
-    end
+    wait_for_test("axi_order");
+    test_axi_order();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("axi_error", selected);
-    if (selected) begin
-      test_axi_error();
-      test_finished = 1;
-    end
+    wait_for_test("axi_error");
+    test_axi_error();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("reset_core", selected);
-    if (selected) begin
-      test_reset_core();
-      test_finished = 1;
-    end
+    wait_for_test("reset_core");
+    test_reset_core();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("reset_lite", selected);
-    if (selected) begin
-      test_reset_lite();
-      test_finished = 1;
-    end
+    wait_for_test("reset_lite");
+    test_reset_lite();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("invalidate", selected);
-    if (selected) begin
-      test_invalidate();
-      test_finished = 1;
-    end
+    wait_for_test("invalidate");
+    test_invalidate();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("full", selected);
-    if (selected) begin
-      test_full();
-      test_finished = 1;
-    end
+    wait_for_test("full");
+    test_full();
+    test_finished = 1;
   end
 
   initial begin
-    bit selected;
-    wait_for_test("csr", selected);
-    if (selected) begin
-      test_csr();
-      test_finished = 1;
-    end
+    wait_for_test("csr");
+    test_csr();
+    test_finished = 1;
+  end
+
+  initial begin
+    wait_for_test("arb_base");
+    test_arb_base();
+    test_finished = 1;
   end
 
   // MAIN
   initial begin
+    string names [$];
     init_state();
     test_mode = 0;
-    test_started = 0;
+    active_test = "";
     test_finished = 0;
     rst_n = 1;
     rst_lite_n = 1;
@@ -2441,14 +2584,28 @@ module nds_tb;
     rst_n = 0;
     rst_lite_n = 0;
     bring_up(random_base());
-    if (test_name != "csr")
+    split_tests(test_name, names);
+    foreach (names[index])
+      if (!known_test(names[index]))
+        fail({"unknown test ", names[index]});
+    if (names[0] != "csr")
       csr_write(CTRL, 32'h1);
-    if (!known_test(test_name))
-      fail({"unknown test ", test_name});
-    else begin
-      test_started = 1;
+    foreach (names[index]) begin
+      if (!known_test(names[index]))
+        break;
+      // Each further test starts from a core reset, so its counters and caches start from zero.
+      if (index > 0) begin
+        drain();
+        core_reset(10);
+        edges(10);
+      end
+      $display("TEST %s", names[index]);
+      test_finished = 0;
+      active_test = names[index];
       while (!test_finished)
         settle();
+      active_test = "";
+      drain();
     end
     drain();
     $display("TEXTURE %0d edges checked", tex_checks);

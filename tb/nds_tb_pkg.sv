@@ -104,6 +104,17 @@ package nds_tb_pkg;
   longint first_rsp_edge [PORTS][int];
   int     hit_latency_limit_check;   // 1: every response must come within 5 edges
 
+  // RESPONSE LOG, IN THE ORDER OF EACH PORT
+  typedef struct {
+    longint      taken;             // edge of the handshake
+    logic [25:0] node;
+    longint      accepted;
+    bit          error;
+  } response_record_t;
+
+  bit               response_log_on;
+  response_record_t response_log [PORTS][$];
+
   // PARTITION IDLE CHECKS
   int     idle_checkers = 0;         // partitions watched by nds_tb_idle_check
   longint idle_reports;              // edges at which a partition's ctl_idle was sampled 1
@@ -327,6 +338,7 @@ package nds_tb_pkg;
     wake_samples = 0;
     wake_over_limit = 0;
     hit_latency_limit_check = 0;
+    response_log_on = 0;
     idle_reports = 0;
     hold_with_ready = 0;
     hold_slips = 0;

@@ -217,6 +217,9 @@ module nds_tb_reader #(
         if (rsp_ready) begin
           if (tag_busy[rsp_tag]) begin
             check_response(rsp_tag);
+            if (response_log_on)
+              response_log[PORT].push_back('{taken: cycle, node: tag_node[rsp_tag], accepted: tag_edge[rsp_tag],
+                                             error: rsp_error});
             tag_busy[rsp_tag] = 0;
             node_waiting[int'(tag_node[rsp_tag])]--;
             set_waiting[PORT][tag_node[rsp_tag][5:0]]--;
