@@ -2086,7 +2086,8 @@ module nds_tb;
     return stream;
   endfunction
 
-  task automatic arb_round(input string name, input arb_port_t plan [PORTS], input logic [25:0] cached [PORTS][$]);
+  task automatic arb_round(input string name, input arb_port_t plan [PORTS], input logic [25:0] cached [PORTS][$],
+                           input bit late_error = 0);
     logic [25:0] late;
     logic [25:0] second;
     longint      hold_edge;
@@ -2099,10 +2100,14 @@ module nds_tb;
     hold_edge = cycle + 90;
     hold_node_until[int'(late)] = hold_edge;
     hold_node_until[int'(second)] = hold_edge;
+    if (late_error) begin
+      error_plan_code[int'(late)] = 2;
+      error_plan_beat[int'(late)] = 0;
+    end
     for (int port = 0; port < PORTS; port++) begin
       response_log[port].delete();
       for (int index = 0; index < plan[port].late_readers; index++)
-        push_read(port, late, cycle + 4, 0, EXPECT_DATA);
+        push_read(port, late, cycle + 4, 0, late_error ? EXPECT_ERROR : EXPECT_DATA);
       if (plan[port].second_node)
         push_read(port, second, cycle + 4, 0, EXPECT_DATA);
       // Hits before the wake, which no replay is ready for.
@@ -2242,6 +2247,13 @@ module nds_tb;
     plan[2] = '{stream: 40, late_readers: 1, second_node: 0, stall_after: 4};
     plan[3] = '{stream: 0, late_readers: 1, second_node: 0, stall_after: -1};
     arb_round("replays, write and stall", plan, cached);
+
+    // Error replays, which take no bank access but are granted like any replay.
+    plan[0] = '{stream: 8, late_readers: 1, second_node: 0, stall_after: -1};
+    plan[1] = '{stream: 9, late_readers: 1, second_node: 0, stall_after: -1};
+    plan[2] = '{stream: 40, late_readers: 2, second_node: 0, stall_after: -1};
+    plan[3] = '{stream: 0, late_readers: 1, second_node: 0, stall_after: -1};
+    arb_round("error replays", plan, cached, 1);
     check_counters("arbiter");
   endtask
 
