@@ -220,81 +220,44 @@ def slvt_share(args):
                      f"limit {SLVT_LIMIT_PCT:g}%")
 
 
-REPORT_LINE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+(?:[\^v]\s+)?(\S+)")
-CLOCK_EDGE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((?:rise|fall) edge\)", re.M)
-
-
-def clock_latency(section, name):
-    """Clock arrival at the register's clock pin, less the edge time, in an expanded path report."""
-    edge = CLOCK_EDGE.search(section)
-    if not edge:
-        return None
-    for prefix in (name + "/", name.rsplit("/", 1)[0] + "/"):
-        for line in section.splitlines():
-            match = REPORT_LINE.match(line)
-            if match and match.group(3).startswith(prefix):
-                return float(match.group(2)) - float(edge.group(2))
-    return None
-
-
-def crossing_paths(path):
-    text = read_text(path)
-    blocks = text.split("Startpoint: ")[1:]
-    if not blocks:
-        raise Unreadable(f"{path}: no path in the report")
-    paths = []
-    for block in blocks:
-        start = block.split("\n", 1)[0].strip()
-        end = re.search(r"^Endpoint: (.*)$", block, re.M)
-        slack = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
-        if not end or not slack or "data arrival time" not in block:
-            raise Unreadable(f"{path}: unparsed path from {start}")
-        end = end.group(1).strip()
-        heading = block.split("Path Group:", 1)[0]
-        start_kind, end_kind = heading.split("Endpoint:", 1)
-        # Ports and clock gate enables are no port registers.
-        if "flip-flop" not in start_kind or "flip-flop" not in end_kind:
-            continue
-        start = start.split()[0]
-        end = end.split()[0]
-        launch_section, capture_section = block.split("data arrival time", 1)
-        launch = clock_latency(launch_section, start)
-        capture = clock_latency(capture_section, end)
-        if launch is None or capture is None:
-            raise Unreadable(f"{path}: no clock arrival found on the path from {start} to {end}")
-        paths.append((start, end, launch, capture, float(slack.group(1))))
-    return paths
-
-
 def port_clocks(args, corner):
-    """Sign-off's port-skew window applied across the boundary: every register on a path that crosses a partition
-    pin stands within the limit of the mean latency of all such registers, on both sides of the pin."""
-    path = os.path.join(args.flat_dir, f"flat_ports_{corner}.rpt")
-    rows = crossing_paths(path)
-    if not rows:
-        raise Unreadable(f"{path}: no register-to-register path across the boundary")
-    inside = {}
-    outside = {}
-    skews = []
-    for launch, capture, launch_latency, capture_latency, _ in rows:
-        for register, latency in ((launch, launch_latency), (capture, capture_latency)):
-            side = inside if register.split("/")[0] in PARTITIONS else outside
-            side[register] = latency
-        skews.append((capture_latency - launch_latency, launch, capture))
-    if not inside or not outside:
-        raise Unreadable(f"{path}: registers on one side of the boundary only")
-    latencies = dict(inside)
-    latencies.update(outside)
+    """Sign-off's port window across the boundary: the registers at both ends of every path through a partition
+    pin, grouped by level, each within the limit of the mean latency of all of them."""
+    path = os.path.join(args.flat_dir, f"flat_port_registers_{corner}.txt")
+    groups = {name: {} for name in ["top"] + PARTITIONS}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        try:
+            if len(words) != 4 or words[0] not in groups:
+                raise ValueError
+            groups[words[0]][words[1]] = float(words[2])
+        except ValueError:
+            raise Unreadable(f"{path} line {number}: unparsed '{line[:80]}'")
+    empty = [name for name, registers in groups.items() if not registers]
+    if empty:
+        return False, f"{corner}: no port register in {', '.join(empty)}"
+    latencies = {register: latency for registers in groups.values() for register, latency in registers.items()}
     mean = sum(latencies.values()) / len(latencies)
     farthest = max(latencies, key=lambda register: abs(latencies[register] - mean))
     offset = latencies[farthest] - mean
-    widest = max(skews, key=lambda entry: abs(entry[0]))
+    for name, registers in groups.items():
+        group_mean = sum(registers.values()) / len(registers)
+        extreme = max(registers, key=lambda register: abs(registers[register] - mean))
+        print(f"PORTS {corner} {name:7} {len(registers):5d} registers, mean {group_mean:6.1f} ps "
+              f"({group_mean - mean:+.1f}), {min(registers.values()):.1f} to {max(registers.values()):.1f} ps, "
+              f"farthest {registers[extreme] - mean:+.1f} ps ({extreme})")
+    path = os.path.join(args.flat_dir, f"flat_register_mean_{corner}.txt")
+    words = read_text(path).split()
+    try:
+        register_count, register_mean = int(words[0]), float(words[1])
+    except (IndexError, ValueError):
+        raise Unreadable(f"{path}: unparsed")
+    print(f"PORTS {corner} all {register_count} registers at a mean of {register_mean:.1f} ps, port registers "
+          f"{min(latencies.values()) - register_mean:+.1f} to {max(latencies.values()) - register_mean:+.1f} ps from it")
     verdict = abs(offset) <= PORT_SKEW_LIMIT_PS
+    counts = ", ".join(f"{name} {len(registers)}" for name, registers in groups.items())
     return verdict, (f"{corner}: farthest register {offset:+.1f} ps from the mean of {mean:.1f} ps ({farthest}), "
-                     f"limit {PORT_SKEW_LIMIT_PS:g} ps, {len(rows)} register paths; widest pair {widest[0]:+.1f} ps "
-                     f"({widest[1]} to {widest[2]}); clock latency at partition port registers {min(inside.values()):.1f} "
-                     f"to {max(inside.values()):.1f} ps ({len(inside)}), at top registers {min(outside.values()):.1f} "
-                     f"to {max(outside.values()):.1f} ps ({len(outside)})")
+                     f"limit {PORT_SKEW_LIMIT_PS:g} ps; {len(latencies)} registers ({counts})")
 
 
 def main():

@@ -174,6 +174,56 @@ foreach {corner process} $corner_process {
   }
 }
 
+# PORT REGISTERS
+# The registers at both ends of every path through a partition pin, by the same ports as sign-off's clocks check
+# at one level: data, reset and scan, inputs and outputs, all but the clock. Pins held by case analysis lead
+# nowhere. Each register's latency is the middle of its early and late rising clock arrival, in ps.
+set clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+}
+set port_registers {}
+foreach partition $partitions {
+  set buses {}
+  foreach pin [get_pins $partition/*] {
+    set bus [regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] ""]
+    if {$bus ne "clk"} { dict lappend buses $bus $pin }
+  }
+  dict for {bus pins} $buses {
+    set ends [concat [get_fanin -to $pins -startpoints_only -flat -trace_arcs enabled] \
+      [get_fanout -from $pins -endpoints_only -flat -trace_arcs enabled]]
+    foreach end $ends {
+      if {[get_property $end is_port]} continue
+      set register [get_full_name [get_cells -of_objects $end]]
+      if {[dict exists $clock_pins $register]} { dict lappend port_registers $register $partition/$bus }
+    }
+  }
+}
+if {![dict size $port_registers]} { stop "$corner: no register on a path through a partition pin" }
+set file [open $out/flat_port_registers_$corner.txt w]
+dict for {register buses} $port_registers {
+  set pin [dict get $clock_pins $register]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} { stop "$corner: no clock arrival at [get_full_name $pin]" }
+  set group [lindex [split $register /] 0]
+  if {$group ni $partitions} { set group top }
+  puts $file [format "%s %s %.2f %s" $group $register [expr {($early + $late) / 2.0}] [join [lsort -unique $buses] ,]]
+}
+close $file
+puts "FLAT $corner port registers [dict size $port_registers]"
+
+# Sign-off's check at one level counts from the mean of all the level's registers, which is kept beside it.
+set total 0.0
+dict for {register pin} $clock_pins {
+  set total [expr {$total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+set file [open $out/flat_register_mean_$corner.txt w]
+puts $file [format "%d %.2f" [dict size $clock_pins] [expr {$total / [dict size $clock_pins]}]]
+close $file
+
 # WORST PATHS
 # A later search frees the path ends of an earlier one, so each is read out at once.
 proc worst_of {corner delay args} {
