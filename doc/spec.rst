@@ -405,6 +405,115 @@ The partition height is 288 row pairs of 0.54 um (155.52 um), so that mirrored i
 partitions and the spine, 2 x 155.52 + 96.96 = 408 um. The top width is two partitions, the 8 um channel between them and 2 um at each
 side, 352 um.
 
+The estimate of 28,000 cells a partition and 17,000 at the top, about 129,000 placed in all, counts synthesized logic. Trial
+synthesis of the partition gave 34,077 cells at three children per cycle and 31,652 at two, so ``CHILDREN_PER_CYCLE`` is 2, the value
+nearer the estimate (Unpacker width), and the frozen netlist has 31,278. The layout adds cells of its own, and we correct the plan
+class by class instead of padding or cutting the design. Every placed cell falls in exactly one class, by the name that the flow gives it or by its kit cell, and the
+targets check holds each class within 25% of its budget. A cell in no class fails the check. Taps, end caps and fill stay outside the
+placed count, as in sign-off's figure, and the total is reported beside the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Class
+     - Cells
+     - Budget
+   * - synthesized logic
+     - cells of the frozen netlist still placed
+     - the frozen netlist's cells, less tie cells and macros
+   * - port buffers
+     - ``port_buffer*``
+     - one for each switching port bit: every input except ``clk``, ``scan_en`` and ``test_mode``, and at the top also every
+       output that a lone buffer does not already drive
+   * - taps and end caps
+     - ``TAP_TAPCELL_ROW_*``, ``PHY_EDGE_ROW_*``
+     - two end caps for each row segment and one tap for every 50 um of row (a tap every 25 um in every other row)
+   * - tie cells
+     - ``TIEHI`` and ``TIELO`` cells
+     - one for every two constant pins of the frozen netlist, since the placement's repair splits a tie cell with too many pins
+   * - spare cells
+     - ``spare_*``
+     - 8 flops, 32 gates and their 10 tie cells in the partition's ECO region, none at the top
+   * - clock tree
+     - ``clkbuf_*``, ``macro_clock_*``, ``u_part*_clock_buffer``
+     - one buffer for every 12 clock sinks (registers, clock gates, macros and partitions)
+   * - hold cells
+     - ``hold*``
+     - 0.2 for each scan hop, 3.5 for each input bit that reaches a register through buffers alone, 0.3 for each bit that passes
+       between a top port and a partition pin
+   * - repair cells
+     - ``rebuffer*``, ``load_slew*``, ``wire*``, ``max_length*``, ``split*``, ``clone*``, ``remap*``
+     - 0.08 for each synthesized cell, and one for every 40 um of each net longer than 100 um (half perimeter of its placed
+       pins)
+
+The rates of the clock tree, hold and repair classes depend on the layout. They are set from the layouts of run signoff_release_1
+(the partition of commit 3bb93c4, the top of commit fa4a19b) and will be set again after the layout changes that follow. A hold cell
+is needed where the data arrives early: a scan flop's SI comes from its neighbour in the row, and an input with no minimum delay is
+timed from the mean clock arrival while the register that captures it may be clocked later. The long-net term is for the buses that
+cross the top's spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 10 36 10
+
+   * - Class
+     - Partition budget
+     - Placed
+     - Top budget
+     - Placed
+   * - synthesized logic
+     - 31,277 (31,278 less 1 tie cell)
+     - 30,313
+     - 15,949 (15,951 less 2 tie cells)
+     - 15,775
+   * - port buffers
+     - 350 inputs
+     - 339
+     - 4,944 (1,109 inputs, 3,835 outputs)
+     - 4,731
+   * - taps and end caps
+     - 3,661 (1,222 row segments, 60,828 um)
+     - 3,622
+     - 8,265 (3,008 row segments, 112,446 um)
+     - 7,617
+   * - tie cells
+     - 21 (42 constant pins)
+     - 18
+     - 26 (51 constant pins)
+     - 30
+   * - spare cells
+     - 50
+     - 50
+     - 0
+     - 0
+   * - clock tree
+     - 742 (8,908 sinks)
+     - 605
+     - 337 (4,046 sinks)
+     - 398
+   * - hold cells
+     - 2,817 (8,553 scan hops, 316 registered input bits)
+     - 3,008
+     - 4,806 (4,032 scan hops, 847 registered input bits, 3,452 passed bits)
+     - 5,175
+   * - repair cells
+     - 3,428 (2,502, and 926 on 351 long nets)
+     - 3,327
+     - 9,770 (1,276, and 8,494 on 1,741 long nets)
+     - 10,898
+   * - placed cells
+     - 38,685
+     - 37,660
+     - 35,832
+     - 37,007
+
+With these budgets all levels come to 4 x 38,685 + 35,832 = 190,572 cells, beside 187,647 placed and the estimate of 129,000. The
+top departs furthest from its estimate. Its layout adds 21,056 cells to the 15,951 synthesized ones: 10,898 repair cells, 5,175 hold
+cells and 4,731 port buffers, with 398 in the clock tree. Most of them stand on the buses that cross the spine or leave the die, the
+texture bus (7,513 cells with its input hold cells and port buffers), the reader responses (4,618), the AXI4 read data (2,394) and the
+fill bus (2,130), in run cell_classes_1.
+
 Pins
 ~~~~
 
