@@ -234,6 +234,87 @@ cells has no such term, and case analysis on ``test_mode`` closes the raw path.
 ``scan_out`` is defined only in the shift mode. In the functional mode it follows the last flop of each chain, and its setup there is
 a false path.
 
+Port registers across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level times its ports against budgets that count from the mean clock arrival of its own registers. A path through a partition
+pin meets both levels' budgets only if the registers at its two ends are clocked close to one time. At every corner, the registers at
+both ends of every path through a partition pin must therefore stand within 5% of the period (47.15 ps) of their mean latency. A
+register's latency is the middle of its early and late rising arrival at its clock pin, as in sign-off's clocks check.
+
+The set is taken by timing path in the flat netlist of both levels, so it holds the top's fill bus, miss arbiter, control, event and
+reset registers as well as the partitions' own. It takes the same kinds of port as sign-off's clocks check counts at one level, which
+are the data, reset and scan ports, inputs and outputs alike, with only the clock left out. Ports held by case analysis (``scan_en``,
+``test_mode``) lead to no register. Our count on the partition alone gives sign-off's 2,183 port registers only with all of these
+(run port_window_1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Partition ports counted
+     - Registers
+   * - data inputs and outputs
+     - 1,497
+   * - data and ``rst_n``
+     - 2,144
+   * - data and scan
+     - 1,536
+   * - data, ``rst_n`` and scan
+     - 2,183
+   * - data inputs only
+     - 717
+   * - data outputs only
+     - 811
+
+Reset and scan paths are timed against the same port budgets as data, so they stay in the set. The check reports the top and each of
+``u_part0`` to ``u_part3`` as a group, with its count, mean and extreme, and the register farthest from the mean of all of them. A group
+with no register fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 36
+
+   * - Group
+     - Registers
+     - Mean SS (ps)
+     - Mean FF (ps)
+     - Farthest from the mean, SS and FF
+   * - top
+     - 544
+     - 450.6
+     - 273.2
+     - +19.3 and -18.9 ps
+   * - ``u_part0``
+     - 2,183
+     - 439.6
+     - 275.3
+     - -18.4 and -14.0 ps
+   * - ``u_part1``
+     - 2,183
+     - 468.1
+     - 291.3
+     - +36.0 and +17.8 ps
+   * - ``u_part2``
+     - 2,183
+     - 440.4
+     - 276.3
+     - -17.6 and -13.1 ps
+   * - ``u_part3``
+     - 2,183
+     - 442.8
+     - 279.3
+     - -15.2 and -10.1 ps
+   * - all
+     - 9,276
+     - 447.9
+     - 280.1
+     - +36.0 ps at SS, -18.9 ps at FF, against 47.15 ps
+
+The figures are from the layouts of run signoff_release_1, timed flat with sign-off's parasitics in run port_window_1. The top's
+registers in the set are 288 of the fill bus, 224 of the miss arbiter, 31 control and event registers in ``nds_csr`` and the core
+reset synchronizer's last flop.
+
 
 Sizes and margins
 -----------------

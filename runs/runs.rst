@@ -232,3 +232,19 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - cell_classes_1 (placed cells by class on the layouts of signoff_release_1, commit d736463)
+     - targets check: every class within its budget, and the check fails on doubled hold or repair cells and on a cell in no class
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+   * - port_window_1 (port registers by timing path at both levels, layouts of signoff_release_1, commit 2848ac7)
+     - flat timing in both modes and the targets check: 7 of 7 pass, window +36.0 ps at SS and -18.9 ps at FF
+     - flat +29.4
+     - 0
+     - flat +4.9
+     - not read
+     - not read
+     - not read
