@@ -2244,7 +2244,7 @@ module nds_tb;
     // Two readers on L, a second block during the stream, a stall, and no stream.
     plan[0] = '{stream: 40, late_readers: 2, second_node: 0, stall_after: -1};
     plan[1] = '{stream: 40, late_readers: 1, second_node: 1, stall_after: -1};
-    plan[2] = '{stream: 40, late_readers: 1, second_node: 0, stall_after: 4};
+    plan[2] = '{stream: 40, late_readers: 1, second_node: 0, stall_after: 1};
     plan[3] = '{stream: 0, late_readers: 1, second_node: 0, stall_after: -1};
     arb_round("replays, write and stall", plan, cached);
 
