@@ -556,6 +556,24 @@ module nds_tb;
       fail($sformatf("read of %h %s gave %h, expected %h", address, what, data, expected));
   endtask
 
+  // A write and a read in flight together, each on its own server. The write must not close the ports. A fork would
+  // do the same, but the simulator's coverage build splits the test's routine between a fork and its join.
+  task automatic csr_write_beside_read(input logic [11:0] address, input logic [31:0] data, input logic [11:0] read_address,
+                                       input logic [31:0] expected, input string what);
+    int ticket;
+    if ({address[11:2], 2'b00} == CTRL && data[0])
+      forbid_accept = 0;
+    ticket = ++lite_write_tickets;
+    lite_write_queue.push_back('{address: address, data: data, strobe: 4'hF, order: 0});
+    csr_expect(read_address, expected, what);
+    while (lite_write_done < ticket)
+      @(negedge clk);
+    if (lite_write_resp !== 2'd0)
+      fail($sformatf("write of %h to %h answered BRESP %0d", data, address, lite_write_resp));
+    else
+      model_write(address, data, 4'hF);
+  endtask
+
   // SEQUENCER TASKS
 
   task automatic settle();
@@ -2402,10 +2420,7 @@ module nds_tb;
     set_base(random_base());
     invalidate();
     csr_expect(CTRL, 32'h0, "INVALIDATE reads 0");
-    fork
-      csr_write(CTRL, 32'h1);
-      csr_expect(BASE_LO, reg_base_lo, "beside a write");
-    join
+    csr_write_beside_read(CTRL, 32'h1, BASE_LO, reg_base_lo, "beside a write");
     csr_expect(CTRL, 32'h1, "enabled");
     settle();
     for (int index = 0; index < 4; index++) begin
@@ -2435,10 +2450,7 @@ module nds_tb;
     push_read(2, nodes[0], 0, 0, EXPECT_ERROR);
     drain();
     check_capture("csr error");
-    fork
-      csr_write(STATUS, 32'h4);
-      csr_expect(CNT_AXI_ERRORS, 32'h1, "beside the clear");
-    join
+    csr_write_beside_read(STATUS, 32'h4, CNT_AXI_ERRORS, 32'h1, "beside the clear");
     check_capture("csr error cleared");
     check_counters("csr error", 5, 0, 5);
 
