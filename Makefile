@@ -115,7 +115,7 @@ flat-shift:
 	FLAT_OUT=$(TARGETS_DIR)/shift FLAT_SDC=constraints/nds_top_shift.sdc FLOW_OUT=$(FLOW_OUT) sta -no_init -exit scripts/flat_timing.tcl
 
 targets: flat-timing
-	$(PYTHON) scripts/check_targets.py --flat-dir $(TARGETS_DIR)
+	$(PYTHON) scripts/check_targets.py --flat-dir $(TARGETS_DIR) --flow $(FLOW_OUT) --syn $(SYN_DIR)
 
 # TOP PICTURE
 # The routed top with its signal wires, for the specification's floorplan.

@@ -13,6 +13,7 @@ TOP_NETLIST ?= $(SYN_DIR)/nds_top/synth.v
 TOP_SDC ?= constraints/nds_top_func.sdc
 PART_LEF = $(FLOW_OUT)/nds_part/nds_part.lef
 PART_VIEWS = $(foreach corner,slow typical fast,$(FLOW_OUT)/nds_part/nds_part_$(corner).lib)
+PART_CLOCKS = $(foreach corner,slow fast,$(FLOW_OUT)/nds_part/nds_part_clock_$(corner).txt)
 
 FLOW_COMMON = flow/common/stage.tcl flow/common/platform.tcl flow/common/macros.tcl $(wildcard $(FLOW_HOOKS))
 
@@ -60,7 +61,7 @@ $(eval $(call flow_stage,nds_part,droute,groute,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,final,droute,,$(PART_NETLIST),$(PART_SDC)))
 
 TOP_PLACE = flow/nds_top/texture.tcl flow/common/stitch.tcl
-$(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF) $(PART_VIEWS),$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF) $(PART_VIEWS) $(PART_CLOCKS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,pdn,floorplan,flow/common/supply_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,scan,pdn,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,place,scan,$(TOP_PLACE),$(TOP_NETLIST),$(TOP_SDC)))
@@ -83,6 +84,9 @@ $(FLOW_OUT)/nds_part/nds_part_%.lib: $(FLOW_OUT)/nds_part/views.stamp | $(FLOW_O
 	FLOW_BLOCK=nds_part FLOW_OUT=$(FLOW_OUT)/nds_part FLOW_CORNER=$* FLOW_SDC=$(PART_SDC) $(PNR) -threads $(PNR_THREADS) \
 	  -no_splash -exit flow/common/timing_view.tcl > $(FLOW_OUT)/nds_part/view_$*.log 2>&1 \
 	  || (tail -n 20 $(FLOW_OUT)/nds_part/view_$*.log; exit 1)
+
+# The timing view's session also writes the mean clock arrival at the registers behind the ports.
+$(FLOW_OUT)/nds_part/nds_part_clock_%.txt: $(FLOW_OUT)/nds_part/nds_part_%.lib ;
 
 # TOP VIEWS
 # The top's abstract and timing views for the chip that places it, written the same way as the partition's.
@@ -170,3 +174,5 @@ flow-pictures: $(FLOW_OUT)/nds_part/place.png
 $(FLOW_OUT)/%/place.png: $(FLOW_OUT)/%/place.stamp | $(FLOW_OUT)/%/place.def
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$* FLOW_DEF=$(FLOW_OUT)/$*/place.def FLOW_IMAGE=$@ FLOW_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1 || (tail -n 5 $(@D)/picture.log; exit 1)
+
+include flow/eco.mk

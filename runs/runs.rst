@@ -248,3 +248,27 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not read
      - not read
      - not read
+   * - nds_top_clock_2, attempt 1 (own distribution to the partition pins, register tree on the port)
+     - global route, stopped
+     - +23.0 (tree)
+     - 0
+     - +6.2 (tree)
+     - 3,925 tracks
+     - not routed
+     - not read
+   * - nds_top_clock_2, attempts 2 and 3 (register tree on the distribution's centre)
+     - global route, stopped
+     - +9.8 and +34.1 (tree)
+     - 0
+     - +6.5 and +6.3 (tree)
+     - 3,925 tracks
+     - not routed
+     - not read
+   * - nds_top_clock_2, attempt 4 (partitions as sinks, pins aimed at SS and FF, commit of this record)
+     - GDS; flat timing and targets 7 of 7
+     - +32.7 (global route); flat +19.8 with the flow's parasitics
+     - 0
+     - +9.7; flat +7.1
+     - 0
+     - 0
+     - 4,437.7

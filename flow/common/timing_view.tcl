@@ -27,3 +27,41 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${block}_$corner $out/${block}_$corner.lib
+
+# PORT REGISTER LATENCY
+# The mean clock arrival at the registers behind the block's ports (scan ports aside), which the level above
+# aims the block's clock pin at, corner by corner.
+set inputs [get_ports -filter "direction == input" *]
+set scan_ports [get_ports {scan_* test_mode}]
+set data_inputs {}
+foreach port $inputs {
+  if {[get_full_name $port] ni [concat [list $clock_port] [lmap scan $scan_ports {get_full_name $scan}]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [get_ports -filter "direction == output" *]
+set data_outputs [lmap port $data_outputs {expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}}]
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to $data_outputs -startpoints_only]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [get_property $cell is_sequential] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    dict set port_registers [get_full_name $cell] $cell
+  }
+}
+# One corner is loaded, so the arrival is read from the session's only scene, midway between early and late.
+set total 0.0
+dict for {name cell} $port_registers {
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  sta::with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  set total [expr {$total + ($early + $late) / 2.0}]
+}
+if {[dict size $port_registers] == 0} {
+  error "no register behind the ports"
+}
+set file [open $out/${block}_clock_$corner.txt w]
+puts $file [format "port_registers %d\nport_register_latency_ps %.1f" [dict size $port_registers] \
+  [expr {$total / [dict size $port_registers]}]]
+close $file

@@ -178,10 +178,25 @@ proc early_tree_drivers {limit} {
   return $drivers
 }
 
+# A block pin is aimed at both corners: the partition's registers behind its ports, at the pin's arrival plus the
+# partition's own latency of that corner, should meet the top's registers at SS and at FF alike.
+set block_clock_latency {}
+foreach corner {slow fast} {
+  set file [open [file join [file dirname $out] nds_part nds_part_clock_$corner.txt]]
+  if {![regexp {port_register_latency_ps ([0-9.]+)} [read $file] -> latency]} {
+    error "no port register latency in nds_part_clock_$corner.txt"
+  }
+  close $file
+  dict set block_clock_latency $corner $latency
+}
+
 proc align_block_clocks {} {
   global block_buffers block_clock_latency block_clock_reach dbu clock_port
-  set register_mean [mean_clock_arrival clk slow]
-  set block_target [expr {$register_mean - $block_clock_latency}]
+  set register_mean {}
+  foreach corner {slow fast} {
+    dict set register_mean $corner [mean_clock_arrival clk $corner]
+  }
+  set block_target [expr {[dict get $register_mean slow] - [dict get $block_clock_latency slow]}]
   set reach [expr {round($block_clock_reach * $dbu)}]
   set tree_drivers [early_tree_drivers $block_target]
   foreach entry $block_buffers {
@@ -199,7 +214,12 @@ proc align_block_clocks {} {
       $leaf_input disconnect
       $leaf_input connect $net
       estimate_parasitics -placement
-      set error [expr {abs([clock_arrival [get_pins [$pin getName /]] slow] - $block_target)}]
+      set error 0.0
+      foreach corner {slow fast} {
+        set gap [expr {[clock_arrival [get_pins [$pin getName /]] $corner] + [dict get $block_clock_latency $corner]
+          - [dict get $register_mean $corner]}]
+        set error [expr {max($error, abs($gap))}]
+      }
       if {$best eq "" || $error < [lindex $best 0]} {
         set best [list $error $net]
       }
@@ -208,8 +228,9 @@ proc align_block_clocks {} {
     $leaf_input connect [lindex $best 1]
     set_dont_touch [get_cells [$leaf getName]]
     estimate_parasitics -placement
-    puts [format "BLOCK CLOCK %s at %.1f ps from %s, aim %.1f ps" [$inst getName] \
-      [clock_arrival [get_pins [$pin getName /]] slow] [[lindex $best 1] getName] $block_target]
+    puts [format "BLOCK CLOCK %s at %.1f ps (slow) %.1f ps (fast) from %s, registers behind it %.1f ps off at the worse corner" \
+      [$inst getName] [clock_arrival [get_pins [$pin getName /]] slow] [clock_arrival [get_pins [$pin getName /]] fast] \
+      [[lindex $best 1] getName] [lindex $best 0]]
   }
 }
 align_block_clocks

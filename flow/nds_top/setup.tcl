@@ -88,9 +88,9 @@ set macro_leaf_buffer BUFx4_ASAP7_75t_L
 set macro_trunk_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_stage_least 60 ;# trunk and leaf of the macro branch, at least
 set macro_clock_advance 60
-# The partition's own registers sit about 250 ps behind its clock pin at the slow corner (its clock tree run).
-set block_clock_latency 250
-set block_clock_reach 60.0
+# The partition's own latency comes from its timing views' sessions. A pin's buffer may take its clock from a
+# tree net this far away: at 60 um no net near u_part1's pin was early enough, and it arrived 45 ps late.
+set block_clock_reach 120.0
 
 # PORTS
 set port_buffer BUFx2_ASAP7_75t_R
