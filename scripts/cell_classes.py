@@ -376,16 +376,18 @@ def level_breakdown(level, layout_path, netlist_path, masters):
     return {"rows": rows, "placed": placed, "counts": counts, "unmatched": unmatched, "figures": figures}
 
 
-def lef_paths(platform, flow):
+def lef_paths(platform, flow, part_layout="nds_part"):
     names = ["asap7_tech_1x_201209.lef"] + [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] + \
         [f"{macro}.lef" for macro in ("fakeram7_64x256", "fakeram7_64x21", "fakeram_256x128", "fakeram7_256x32")]
-    return [os.path.join(platform, "lef", name) for name in names] + [os.path.join(flow, "nds_part", "nds_part.lef")]
+    return [os.path.join(platform, "lef", name) for name in names] + [os.path.join(flow, part_layout, "nds_part.lef")]
 
 
-def breakdown(flow, syn, platform):
-    masters = read_lefs(lef_paths(platform, flow))
-    return {level: level_breakdown(level, os.path.join(flow, level, "final.def"), os.path.join(syn, level, "synth.v"),
-                                   masters) for level in ("nds_part", "nds_top")}
+# The ECO revision's partition is read from a layout folder of its own, against the base's frozen netlist.
+def breakdown(flow, syn, platform, part_layout="nds_part"):
+    masters = read_lefs(lef_paths(platform, flow, part_layout))
+    layouts = {"nds_part": part_layout, "nds_top": "nds_top"}
+    return {level: level_breakdown(level, os.path.join(flow, layouts[level], "final.def"),
+                                   os.path.join(syn, level, "synth.v"), masters) for level in ("nds_part", "nds_top")}
 
 
 def report(results, estimate=None):
@@ -411,11 +413,12 @@ def main():
     parser = argparse.ArgumentParser(description="Placed cells of both levels by class against their budgets")
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--syn", default="build/syn")
+    parser.add_argument("--part-layout", default="nds_part", help="the partition's layout folder under --flow")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/asap7"))
     args = parser.parse_args()
     try:
-        results = breakdown(args.flow, args.syn, args.platform)
+        results = breakdown(args.flow, args.syn, args.platform, args.part_layout)
     except Unreadable as error:
         print(f"CELLS FAIL cannot read: {error}")
         return 1

@@ -85,7 +85,7 @@ def is_logic(master):
 
 # TARGETS
 def placed_cells(args):
-    results = cell_classes.breakdown(args.flow, args.syn, args.platform)
+    results = cell_classes.breakdown(args.flow, args.syn, args.platform, args.part_layout)
     verdict, lines = cell_classes.report(results)
     print("\n".join(lines))
     part = results["nds_part"]["placed"]
@@ -267,14 +267,18 @@ def main():
     parser.add_argument("--syn", default="build/syn")
     parser.add_argument("--flat-dir", default="build/targets")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    # The ECO revision: the partition's layout folder and both levels' sign-off runs by their own names.
+    parser.add_argument("--part-layout", default="nds_part")
+    parser.add_argument("--part-run", default="nds_part")
+    parser.add_argument("--top-run", default="nds_top")
     args = parser.parse_args()
-    args.part_report = os.path.join(args.signoff, "nds_part", "report.json")
-    args.top_report = os.path.join(args.signoff, "nds_top", "report.json")
+    args.part_report = os.path.join(args.signoff, args.part_run, "report.json")
+    args.top_report = os.path.join(args.signoff, args.top_run, "report.json")
     args.top_def = os.path.join(args.flow, "nds_top", "final.def")
     args.floorplan_def = os.path.join(args.flow, "nds_part", "floorplan.def")
-    args.part_netlist = os.path.join(args.flow, "nds_part", "final.v")
+    args.part_netlist = os.path.join(args.flow, args.part_layout, "final.v")
     args.top_netlist = os.path.join(args.flow, "nds_top", "final.v")
-    lefs = cell_classes.lef_paths(args.platform, args.flow)
+    lefs = cell_classes.lef_paths(args.platform, args.flow, args.part_layout)
 
     try:
         sizes, classes = lef_sizes(lefs)

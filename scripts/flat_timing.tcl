@@ -3,6 +3,10 @@ set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/fl
 set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/nds_top_func.sdc"}]
 set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
+# The ECO revision's partition has a layout folder and sign-off run of its own.
+set part_layout [expr {[info exists ::env(FLAT_PART)] ? $::env(FLAT_PART) : "nds_part"}]
+set part_run [expr {[info exists ::env(FLAT_PART_RUN)] ? $::env(FLAT_PART_RUN) : "nds_part"}]
+set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "nds_top"}]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set corner_process {slow SS fast FF}
 set corner_check {slow {max setup} fast {min hold}}
@@ -78,7 +82,7 @@ foreach {corner process} $corner_process {
 }
 
 # NETLISTS
-no_warnings [captured [list read_verilog [need_file $flow_out/nds_part/final.v]]] "partition netlist"
+no_warnings [captured [list read_verilog [need_file $flow_out/$part_layout/final.v]]] "partition netlist"
 no_warnings [captured [list read_verilog [need_file $flow_out/nds_top/final.v]]] "top netlist"
 set link_text [captured {link_design nds_top}]
 no_warnings $link_text "link"
@@ -101,8 +105,8 @@ proc parasitics {level signoff_run process} {
 # One corner is loaded a session, so each SPEF is read as the default parasitics. Read under a name, it was
 # counted as annotated but left out of the delays (a partition clock stage read 20.9 ps for 52.7 ps).
 foreach {corner process} $corner_process {
-  set top_spef [parasitics nds_top nds_top $process]
-  set part_spef [parasitics nds_part nds_part $process]
+  set top_spef [parasitics nds_top $top_run $process]
+  set part_spef [parasitics $part_layout $part_run $process]
   puts "FLAT $corner parasitics top $top_spef partition $part_spef"
   no_warnings [captured [list read_spef $top_spef]] "top SPEF $corner"
   foreach partition $partitions {
