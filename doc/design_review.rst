@@ -8,7 +8,8 @@ each was shown by a simulation or a model run.
 
 Bench runs are runs of the self-checking top-level testbench, named by their ``+test`` argument. All twelve (``workload``,
 ``fill_stream``, ``merge``, ``same_set``, ``axi_order`` with seeds 1 and 2, ``axi_error``, ``reset_core``, ``reset_lite``,
-``invalidate``, ``full`` and ``csr``) pass on commit cb7b0e1. Every run also checks the texture bus at every edge and compares the
+``invalidate``, ``full`` and ``csr``) pass on commit cb7b0e1. The bench has since gained ``arb_base``, and a run may name
+several tests, so ``merge`` with ``full`` and ``reset_core`` with ``reset_lite`` now share a run. Every run also checks the texture bus at every edge and compares the
 counters with the bench's own counts whenever the block is idle. The models are the message model and the pipeline model of Protocol
 models, whose runs of the design end with "No error found" (section Run results). A row that no run covers says so.
 
@@ -124,8 +125,12 @@ models, whose runs of the design end with "No error found" (section Run results)
        count holds.
      - low
      - A 4-bit count.
-     - Pipeline model with the revised arbiter, scaled to a limit of one grant, passes. The ECO bench runs with exactly eight and nine
-       new-read grants before a replay are not covered yet. Bench run ``same_set`` checks the base rule and passes on commit cb7b0e1.
+     - Pipeline model with the revised arbiter, scaled to a limit of one grant, passes, also with the count cleared in a cycle with no
+       replay ready (``pipeline_revised_final``), and the base arbiter fails the bound (``pipeline_base_starves``). Bench run
+       ``arb_base`` holds the base rule against streams of 7, 8, 9 and 40 new reads from the wake. The ECO revision's bench patch
+       adds ``arb_revised`` (streams of exactly eight and nine, second replays at 15, 16 and 17, a fill write and a stall during
+       the count) and ``arb_bound`` (the model's counterexample scaled to eight). Both pass on the ECO RTL and fail on the base RTL
+       (run record Bench of the revised arbiter rule).
    * - 15
      - A partition 156 um tall is not a whole number of 0.54 um row pairs, so mirrored instances would not keep their rails.
      - low

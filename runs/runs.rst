@@ -272,3 +272,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 4,437.7
+   * - eco_bench_1 (base rule run arb_base, ECO bench patch on the ECO and base RTL, pipeline model variants)
+     - bench and model: the patched bench passes on the ECO RTL and fails on the base RTL; pipeline_revised and pipeline_revised_final pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

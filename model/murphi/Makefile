@@ -16,11 +16,16 @@ pipeline_revised.src = nds_pipeline.m
 pipeline_revised.deadlock = off
 pipeline_revised.edit = s/REVISED_ARBITER : false/REVISED_ARBITER : true/;s/CHECK_REPLAY_WAIT : false/CHECK_REPLAY_WAIT : true/
 
+# The interface's revised rule also clears the count in a cycle in which no replay is ready.
+pipeline_revised_final.src = nds_pipeline.m
+pipeline_revised_final.deadlock = off
+pipeline_revised_final.edit = $(pipeline_revised.edit);s/  if grant = REPLAY then/  if grant = REPLAY | !ReplayWaiting() then/
+
 pipeline_fixed_top.src = nds_pipeline.m
 pipeline_fixed_top.deadlock = off
 pipeline_fixed_top.edit = s/FIXED_TOP : false/FIXED_TOP : true/;s/TAGS : 3;/TAGS : 4;/;s/PEND : 3;/PEND : 4;/
 
-DESIGN = protocol pipeline_base pipeline_revised pipeline_fixed_top
+DESIGN = protocol pipeline_base pipeline_revised pipeline_revised_final pipeline_fixed_top
 
 # COUNTEREXAMPLES
 protocol_merge_frozen.src = nds_protocol.m
