@@ -743,6 +743,45 @@ out the second entry of the request buffer and the invalidate hold, and its runs
 of stage C. The bench runs exercise each of these parts.
 
 
+Verification
+------------
+
+The top-level testbench drives the ports of ``nds_top`` and checks every response, AXI4 transfer, register and counter
+against its own model. Sign-off runs it at both levels, the partition as ``u_part0`` to ``u_part3`` inside the top.
+
+The partition bench drives one ``nds_part`` through its own ports with what the Partition interface allows, including
+what the top never sends: misses answered in any order and after any delay, error blocks, fills of nodes that match
+no decoding entry, noise on the shared fill wires between blocks, ENABLE toggles, invalidates under traffic and a
+reset. Data is accepted only from a block sent for the node's own miss since the last invalidate or reset. The bench
+also checks the event pulses against its own counts and holds ``ctl_idle`` to the hold, ``rd_req_ready``, the requests
+in flight and the last fill beats. Sign-off runs it as an extra bench of the partition, so it counts for the
+partition's mutants and coverage but not at a release.
+
+Sign-off's bench may not look inside the design, so ``make sim`` alone binds a check of every partition's ``ctl_idle``
+against its own reader port into the top-level bench. The top trusts ``ctl_idle`` only four cycles after it raises the
+hold, and an idle reported one edge early shows at no port of the top.
+
+Two survivors of the mutant draws change no output under the interfaces as specified. We list them with the reason
+instead of a test (run record Mutant draws with the partition bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - Partition draw, 8: bit 20 of the next value of ``node_q`` in ``nds_fill_rx`` inverted, loaded or held
+     - The bit is inverted at every edge, so it is wrong after beat 0 and right again after beat 1, which always follows
+       at the next edge (Fill bus). The unpacker takes the node only in the cycle after beat 1. A block whose beat 1 came
+       later, or never, would show the fault, and the partition interface excludes both.
+   * - Top draw, 93: ``fill_found`` of ``u_part0``'s node cache stuck at 1
+     - The flag differs only for a fill that matches no decoding entry. The top sends a block only to the partitions in
+       its entry's mask, each of which sent a miss for the node and keeps its decoding entry until that block is
+       written. An invalidate waits until every partition and the tracker are empty, and a core reset clears both
+       levels together, so no such fill reaches a partition from the top. The partition bench catches this mutant and
+       the other fill-found flag in the partition's draw.
+
+
 RTL freeze
 ----------
 

@@ -280,3 +280,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - mutants_2 (mutant draws and coverage of both levels with the partition bench)
+     - function sign-off: partition mutants 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20; coverage as before
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
