@@ -1,6 +1,3 @@
-// Checks ctl_idle of every nds_part against its own reader port. The top trusts ctl_idle only some cycles after it
-// raises the hold, so an idle reported too early shows at no port of the top. Sign-off's bench may not look inside
-// the design, so make sim binds this check in and sign-off's bench check leaves it out.
 module nds_tb_idle_check (
   input logic clk,
   input logic rst_n,
@@ -63,6 +60,8 @@ module nds_tb_idle_check (
 
 endmodule
 
+// The top trusts ctl_idle only some cycles after it raises the hold, so an idle reported too early shows at no port
+// of the top. Sign-off's bench may not look inside the design, so only make sim binds this check in.
 bind nds_part nds_tb_idle_check u_idle_check (
   .clk          (clk),
   .rst_n        (rst_n),
