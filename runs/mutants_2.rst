@@ -57,3 +57,7 @@ by that bench alone. Both remaining survivors change no output under the interfa
 the Specification, section Verification. The before runs predate the bench changes of this work (exit status, run
 list and ``arb_base``), and the first after run failed to build the bench (a fork split from its join by the
 simulator's coverage build), which commit 1ac3667 fixed.
+
+The partition's gate-level check with the new run list (``signoff run signoff/nds_part.toml --only gatesim -j 2``,
+folder ``part_gatesim``) passes all eleven runs on the synthesized and the final netlist from four starts each, 22 of
+22 items. The top's gate-level check was not run with it.
