@@ -196,6 +196,11 @@ held-line rule in the pipeline model, two threads each.
      - 849,672
      - 6,086,676
      - 255 s
+   * - pipeline, revised arbiter as the interface states it (``pipeline_revised_final``: the count also clears while no replay
+       is ready)
+     - 849,672
+     - not read
+     - 265 s
    * - pipeline, fixed top (``pipeline_fixed_top``)
      - 140,976
      - 306,159
