@@ -250,3 +250,63 @@ models, whose runs of the design end with "No error found" (section Run results)
      - A queued line-cache hit keeps its set busy until its read starts, and a miss for another node of that set waits.
      - Message model, passes, and its variant ``protocol_hit_overwritten`` fails as expected. A directed bench case (a hit waiting
        for the fill bus) is not covered yet.
+
+Review of the plan change after the first full pass
+---------------------------------------------------
+
+The plan change for the first full pass's misses (the corrected planned size and the port registers across the partition boundary)
+was reviewed against the requirements and the first pass's figures, by working cases through it. No run was made in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - A cell check that compares the placed total with a plan taken from the same run, within 10%, passes a run whose hold cells
+       double: 8,000 more hold cells are 4% of 188,000.
+     - high
+     - Each class (synthesized logic, port buffers, taps and end caps, ties, spares, clock tree, hold, repair) is counted by cell
+       type or by the flow's names and held within 25% of its own budget, which follows from a stated rule (Specification, section
+       Area). The total is reported beside the estimate.
+     - ``scripts/cell_classes.py`` fails on the top's layout with its hold cells doubled (10,350 against a budget of 4,806) and on
+       the partition's with its repair cells doubled (run cell_classes_1). The budgets' rates were set from the first pass's
+       layouts, so a pass on those layouts shows only that the rules reproduce them.
+   * - P2
+     - The clock paths to the two sides of a partition pin differ in wire delay. Cell delay scales by about 1.6 to 2.2 between FF
+       and SS and wire delay does not, so equal means at SS would leave about 48 to 53 ps between the sides at FF.
+     - high
+     - The top's tree was built with a distribution of its own to the four partition pins and the register tree hung on its centre,
+       so that both sides share the trunk and have a like mix of cell and wire after it (run nds_top_clock_2, attempts 2 and 3).
+       That layout did not route, and the kept tree aims each pin at SS and FF from the partition's own latency. Measured with one
+       latency a register (the middle of early and late), the two sides scale alike within a few ps on both trees, and most of the
+       first pass's 91.8 and 54.8 ps came from the old check's mix of late launch and early capture latencies (run port_window_1).
+     - Flat window at SS and FF on the routed levels: +22.4 and -18.1 ps with the flow's parasitics (run nds_top_clock_2, attempt
+       4), and in ``make signoff``.
+   * - P3
+     - A flat set limited to the ports that sign-off counts at the top would hold only the partitions' registers, and never the top's
+       registers behind the partition pins, which gave the -54.8 ps.
+     - high
+     - The set is taken by timing path, both ends of every path through a partition pin, of the kinds of port that sign-off counts at
+       one level (data, reset and scan: 2,183 registers a partition, as sign-off's own count). The check reports each group's count
+       and fails on an empty group.
+     - ``scripts/check_targets.py`` reports 544 registers at the top and 2,183 in each partition, and fails with u_part2's lines
+       taken out (run port_window_1).
+   * - P4
+     - Judged only at the clock tree stage, the window misses what routing adds to the longest clock branches.
+     - medium
+     - The flow's estimate at the tree stage is the first judgement (``BLOCK CLOCK`` lines of the tree stage's log), and the flat
+       check on the routed, extracted levels in ``make signoff`` is the final one.
+     - ``make targets`` in ``make signoff``.
+   * - P5
+     - Correcting the planned size relaxes the 129,000-cell figure.
+     - medium
+     - None in the plan's direction. The statement of work gives the cell counts as estimates, ``CHILDREN_PER_CYCLE`` is at its lower
+       bound of 2 (trial synthesis: 34,077 cells a partition at three against 31,278 at two, 28,000 planned), and the function is
+       not cut. The planned size is corrected class by class and each class is held to its budget (row P1). The README shows the
+       estimate beside the measured count with the breakdown.
+     - The cell check by class in ``make targets``; the README's target table.
