@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early signoff signoff-part signoff-top ci model-test flow-place-part equiv-place scan-sim flat-timing flat-func flat-shift targets
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early signoff signoff-base signoff-eco signoff-part signoff-top signoff-part-eco signoff-top-eco ci model-test flow-place-part equiv-place scan-sim scan-sim-eco flat-timing flat-func flat-shift targets targets-eco
 
 all: synth
 
@@ -78,21 +78,35 @@ signoff-early: $(EARLY_PART) $(EARLY_TOP)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
 
-# Both levels from their netlists to GDS and hand-off views, the whole sign-off of each level in sign-off's own
-# folders (the top's run looks for the partition's there), then the project's own checks. With -k every step
-# runs after a failure, in the order listed. It runs outside CI and takes about three hours. The first run after
-# a change that moves the main figures renews them (make signoff SIGNOFF_FLAGS=--record), and runs/signoff.csv is
-# then committed.
+# Both revisions of both levels from their netlists to GDS and hand-off views, the whole sign-off of each level
+# in sign-off's own folders (a top's run looks for its partition's there, so each revision's partition goes
+# first), then the project's own checks on both revisions and the hand-off folder. The two revisions' sign-off
+# runs go side by side. With -k every step runs after a failure. It runs outside CI and takes about two and a
+# half hours. The first run after a change that moves the main figures renews them (make signoff
+# SIGNOFF_FLAGS=--record), and runs/signoff.csv is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff: flow-part flow-top
-	$(MAKE) --no-print-directory -k signoff-part signoff-top scan-sim xcheck targets
+signoff: flow-part flow-top eco
+	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco
+	$(MAKE) --no-print-directory -k scan-sim scan-sim-eco xcheck targets targets-eco handoff
+
+signoff-base:
+	$(MAKE) --no-print-directory -k signoff-part signoff-top
+
+signoff-eco:
+	$(MAKE) --no-print-directory -k signoff-part-eco signoff-top-eco
 
 signoff-part:
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-part-eco:
+	signoff run signoff/nds_part_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco:
+	signoff run signoff/nds_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # SCAN SHIFT
 # Shifts a random stream through every chain of each routed level and checks each chain's length and polarity.
@@ -116,6 +130,17 @@ flat-shift:
 
 targets: flat-timing
 	$(PYTHON) scripts/check_targets.py --flat-dir $(TARGETS_DIR) --flow $(FLOW_OUT) --syn $(SYN_DIR)
+
+# The same on the ECO revision: its partition's layout and both levels' ECO sign-off runs.
+ECO_TARGETS_DIR ?= build/targets_eco
+ECO_FLAT = FLAT_PART=nds_part_eco FLAT_PART_RUN=nds_part_eco FLAT_TOP_RUN=nds_top_eco FLOW_OUT=$(FLOW_OUT)
+
+targets-eco:
+	mkdir -p $(ECO_TARGETS_DIR)/shift
+	FLAT_OUT=$(ECO_TARGETS_DIR) $(ECO_FLAT) sta -no_init -exit scripts/flat_timing.tcl
+	FLAT_OUT=$(ECO_TARGETS_DIR)/shift FLAT_SDC=constraints/nds_top_shift.sdc $(ECO_FLAT) sta -no_init -exit scripts/flat_timing.tcl
+	$(PYTHON) scripts/check_targets.py --flat-dir $(ECO_TARGETS_DIR) --flow $(FLOW_OUT) --syn $(SYN_DIR) \
+	  --part-layout nds_part_eco --part-run nds_part_eco --top-run nds_top_eco
 
 # TOP PICTURE
 # The routed top with its signal wires, for the specification's floorplan.

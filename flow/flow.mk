@@ -106,24 +106,58 @@ $(FLOW_OUT)/nds_top/nds_top_%.lib: $(FLOW_OUT)/nds_top/views.stamp | $(FLOW_OUT)
 	  -no_splash -exit flow/common/timing_view.tcl > $(FLOW_OUT)/nds_top/view_$*.log 2>&1 \
 	  || (tail -n 20 $(FLOW_OUT)/nds_top/view_$*.log; exit 1)
 
-# HAND-OFF
-# GDS, abstract, timing views, netlists and parasitics of the routed levels, the constraints of each mode and
-# the partition's pin order, gathered in one folder.
-HANDOFF_DIR ?= build/handoff
+# ECO REVISION
+-include flow/eco.mk
 
-handoff: flow-part flow-top $(TOP_LEF) $(TOP_VIEWS)
+# HAND-OFF
+# Both revisions, each in a folder of its own: GDS, abstract, timing views, netlist and parasitics of each routed
+# level, the constraints of each mode, the partition's pin order, and sign-off's setup and hold reports of every
+# mode and corner with its parasitics. The reports come from the whole sign-off runs, so make signoff builds
+# this last; a missing report stops it.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+
+# handoff_level revision, level, layout folder, sign-off run, abstract, timing views
+define handoff_level
+	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)/timing $(HANDOFF_DIR)/$(1)/$(2)/parasitics
+	cp $(3)/final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
+	cp $(3)/final.v $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
+	cp $(5) $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef
+	for corner in slow typical fast; do cp $(subst %,$$$$corner,$(6)) $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$$$$corner.lib || exit 1; done
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF_DIR)/$(1)/$(2)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/$$$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)/parasitics/$(2)_$$$$corner.spef || exit 1; \
+	  for mode in $(HANDOFF_MODES); do for check in setup hold; do \
+	    cp $(HANDOFF_SIGNOFF)/$(4)/timing/$$$$mode/$$$$corner/$$$$check.rpt \
+	      $(HANDOFF_DIR)/$(1)/$(2)/timing/$(2)_$$$${mode}_$$$${corner}_$$$$check.rpt || exit 1; \
+	  done; done; \
+	done
+endef
+
+# The ECO revision's top has the base's layout with the ECO partition's views inside, so its own timing views are
+# written again from the base's routed top with those.
+ECO_TOP_VIEWS = $(foreach corner,slow typical fast,$(ECO_TOP)/nds_top_$(corner).lib)
+
+$(ECO_TOP)/nds_top_%.lib: $(FLOW_OUT)/nds_top/views.stamp $(ECO_PART)/views.stamp $(ECO_PART)/nds_part_%.lib \
+  | $(FLOW_OUT)/nds_top/final.odb
+	mkdir -p $(ECO_TOP)
+	ln -sf $(abspath $(FLOW_OUT)/nds_top/final.odb) $(ECO_TOP)/final.odb
+	ln -sf $(abspath $(FLOW_OUT)/nds_top/final.spef) $(ECO_TOP)/final.spef
+	FLOW_BLOCK=nds_top FLOW_OUT=$(ECO_TOP) FLOW_PART_DIR=$(ECO_PART) FLOW_CORNER=$* FLOW_SDC=$(TOP_SDC) \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/common/timing_view.tcl > $(ECO_TOP)/view_$*.log 2>&1 \
+	  || (tail -n 20 $(ECO_TOP)/view_$*.log; exit 1)
+
+handoff: flow-part flow-top eco $(TOP_LEF) $(TOP_VIEWS) $(ECO_TOP_VIEWS)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/nds_top $(HANDOFF_DIR)/nds_part
-	cp $(FLOW_OUT)/nds_top/final.gds $(HANDOFF_DIR)/nds_top/nds_top.gds
-	cp $(TOP_LEF) $(TOP_VIEWS) $(HANDOFF_DIR)/nds_top/
-	cp $(FLOW_OUT)/nds_top/final.v $(HANDOFF_DIR)/nds_top/nds_top.v
-	cp $(FLOW_OUT)/nds_top/final.spef $(HANDOFF_DIR)/nds_top/nds_top.spef
-	cp constraints/nds_top_func.sdc constraints/nds_top_shift.sdc $(HANDOFF_DIR)/nds_top/
-	cp $(FLOW_OUT)/nds_part/final.gds $(HANDOFF_DIR)/nds_part/nds_part.gds
-	cp $(PART_LEF) $(PART_VIEWS) $(HANDOFF_DIR)/nds_part/
-	cp $(FLOW_OUT)/nds_part/final.v $(HANDOFF_DIR)/nds_part/nds_part.v
-	cp $(FLOW_OUT)/nds_part/final.spef $(HANDOFF_DIR)/nds_part/nds_part.spef
-	cp constraints/nds_part_func.sdc constraints/nds_part_shift.sdc flow/nds_part/pin_order.txt $(HANDOFF_DIR)/nds_part/
+	$(call handoff_level,base,nds_part,$(FLOW_OUT)/nds_part,nds_part,$(PART_LEF),$(FLOW_OUT)/nds_part/nds_part_%.lib)
+	$(call handoff_level,base,nds_top,$(FLOW_OUT)/nds_top,nds_top,$(TOP_LEF),$(FLOW_OUT)/nds_top/nds_top_%.lib)
+	$(call handoff_level,eco,nds_part,$(ECO_PART),nds_part_eco,$(ECO_PART_LEF),$(ECO_PART)/nds_part_%.lib)
+	cp $(FLOW_OUT)/nds_top/final.v $(ECO_TOP)/final.v
+	$(call handoff_level,eco,nds_top,$(ECO_TOP),nds_top_eco,$(TOP_LEF),$(ECO_TOP)/nds_top_%.lib)
+	cp flow/nds_part/pin_order.txt $(HANDOFF_DIR)/base/nds_part/
+	cp flow/nds_part/pin_order.txt $(HANDOFF_DIR)/eco/nds_part/
 
 # GDS
 # The routed DEF is streamed by the open layout viewer with the kit's cell layouts. The fakerams have
@@ -175,4 +209,3 @@ $(FLOW_OUT)/%/place.png: $(FLOW_OUT)/%/place.stamp | $(FLOW_OUT)/%/place.def
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$* FLOW_DEF=$(FLOW_OUT)/$*/place.def FLOW_IMAGE=$@ FLOW_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1 || (tail -n 5 $(@D)/picture.log; exit 1)
 
-include flow/eco.mk

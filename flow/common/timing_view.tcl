@@ -4,6 +4,11 @@ set out $::env(FLOW_OUT)
 set corner $::env(FLOW_CORNER)
 set corners [list $corner]
 source flow/$block/setup.tcl
+# A top of the ECO revision reads the ECO partition's abstract and views.
+if {[info exists ::env(FLOW_PART_DIR)]} {
+  set block_abstracts [list [file join $::env(FLOW_PART_DIR) nds_part.lef]]
+  set block_views [list [file join $::env(FLOW_PART_DIR) nds_part_%s.lib]]
+}
 source flow/common/platform.tcl
 read_db $out/final.odb
 read_spef $out/final.spef
