@@ -48,10 +48,16 @@ read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
+# An ECO build follows the choices of the base build (SYNTH_LIKE), so that its netlist differs from the base's
+# only where the RTL does, and the routed base can be proved against it after the patch.
+set like {}
+if {[info exists env(SYNTH_LIKE)]} {
+  set like [list -like $env(SYNTH_LIKE)]
+}
 if {$report_build} {
   synthesize -effort high
 } else {
-  synthesize -effort high -stages $out_dir/stages
+  synthesize -effort high -stages $out_dir/stages {*}$like
 }
 
 # RESULTS
@@ -61,6 +67,7 @@ if {!$report_build} {
   write_hints $out_dir/hints
 }
 report_results > $out_dir/results.txt
+report_choices > $out_dir/choices.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 40 -group_path_count 40 > $out_dir/paths.txt

@@ -81,3 +81,5 @@ xcheck:
 	grep "XCHECK PASS" build/xcheck/run.log
 
 .PHONY: xcheck
+
+include tools/eco.mk
