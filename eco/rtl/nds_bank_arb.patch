@@ -14,7 +14,7 @@
  
    // GRANTS AT STAGE A
    output logic grant_write,
-@@ -23,9 +24,31 @@
+@@ -23,9 +24,32 @@
    logic read_granted_q;
    logic replay_granted_q;
  
@@ -36,10 +36,11 @@
 +  end
 +
 +  // The read request that the rule lets through. It is kept as a net of its own, so that the rule can be laid
-+  // into the base revision's routed layout by driving that net anew.
++  // into the base revision's routed layout by driving that net anew. At eight a replay is always ready, and a
++  // read request implies the slots that a replay request needs, so a due count alone holds the read back.
 +  (* keep *) logic read_allowed;
 +
-+  assign read_allowed = read_request & !(replay_due & replay_request);
++  assign read_allowed = read_request & !replay_due;
    assign grant_write  = write_request;
 -  assign grant_read   = read_request & !write_request;
 -  assign grant_replay = replay_request & !write_request & !read_request;
@@ -48,11 +49,14 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -43,4 +66,7 @@
+@@ -43,4 +67,10 @@
    assign b_read   = read_granted_q;
    assign b_replay = replay_granted_q;
  
 +  // ASSERTIONS
 +  a_count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) passed_count_q <= 4'd8);
++  a_due_ready   : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !replay_due || replay_ready);
++  a_due_request : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++                                   !(replay_due && read_request) || replay_request);
 +
  endmodule
