@@ -97,8 +97,8 @@ proc patch_net {reference} {
   }
 }
 
-# New cells join the arbiter's group in the ECO region, and start at its flops.
-set eco_group [$db_block findGroup eco_group]
+# The arbiter's flops and clock leaf
+set spares_used {}
 set arbiter_flops {}
 foreach inst [$db_block getInsts] {
   if {[string match $arb_pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -114,85 +114,10 @@ foreach inst $arbiter_flops {
   set arbiter_y [expr {$arbiter_y + $y / [llength $arbiter_flops]}]
 }
 
-proc cell_class {master_name} {
-  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} name
-  regsub {x[0-9]+(p[0-9]+)?$} $name {} name
-  return $name
-}
-
-# Unused spare gates by class, nearest the arbiter first
-set spare_gates {}
-foreach inst [$db_block getInsts] {
-  if {[string match spare_gate_* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    dict lappend spare_gates [cell_class [[$inst getMaster] getName]] \
-      [list [expr {abs($x - $arbiter_x) + abs($y - $arbiter_y)}] $inst]
-  }
-}
-dict for {class entries} $spare_gates {
-  dict set spare_gates $class [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
-}
-
-# A cell that drives a routed net anew stands by that net's loads, in place of its old driver; the others
-# take a spare gate of their kind where one is left, or join the arbiter's group in the ECO region. The old
-# driver keeps its own function on a net of its own where the patch reads it there, and is swept if not.
-set kept_names {}
-foreach entry $eco_cells {
-  foreach {pin reference} [lindex $entry 2] {
-    if {[lindex $reference 0] eq "kept"} {
-      lappend kept_names [lindex $reference 1]
-    }
-  }
-}
-set added {}
-set spares_used {}
-foreach entry $eco_cells {
-  lassign $entry name master_name pins
-  set class [cell_class $master_name]
-  set redrives {}
-  foreach {pin reference} $pins {
-    if {[lindex $reference 0] eq "routed" && [[[$db findMaster $master_name] findMTerm $pin] getIoType] eq "OUTPUT"} {
-      lappend redrives [patch_net $reference]
-    }
-  }
-  if {$redrives eq "" && [dict exists $spare_gates $class] && [llength [dict get $spare_gates $class]] > 0} {
-    set inst [lindex [dict get $spare_gates $class] 0]
-    dict set spare_gates $class [lrange [dict get $spare_gates $class] 1 end]
-    $inst setDoNotTouch 0
-    lappend spares_used [$inst getName]
-  } else {
-    set inst [odb::dbInst_create $db_block [$db findMaster $master_name] eco[string trim $name _]]
-    $inst setLocation [expr {round($arbiter_x)}] [expr {round($arbiter_y)}]
-    $inst setPlacementStatus PLACED
-    if {$redrives eq ""} {
-      $eco_group addInst $inst
-    }
-    lappend added $inst
-  }
-  foreach redrive $redrives {
-    foreach driver [$redrive getITerms] {
-      if {[$driver isOutputSignal]} {
-        $inst setLocation {*}[[$driver getInst] getLocation]
-        if {[lsearch -exact $kept_names [$redrive getName]] >= 0} {
-          connect $driver [patch_net [list kept [$redrive getName]]]
-        } else {
-          $driver disconnect
-        }
-      }
-    }
-  }
-  foreach {pin reference} $pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "ECO [$inst getName] ([[$inst getMaster] getName]) has no pin $pin for $name"
-    }
-    connect $iterm [patch_net $reference]
-  }
-}
-
 # REGISTERS
-# The added registers take spare flops, those on the arbiter's own clock leaf first, then the nearest others,
-# whose clock pins move to that leaf. Every spare already sits in a chain, so no chain changes its length.
+# The added registers take spare flops, those on the arbiter's own clock leaf first, then the nearest others.
+# Every spare already sits in a chain, so no chain changes its length. A spare keeps its own leaf: moved to the
+# arbiter's later leaf, the first flop of a chain missed hold from its scan input.
 set spare_flops {}
 foreach inst [$db_block getInsts] {
   if {[string match spare_flop_* [$inst getName]]} {
@@ -210,11 +135,10 @@ foreach entry $eco_registers {
   set flop [lindex $spare_flops 0]
   set spare_flops [lrange $spare_flops 1 end]
   puts "ECO register $name on [$flop getName], clock [[[$flop findITerm CLK] getNet] getName]"
-  $flop rename $name
-  lappend spares_used $name
-  if {[[$flop findITerm CLK] getNet] ne $arbiter_clock} {
-    connect [$flop findITerm CLK] $arbiter_clock
-  }
+
+  # The database keeps the brackets of a name escaped, as the DEF writes them.
+  $flop rename [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+  lappend spares_used [$flop getName]
   connect [$flop findITerm D] [patch_net $data]
   set output_net [[$flop findITerm QN] getNet]
   if {[dict exists $new_nets [lindex $output 1]]} {
@@ -228,6 +152,148 @@ foreach entry $eco_registers {
 foreach entry $eco_points {
   error "ECO a point reconnected directly is not handled: $entry"
 }
+
+# PLACES OF THE PATCH
+# Each patch cell belongs at the middle of what it connects to: the pins of the routed nets, the flops of the
+# added registers, and the other patch cells, found by rounds of averaging. A cell that drives a routed net
+# anew stands in place of its old driver.
+proc middle {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
+}
+set fixed {}
+set anchored {}
+set on_net {}
+foreach entry $eco_cells {
+  lassign $entry name master_name pins
+  set points {}
+  foreach {pin reference} $pins {
+    lassign $reference kind net_name
+    set output [expr {[[[$db findMaster $master_name] findMTerm $pin] getIoType] eq "OUTPUT"}]
+    if {$kind eq "new" && ![dict exists $new_nets $net_name]} {
+      dict lappend on_net $net_name $name
+      continue
+    }
+    set net [patch_net $reference]
+    foreach iterm [$net getITerms] {
+      if {$kind eq "routed" && $output && [$iterm isOutputSignal]} {
+        dict set anchored $name [[$iterm getInst] getLocation]
+      }
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  dict set fixed $name $points
+}
+set places {}
+foreach entry $eco_cells {
+  dict set places [lindex $entry 0] [list [expr {round($arbiter_x)}] [expr {round($arbiter_y)}]]
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach entry $eco_cells {
+    lassign $entry name master_name pins
+    if {[dict exists $anchored $name]} {
+      dict set places $name [dict get $anchored $name]
+      continue
+    }
+    set points [dict get $fixed $name]
+    foreach {pin reference} $pins {
+      lassign $reference kind net_name
+      if {[dict exists $on_net $net_name]} {
+        foreach other [dict get $on_net $net_name] {
+          if {$other ne $name} {
+            lappend points [dict get $places $other]
+          }
+        }
+      }
+    }
+    if {[llength $points] > 0} {
+      dict set places $name [middle $points]
+    }
+  }
+}
+
+# Unused spare gates by class
+proc cell_class {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} name
+  regsub {x[0-9]+(p[0-9]+)?$} $name {} name
+  return $name
+}
+set spare_gates {}
+foreach inst [$db_block getInsts] {
+  if {[string match spare_gate_* [$inst getName]]} {
+    dict lappend spare_gates [cell_class [[$inst getMaster] getName]] $inst
+  }
+}
+
+# CELLS
+# A patch cell takes the nearest unused spare gate of its kind within spare_reach of its place, or is a new
+# cell there. The old driver of a net driven anew keeps its own function on a net of its own where the patch
+# reads it there, and is swept if not.
+set spare_reach [expr {15 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set kept_names {}
+foreach entry $eco_cells {
+  foreach {pin reference} [lindex $entry 2] {
+    if {[lindex $reference 0] eq "kept"} {
+      lappend kept_names [lindex $reference 1]
+    }
+  }
+}
+set added {}
+foreach entry $eco_cells {
+  lassign $entry name master_name pins
+  lassign [dict get $places $name] place_x place_y
+  set inst NULL
+  if {![dict exists $anchored $name] && [dict exists $spare_gates [cell_class $master_name]]} {
+    set best {}
+    foreach spare [dict get $spare_gates [cell_class $master_name]] {
+      lassign [$spare getLocation] x y
+      set distance [expr {abs($x - $place_x) + abs($y - $place_y)}]
+      if {$distance <= $spare_reach && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $spare]
+      }
+    }
+    if {$best ne ""} {
+      set inst [lindex $best 1]
+      dict set spare_gates [cell_class $master_name] [lsearch -all -inline -not -exact \
+        [dict get $spare_gates [cell_class $master_name]] $inst]
+      $inst setDoNotTouch 0
+      lappend spares_used [$inst getName]
+    }
+  }
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $db_block [$db findMaster $master_name] eco[string trim $name _]]
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+  }
+  foreach {pin reference} $pins {
+    if {[lindex $reference 0] eq "routed" && [[[$inst getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      set redrive [patch_net $reference]
+      foreach driver [$redrive getITerms] {
+        if {[$driver isOutputSignal]} {
+          if {[lsearch -exact $kept_names [$redrive getName]] >= 0} {
+            connect $driver [patch_net [list kept [$redrive getName]]]
+          } else {
+            $driver disconnect
+          }
+        }
+      }
+    }
+  }
+  foreach {pin reference} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO [$inst getName] ([[$inst getMaster] getName]) has no pin $pin for $name"
+    }
+    connect $iterm [patch_net $reference]
+  }
+}
+puts "ECO [llength $eco_cells] patch cells: [expr {[llength $eco_cells] - [llength $added]}] on spare gates, [llength $added] new"
 
 # SWEEP
 # Logic whose outputs nobody reads any more goes, round by round; spares have no output net and stay.
@@ -276,42 +342,6 @@ while {$swept} {
 puts "ECO swept [llength $removed] cells: $removed"
 
 # PLACEMENT
-# New cells in the ECO region start at the middle of the cells that they connect to, and only new cells
-# are legalized.
-proc neighbours_middle {inst} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lassign [[$other getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    return [$inst getLocation]
-  }
-  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-}
-set region_box [lindex [[$eco_group getRegion] getBoundaries] 0]
-for {set round 0} {$round < 3} {incr round} {
-  foreach inst $added {
-    if {[$inst getGroup] ne "NULL"} {
-      lassign [neighbours_middle $inst] x y
-      $inst setLocation [expr {min(max($x, [$region_box xMin]), [$region_box xMax] - [[$inst getMaster] getWidth])}] \
-        [expr {min(max($y, [$region_box yMin]), [$region_box yMax] - [[$inst getMaster] getHeight])}]
-    }
-  }
-}
-
 # Only the cells named are legalized; every other cell is locked for the while.
 proc legalize {cells} {
   global db_block
@@ -413,11 +443,13 @@ touch_changes [changes_since $start]
 route_touched
 set slack [extracted_slack]
 puts [format "ECO routed: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast)" {*}$slack]
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  -corner slow > $reports/eco_routed_setup.rpt
 
 # TIMING REPAIR
 # The base layout met setup by more than the aim, so a miss of the aim lies on the patch's paths. Repair
-# moves no cell and resizes no flop, so the clock tree keeps its sinks, and each round is routed and
-# extracted again.
+# keeps every cell in its place and footprint and resizes no flop, so the clock tree keeps its sinks, and
+# each round is routed and extracted again.
 set setup_aim 10
 set flops [get_cells -quiet -hierarchical -filter "is_sequential == true"]
 set_dont_touch $flops
@@ -426,12 +458,22 @@ while {([tcl::mathfunc::min {*}[lrange $slack 0 1]] < $setup_aim || [tcl::mathfu
        && $round < 3 && ![info exists ::env(FLOW_NO_REPAIR)]} {
   incr round
   set state [snapshot]
+  set locked {}
+  foreach inst [$db_block getInsts] {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
   global_route -start_incremental
   if {[tcl::mathfunc::min {*}[lrange $slack 0 1]] < $setup_aim} {
-    repair_timing -setup -setup_margin $setup_aim -skip_cell_moves
+    repair_timing -setup -setup_margin $setup_aim -skip_cell_moves -match_cell_footprint
   }
   if {[tcl::mathfunc::min {*}[lrange $slack 2 3]] < 0} {
-    repair_timing -hold -hold_margin 0 -skip_cell_moves
+    repair_timing -hold -hold_margin 0 -skip_cell_moves -match_cell_footprint
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   set changes [changes_since $state]
   legalize [lmap name [dict get $changes added] {$db_block findInst $name}]
