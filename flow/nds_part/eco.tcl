@@ -362,7 +362,8 @@ legalize $added
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # CHANGES
-# Cells added, moved, resized or removed since a snapshot; the nets of the first three are touched.
+# Cells added, moved, resized or removed since a snapshot. The nets of the first three are touched, but for
+# spares that stay in place under a new name: connect has touched the nets that they changed.
 proc changes_since {state} {
   global db_block
   set changes [dict create added {} moved {} resized {} removed {}]
@@ -391,8 +392,11 @@ proc changes_since {state} {
   return $changes
 }
 proc touch_changes {changes} {
-  global db_block
+  global db_block spares_used
   foreach name [concat [dict get $changes added] [dict get $changes moved] [dict get $changes resized]] {
+    if {[lsearch -exact $spares_used $name] >= 0} {
+      continue
+    }
     foreach iterm [[$db_block findInst $name] getITerms] {
       touch [$iterm getNet]
     }
@@ -448,8 +452,8 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 
 # TIMING REPAIR
 # The base layout met setup by more than the aim, so a miss of the aim lies on the patch's paths. Repair
-# keeps every cell in its place and footprint and resizes no flop, so the clock tree keeps its sinks, and
-# each round is routed and extracted again.
+# sizes and buffers the patch alone: every start cell is locked and every flop kept, so the placement and
+# the clock tree stay as they were. Each round is routed and extracted again.
 set setup_aim 10
 set flops [get_cells -quiet -hierarchical -filter "is_sequential == true"]
 set_dont_touch $flops
