@@ -114,6 +114,14 @@ scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py --level nds_part --threads 2
 	$(PYTHON) scripts/scan_shift_sim.py --level nds_top --threads 2
 
+# The ECO revision: its partition alone, and inside the top. The ECO's flops take spare flops' places on the
+# chains, so every chain keeps its length.
+ECO_PART_NETLIST = $(FLOW_OUT)/nds_part_eco/final.v
+
+scan-sim-eco:
+	$(PYTHON) scripts/scan_shift_sim.py --level nds_part --netlist $(ECO_PART_NETLIST) --tag _eco --threads 2
+	$(PYTHON) scripts/scan_shift_sim.py --level nds_top --part-netlist $(ECO_PART_NETLIST) --tag _eco --threads 2
+
 # FLAT TIMING AND TARGETS
 # Flat timing of both routed levels with sign-off's parasitics, and the targets that sign-off does not measure.
 TARGETS_DIR ?= build/targets

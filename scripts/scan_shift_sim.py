@@ -282,11 +282,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mutate", choices=["swap", "tie"])
     parser.add_argument("--netlist", help="netlist of the level, instead of its routed final.v")
+    parser.add_argument("--part-netlist", help="the partition's netlist inside the top (the ECO revision's)")
     parser.add_argument("--tag", default="", help="suffix of the run's build folder")
     options = parser.parse_args()
     start = time.time()
     build = os.path.join(options.build, options.level + (f"_{options.mutate}" if options.mutate else "") + options.tag)
     netlists = {level: os.path.join(ROOT, "build/flow", level, "final.v") for level in ("nds_part", "nds_top")}
+    if options.part_netlist:
+        netlists["nds_part"] = os.path.abspath(options.part_netlist)
     if options.netlist:
         netlists[options.level] = os.path.abspath(options.netlist)
     os.makedirs(build, exist_ok=True)
