@@ -93,7 +93,8 @@ signoff: flow-part flow-top eco
 signoff-base:
 	$(MAKE) --no-print-directory -k signoff-part signoff-top
 
-signoff-eco:
+# The ECO revision's sign-off reads the patched copies of the RTL and the bench.
+signoff-eco: eco-rtl
 	$(MAKE) --no-print-directory -k signoff-part-eco signoff-top-eco
 
 signoff-part:
