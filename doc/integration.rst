@@ -2,9 +2,25 @@ Integration notes
 =================
 
 The streamer ``nds_top`` sits in one ray-tracing core between the core's four traversal units, its L1 (over AXI4) and its control
-bus (over AXI4-Lite), and carries the texture unit's return bus across itself. It is delivered as a hard block of about 352 um x 408 um
-with four identical hardened partitions inside. The ports, registers and their behaviour are specified in the
+bus (over AXI4-Lite), and carries the texture unit's return bus across itself. It is delivered as a hard block of 365.04 um x 419.04 um
+with four identical hardened partitions inside, in two revisions. The ports, registers and their behaviour are specified in the
 Interface of nds_top.
+
+
+Revisions
+---------
+
+The base and ECO revisions have the same ports, outline, pin order, power pins, scan chains and clocking, and the same layout of the
+top. They differ only inside each partition's bank arbiter, which the ECO revision changes by about 24 cells laid into the routed
+partition, and so in the order in which nodes return when a woken replay competes with new reads on one port.
+
+- Base revision: a new read always wins the bank over a woken replay, so a replay can wait as long as new reads keep arriving.
+- ECO revision: a 4-bit count of new-read grants made while a replay is ready. At eight, the oldest ready replay takes the next grant
+  that is not a fill write, so a replay waits at most eight new reads (Interface of nds_top, Where requests meet).
+
+The revised rule changes the order of responses that a traversal unit sees, and is chosen by the traversal units' owner. Both
+revisions are signed off with the same limits. Their partition timing views differ slightly, so a chip flow takes the views,
+netlists and GDS of one revision together, from ``build/handoff/base/`` or ``build/handoff/eco/``.
 
 
 Clocks
@@ -100,8 +116,8 @@ Power
 The block's grid ends in M8 and M9 straps, and the block is fed at bumps on a 50 um pitch, each modelled as a 16 um pad on the M9
 straps. The static drop limit of 3% of the supply holds from those pads down to the cells, 2.2% in the top's grid and 0.8% in each
 partition's. The drop in the core's grid above the pads comes on top of it. At the bench's workload the top's
-sign-off run reads 245.4 mW with the partitions' macros at the typical corner, and the drop is 1.55% in the top's
-grid and 0.48% in the partition's (sign-off run signoff_release_1).
+sign-off run reads 245.2 mW with the partitions' macros at the typical corner, and the drop is 1.41% in the top's
+grid and 0.48% in the partition's (sign-off run signoff_release_2, base revision).
 
 
 Scan
@@ -118,8 +134,8 @@ the functional and shift modes are timed.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the base revision from a clean checkout and gathers them in ``build/handoff/``, one folder a
-level. The ECO revision's views are not built yet.
+``make handoff`` builds the views of both revisions from a clean checkout, after their sign-off runs, and gathers them in
+``build/handoff/base/`` and ``build/handoff/eco/``, one folder a level.
 
 .. list-table::
    :header-rows: 1
@@ -141,15 +157,20 @@ level. The ECO revision's views are not built yet.
      - Verilog netlists of ``nds_top`` and ``nds_part`` after scan insertion and routing
      - ``nds_top.v``, ``nds_part.v``
    * - SPEF
-     - parasitics of the top and of the partition from the layout flow's extraction
-     - ``nds_top.spef``, ``nds_part.spef``
+     - sign-off's extracted parasitics of each level, one file per corner
+     - ``parasitics/nds_top_SS.spef`` and the rest
    * - SDC
      - constraints of each level, per mode (functional, shift)
      - ``nds_top_func.sdc`` and the rest
+   * - timing reports
+     - sign-off's setup and hold reports of each level, per mode and corner
+     - ``timing/nds_top_func_SS_setup.rpt`` and the rest
    * - pin order
      - the partition's pins by edge, layer and position, generated from its routed layout
      - ``pin_order.txt``
 
-The timing models leave out the exceptions that end at a pin (the functional mode's false path to ``scan_out``), so they are tighter
-than the block there. The SDC files take their port budgets from the mean clock arrival at the registers through a helper that the
-sign-off tool installs (``/opt/signoff/sdc.tcl``); a chip flow without it must replace those reference points.
+The top's registers see a mean clock insertion delay of 440.6 ps at SS and 266.3 ps at FF from the ``clk`` pin, and the port budgets
+count from that mean (sign-off run signoff_release_2). The timing models leave out the exceptions that end at a pin (the functional
+mode's false path to ``scan_out``), so they are tighter than the block there. The SDC files take their port budgets from the mean
+clock arrival at the registers through a helper that the sign-off tool installs (``/opt/signoff/sdc.tcl``); a chip flow without it
+must replace those reference points.
