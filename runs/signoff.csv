@@ -15,6 +15,23 @@ nds_part,setup_slack_ns,0.028809
 nds_part,synth_cells,31278
 nds_part,timed_endpoints,39840
 nds_part,wire_length_um,408241
+nds_part_eco,bench_cycles,4503
+nds_part_eco,bench_fill_to_wake_max_cycles,12
+nds_part_eco,bench_hit_latency_max_cycles,4
+nds_part_eco,bench_hit_reads_per_kcycle,4000
+nds_part_eco,cell_area_um2,5941.95
+nds_part_eco,core_area_um2,27221
+nds_part_eco,die_area_um2,27411.3
+nds_part_eco,eco_cells,24
+nds_part_eco,excepted_endpoints,0
+nds_part_eco,exceptions,4
+nds_part_eco,hold_slack_ns,0.004862
+nds_part_eco,period_ns,0.943
+nds_part_eco,power_mw,48.7559
+nds_part_eco,setup_slack_ns,0.025612
+nds_part_eco,synth_cells,31022
+nds_part_eco,timed_endpoints,39848
+nds_part_eco,wire_length_um,409248
 nds_top,bench_cycles,4503
 nds_top,bench_fill_to_wake_max_cycles,12
 nds_top,bench_hit_latency_max_cycles,4
