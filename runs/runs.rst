@@ -289,8 +289,7 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
    * - eco_1 (revised arbiter laid into the routed partition by ``make eco``; sign-off run of ``nds_part_eco``)
-     - GDS and views of the ECO partition, the ECO top's GDS; partition sign-off all checks pass but ``record`` (no row
-       before this run)
+     - GDS and views of the ECO partition, the ECO top's GDS; partition sign-off SIGNOFF PASS (run with ``--record``)
      - +12.0; sign-off +25.6
      - 0
      - +7.1; sign-off +4.9
