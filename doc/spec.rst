@@ -761,8 +761,9 @@ Sign-off's bench may not look inside the design, so ``make sim`` alone binds a c
 against its own reader port into the top-level bench. The top trusts ``ctl_idle`` only four cycles after it raises the
 hold, and an idle reported one edge early shows at no port of the top.
 
-Two survivors of the mutant draws change no output under the interfaces as specified. We list them with the reason
-instead of a test (run record Mutant draws with the partition bench).
+Three survivors of the mutant draws change no output under the interfaces as specified. We list them with the reason
+instead of a test (run records Mutant draws with the partition bench, and ECO of the revised arbiter rule on the
+routed partition).
 
 .. list-table::
    :header-rows: 1
@@ -780,6 +781,11 @@ instead of a test (run record Mutant draws with the partition bench).
        written. An invalidate waits until every partition and the tracker are empty, and a core reset clears both
        levels together, so no such fill reaches a partition from the top. The partition bench catches this mutant and
        the other fill-found flag in the partition's draw.
+   * - ECO revision's partition draw: bit 3 of ``passed_count_q + 1`` in ``nds_bank_arb`` stuck at 1
+     - From a cleared count the mutant counts 9, 10 and on to 15, and the eighth grant wraps it to 8. The count is
+       read only as ``passed_count_q == 8``, which is false at 1 to 7 and at 9 to 15 alike, and no grant is counted at
+       8, so the replay takes the same grant after the same eight new reads. The count reaches no port or register
+       read, and only the assertion ``a_count_bound`` sees it, which the mutant runs leave out.
 
 
 RTL freeze

@@ -81,7 +81,7 @@ no violation, and mutants at 93.3% of all and 100% in control.
 
 One mutant of the new logic survives: bit 3 of the count's increment stuck at 1. The count then runs 9 to 15 and
 wraps to 8 after the same eight grants, so the grants do not change; only the RTL's assertion ``a_count_bound`` can
-see it, and the mutant runs did not fail on it. It is left for a better test, not mended in the design.
+see it, and the mutant runs did not fail on it. No test can show it: the specification gives the argument (section Verification).
 
 Equivalence and scan: ``make equiv-part-eco`` proved the ECO netlist equal to the patched RTL (EQUIVALENT, 16 s).
 ``scripts/scan_shift_sim.py --level nds_part --netlist .../nds_part_eco/final.v`` passed all 24 chains, the longest
