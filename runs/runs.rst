@@ -296,3 +296,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not read
      - 0
      - 5,940.7
+   * - signoff_release_2 (make signoff from a clean checkout, base on commit 1f31e09, ECO on 55ee3c5; cut short)
+     - whole sign-off: SIGNOFF PASS at both base levels; the ECO partition's first run failed (no patched bench copy), the rest not run
+     - sign-off +28.8 and +67.1
+     - 0
+     - sign-off +4.9 and +9.7
+     - 0
+     - 0
+     - not kept
