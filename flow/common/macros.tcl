@@ -104,10 +104,12 @@ proc macro_advance {corner} {
 }
 
 # Worst slack of the whole block at one corner, in ps
+# The report gives one path for each path group, the AXI4-Lite clock's among them, so the least slack is taken.
 proc corner_slack {delay corner} {
   sta::with_output_to_variable text {report_checks -path_delay $delay -corner $corner -digits 3}
-  if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} {
+  set slacks [lmap {match slack} [regexp -all -inline {([-0-9.]+)\s+slack} $text] {set slack}]
+  if {[llength $slacks] == 0} {
     error "no $delay path at the $corner corner"
   }
-  return $slack
+  return [tcl::mathfunc::min {*}$slacks]
 }
