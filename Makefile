@@ -80,15 +80,15 @@ signoff-early: $(EARLY_PART) $(EARLY_TOP)
 
 # Both revisions of both levels from their netlists to GDS and hand-off views, the whole sign-off of each level
 # in sign-off's own folders (a top's run looks for its partition's there, so each revision's partition goes
-# first), then the project's own checks on both revisions and the hand-off folder. The two revisions' sign-off
-# runs go side by side. With -k every step runs after a failure. It runs outside CI and takes about two and a
-# half hours. The first run after a change that moves the main figures renews them (make signoff
+# first), then the proof of the ECO netlist against the patched RTL, the project's own checks on both revisions
+# and the hand-off folder. The two revisions' sign-off runs go side by side. With -k every step runs after a
+# failure. It runs outside CI and takes about two and a half hours. The first run after a change that moves the main figures renews them (make signoff
 # SIGNOFF_FLAGS=--record), and runs/signoff.csv is then committed.
 SIGNOFF_FLAGS ?=
 
 signoff: flow-part flow-top eco
 	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco
-	$(MAKE) --no-print-directory -k scan-sim scan-sim-eco xcheck targets targets-eco handoff
+	$(MAKE) --no-print-directory -k equiv-part-eco scan-sim scan-sim-eco xcheck targets targets-eco handoff
 
 signoff-base:
 	$(MAKE) --no-print-directory -k signoff-part signoff-top
