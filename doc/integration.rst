@@ -117,7 +117,7 @@ The block's grid ends in M8 and M9 straps, and the block is fed at bumps on a 50
 straps. The static drop limit of 3% of the supply holds from those pads down to the cells, 2.2% in the top's grid and 0.8% in each
 partition's. The drop in the core's grid above the pads comes on top of it. At the bench's workload the top's
 sign-off run reads 245.2 mW with the partitions' macros at the typical corner, and the drop is 1.41% in the top's
-grid and 0.48% in the partition's (sign-off run signoff_release_2, base revision).
+grid and 0.48% in the partition's (sign-off run signoff_release_3, base revision).
 
 
 Scan
@@ -170,7 +170,7 @@ Hand-off views
      - ``pin_order.txt``
 
 The top's registers see a mean clock insertion delay of 440.6 ps at SS and 266.3 ps at FF from the ``clk`` pin, and the port budgets
-count from that mean (sign-off run signoff_release_2). The timing models leave out the exceptions that end at a pin (the functional
+count from that mean (sign-off run signoff_release_3). The timing models leave out the exceptions that end at a pin (the functional
 mode's false path to ``scan_out``), so they are tighter than the block there. The SDC files take their port budgets from the mean
 clock arrival at the registers through a helper that the sign-off tool installs (``/opt/signoff/sdc.tcl``); a chip flow without it
 must replace those reference points.

@@ -861,7 +861,7 @@ Full scan uses 104 chains. Partition p (``u_part0`` to ``u_part3``) holds chains
 to 96. The chains are stitched by the flow. In the RTL each partition's ``scan_out[23:0]`` drives the top's ``scan_out`` bits of its
 chains, and the top's own eight bits are tied to 0 until the flow stitches them. ``scan_out`` is defined only in the shift mode. In the
 functional mode it follows the last flop of each chain and carries no value that a user may sample. After scan insertion the
-partition's chains hold at most 357 flops and the top's at most 504 (scan shift simulation of signoff_release_1).
+partition's chains hold at most 357 flops and the top's at most 504 (scan shift simulation of signoff_release_3).
 
 .. list-table::
    :header-rows: 1

@@ -471,8 +471,8 @@ Area
      - 28,000
      - 17,000
    * - cells (measured)
-     - 31,278 synthesized, 37,660 placed (sign-off run signoff_release_1)
-     - 15,951 synthesized, 37,007 placed (sign-off run signoff_release_1)
+     - 31,278 synthesized, 37,660 placed (sign-off run signoff_release_3)
+     - 15,951 synthesized, 36,816 placed (sign-off run signoff_release_3)
    * - cell limit of the sign-off configuration
      - 56,000
      - 34,000
@@ -669,7 +669,7 @@ south edges.
 .. figure:: images/nds_top_routed.png
    :width: 60%
 
-   The routed top of run signoff_release_1 with its signal wires (``make doc/images/nds_top_routed.png``): the
+   The routed top of run signoff_release_3 with its signal wires (``make doc/images/nds_top_routed.png``): the
    spine between the partition rows carries the top's wiring, and supply straps cross the partitions.
 
 The texture bus crosses the spine in one cycle from stage 1 to stage 2, 348 um of wire with buffers. It shares the spine with the
@@ -686,8 +686,8 @@ their M6 pins, an M8 and M9 mesh, and bumps on a 50 um pitch, each modelled as a
 The drops of the two levels add, so the 3% static limit is shared out as 0.8% in the partition (5.0 mV at 0.63 V) and 2.2% in the top
 (13.9 mV). The top takes the larger share because its current flows from the bumps to every partition. We expect about 250 mW on
 0.144 mm2, 1.7 W/mm2 (estimate). Macro power for the drop is 2.0 mW for each 64x256 and 256x128 macro and 0.5 mW for each tag macro,
-13 mW per partition and 8.5 mW in the top. The sign-off runs of signoff_release_1 measured 0.48% in the partition and 1.55% in the top,
-2.04% together, at 48.8 mW a partition and 245.4 mW at the top with the partitions' macros.
+13 mW per partition and 8.5 mW in the top. The sign-off runs of signoff_release_3 measured 0.48% in the partition and 1.41% in the top,
+1.89% together, at 48.8 mW a partition and 245.2 mW at the top with the partitions' macros.
 
 
 Macro clock
