@@ -10,7 +10,7 @@ nds_part,excepted_endpoints,0
 nds_part,exceptions,4
 nds_part,hold_slack_ns,0.004862
 nds_part,period_ns,0.943
-nds_part,power_mw,48.7854
+nds_part,power_mw,48.7518
 nds_part,setup_slack_ns,0.028809
 nds_part,synth_cells,31278
 nds_part,timed_endpoints,39840
@@ -36,16 +36,33 @@ nds_top,bench_cycles,4503
 nds_top,bench_fill_to_wake_max_cycles,12
 nds_top,bench_hit_latency_max_cycles,4
 nds_top,bench_hit_reads_per_kcycle,4000
-nds_top,cell_area_um2,4461.6
+nds_top,cell_area_um2,4439.03
 nds_top,core_area_um2,151669
 nds_top,die_area_um2,152966
 nds_top,excepted_endpoints,2198
 nds_top,exceptions,10
-nds_top,hold_slack_ns,0.008258
+nds_top,hold_slack_ns,0.009688
 nds_top,max_delays_ns,5.943
 nds_top,period_ns,0.943
-nds_top,power_mw,245.414
-nds_top,setup_slack_ns,0.062827
+nds_top,power_mw,245.156
+nds_top,setup_slack_ns,0.067073
 nds_top,synth_cells,15951
 nds_top,timed_endpoints,27562
-nds_top,wire_length_um,673768
+nds_top,wire_length_um,672364
+nds_top_eco,bench_cycles,4503
+nds_top_eco,bench_fill_to_wake_max_cycles,12
+nds_top_eco,bench_hit_latency_max_cycles,4
+nds_top_eco,bench_hit_reads_per_kcycle,4000
+nds_top_eco,cell_area_um2,4439.03
+nds_top_eco,core_area_um2,151669
+nds_top_eco,die_area_um2,152966
+nds_top_eco,excepted_endpoints,2198
+nds_top_eco,exceptions,10
+nds_top_eco,hold_slack_ns,0.009688
+nds_top_eco,max_delays_ns,5.943
+nds_top_eco,period_ns,0.943
+nds_top_eco,power_mw,245.172
+nds_top_eco,setup_slack_ns,0.067073
+nds_top_eco,synth_cells,15951
+nds_top_eco,timed_endpoints,27562
+nds_top_eco,wire_length_um,672364
