@@ -54,19 +54,28 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -
   }
 }
 # One corner is loaded, so the arrival is read from the session's only scene, midway between early and late.
+# Registers on another clock (the top's AXI4-Lite clock) are counted apart and left out of the mean.
 set total 0.0
+set counted 0
+set other_clock 0
 dict for {name cell} $port_registers {
   set pin [get_pins -of_objects $cell -filter "name == CLK"]
   sta::with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr counted
+  } elseif {[regexp {\((\S+) \^\) r [-0-9.]+:[-0-9.]+} $text]} {
+    incr other_clock
+  } else {
     error "no rising clock arrival at [get_full_name $pin]"
   }
-  set total [expr {$total + ($early + $late) / 2.0}]
 }
-if {[dict size $port_registers] == 0} {
+if {$counted == 0} {
   error "no register behind the ports"
 }
 set file [open $out/${block}_clock_$corner.txt w]
-puts $file [format "port_registers %d\nport_register_latency_ps %.1f" [dict size $port_registers] \
-  [expr {$total / [dict size $port_registers]}]]
+puts $file [format "port_registers %d\nport_register_latency_ps %.1f" $counted [expr {$total / $counted}]]
+if {$other_clock > 0} {
+  puts $file [format "other_clock_registers %d" $other_clock]
+}
 close $file
