@@ -304,3 +304,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - not kept
+   * - signoff_release_3 (make signoff from a clean checkout of commit 18f4280, both revisions; release runs)
+     - whole sign-off: SIGNOFF PASS at all four configurations, and at release for three; own checks pass but the ECO revision's cell check
+     - sign-off +28.8 and +67.1; ECO +25.6 and +67.1
+     - 0
+     - sign-off +4.9 and +9.7; ECO +4.9 and +9.7
+     - 0
+     - 0
+     - 5,940.2 and 4,439.0
