@@ -125,13 +125,13 @@ define handoff_level
 	cp $(3)/final.gds $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
 	cp $(3)/final.v $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
 	cp $(5) $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef
-	for corner in slow typical fast; do cp $(subst %,$$$$corner,$(6)) $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$$$$corner.lib || exit 1; done
+	for corner in slow typical fast; do cp $(subst %,$$corner,$(6)) $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$$corner.lib || exit 1; done
 	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $(HANDOFF_DIR)/$(1)/$(2)/
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/$$$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)/parasitics/$(2)_$$$$corner.spef || exit 1; \
+	  cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/$$corner.spef $(HANDOFF_DIR)/$(1)/$(2)/parasitics/$(2)_$$corner.spef || exit 1; \
 	  for mode in $(HANDOFF_MODES); do for check in setup hold; do \
-	    cp $(HANDOFF_SIGNOFF)/$(4)/timing/$$$$mode/$$$$corner/$$$$check.rpt \
-	      $(HANDOFF_DIR)/$(1)/$(2)/timing/$(2)_$$$${mode}_$$$${corner}_$$$$check.rpt || exit 1; \
+	    cp $(HANDOFF_SIGNOFF)/$(4)/timing/$$mode/$$corner/$$check.rpt \
+	      $(HANDOFF_DIR)/$(1)/$(2)/timing/$(2)_$${mode}_$${corner}_$$check.rpt || exit 1; \
 	  done; done; \
 	done
 endef
