@@ -143,8 +143,13 @@ budget (spare cells 46 of 50). The miss stands in ``signoff/pending``.
 ``make handoff`` failed in the top's timing view session: the port latency that the session writes for the level
 above found a register behind the top's ports on the AXI4-Lite clock (``u_clk_rst.u_lite_sync.stage1``) with no
 arrival of ``clk``. The session now counts such registers apart and leaves them out of the mean, and
-``make handoff`` was run again in the clone with that one file changed. The partition's views were written again
-with it (the same port latency, since no partition register is on another clock). The partitions' mutant draws at a
+``make handoff`` was run again in the clone with that file changed. The partition's views were written again with
+it (the same port latency, since no partition register is on another clock), and the ECO top's GDS was merged
+again from the same inputs. The hand-off then stopped at its first copy: called in a recipe, its macro passed the
+loop variables to the shell as ``$$corner``. With that fixed in ``flow/flow.mk`` (copied into the clone as well),
+``make handoff`` wrote both revisions' folders: for each level, GDS, LEF, netlist, Liberty at SS, TT and FF, SDC of
+both modes, sign-off's SPEF at each corner and its setup and hold reports at each mode and corner, and the
+partition's pin order. The partitions' mutant draws at a
 release leave out the partition bench, as sign-off does for every extra bench, and the control draw is then caught
 18 of 20 times in both revisions (20 of 20 with it).
 
