@@ -18,7 +18,7 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
-Release 1.0 is commit d9cffa2, with this README written on top of it. Its base revision is **signed off**. Its
+Release 1.0 is commit 8f175ea, with this README written on top of it. Its base revision is **signed off**. Its
 ECO revision passes sign-off at every level but is **not signed off**, because one of the project's own checks
 misses on it (below).
 
@@ -31,7 +31,9 @@ class of the planned size (`signoff/pending`). The release runs (`signoff run --
 SIGNOFF PASS for `nds_part`, `nds_part_eco` and `nds_top`; the release run of `nds_top_eco` was not run to its end.
 The commits after 18f4280 change documents and records, the flow's final summary line (it now takes the least slack
 over all path groups), the top's timing view session (it now leaves the AXI4-Lite clock's registers out of the port
-latency, which had stopped `make handoff`) and add the ECO proof to `make signoff`; none changes a layout.
+latency, which had stopped `make handoff`), the hand-off's copy loops (which passed their variables to the shell
+unexpanded) and add the ECO proof to `make signoff`; none changes a layout. `make handoff` was run again on the
+same build with those two fixes.
 `make ci` passed all seven steps in a fresh clone with an empty home folder on commit 18f4280.
 Figures come from `signoff_release_3` unless a row names another run.
 
