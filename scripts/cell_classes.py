@@ -34,6 +34,11 @@ REPEATER_PITCH_UM = 40.0
 
 CLASSES = ["synthesized logic", "port buffers", "taps and end caps", "tie cells", "spare cells", "clock tree",
            "hold cells", "repair cells"]
+# The ECO revision's partition adds one class: the cells that its patch placed under names that neither the frozen
+# netlist nor the base revision's layout holds (new gates, and the added registers on the spare flops they took).
+# Its budget is the patch's own size, gates and registers, as found from the two netlists before any spare is used.
+ECO_CLASS = "ECO patch cells"
+PATCH_SIZE = re.compile(r"^patch: (\d+) cells, (\d+) registers", re.M)
 UNCOUNTED = ["fill", "macros"]
 
 FILL_MASTER = re.compile(r"^FILLER(xp5)?_ASAP7_75t_(L|R|SL)$")
@@ -321,11 +326,19 @@ def budgets(level, masters, ports, instances, layout):
     return budget, figures
 
 
+def read_patch_size(path):
+    """Gates and registers of the ECO patch, from the patch report's summary line."""
+    match = PATCH_SIZE.search(read_text(path))
+    if not match:
+        raise Unreadable(f"{path}: no 'patch: N cells, M registers' line")
+    return int(match.group(1)) + int(match.group(2))
+
+
 # CLASSES
-def classify(masters, instances, layout):
+def classify(masters, instances, layout, base_components=None):
     components = layout["components"]
     blocks = {name for name, (master, _) in instances.items() if masters[master]["class"] == "BLOCK"}
-    counts = {name: 0 for name in CLASSES + UNCOUNTED}
+    counts = {name: 0 for name in CLASSES + UNCOUNTED + ([ECO_CLASS] if base_components is not None else [])}
     unmatched = []
     for name, (master, _) in components.items():
         tree = TREE_NAME.match(name)
@@ -349,6 +362,8 @@ def classify(masters, instances, layout):
             kind = "tie cells"
         elif name in instances:
             kind = "synthesized logic"
+        elif base_components is not None and name not in base_components:
+            kind = ECO_CLASS
         else:
             kind = None
         if kind is None:
@@ -358,13 +373,21 @@ def classify(masters, instances, layout):
     return counts, unmatched
 
 
-def level_breakdown(level, layout_path, netlist_path, masters):
+def level_breakdown(level, layout_path, netlist_path, masters, base_layout_path=None, patch_path=None):
     layout = read_layout(layout_path)
     ports, instances = read_netlist(netlist_path, masters)
-    counts, unmatched = classify(masters, instances, layout)
+    base_components = None
+    classes = list(CLASSES)
+    if base_layout_path is not None:
+        base_components = set(read_layout(base_layout_path)["components"])
+        classes.append(ECO_CLASS)
+    counts, unmatched = classify(masters, instances, layout, base_components)
     budget, figures = budgets(level, masters, ports, instances, layout)
+    if base_layout_path is not None:
+        budget[ECO_CLASS] = read_patch_size(patch_path)
+        figures["patch gates and registers"] = budget[ECO_CLASS]
     rows = []
-    for kind in CLASSES + ["macros"]:
+    for kind in classes + ["macros"]:
         target = budget[kind]
         ratio = counts[kind] / target if target else (1.0 if counts[kind] == 0 else float("inf"))
         if kind == "macros":
@@ -372,7 +395,7 @@ def level_breakdown(level, layout_path, netlist_path, masters):
         else:
             verdict = abs(ratio - 1.0) <= TOLERANCE
         rows.append((kind, counts[kind], target, ratio, verdict))
-    placed = sum(counts[kind] for kind in CLASSES if kind != "taps and end caps")
+    placed = sum(counts[kind] for kind in classes if kind != "taps and end caps")
     return {"rows": rows, "placed": placed, "counts": counts, "unmatched": unmatched, "figures": figures}
 
 
@@ -382,12 +405,19 @@ def lef_paths(platform, flow, part_layout="nds_part"):
     return [os.path.join(platform, "lef", name) for name in names] + [os.path.join(flow, part_layout, "nds_part.lef")]
 
 
-# The ECO revision's partition is read from a layout folder of its own, against the base's frozen netlist.
+# The ECO revision's partition is read from a layout folder of its own, against the base's frozen netlist, the
+# base's layout (to tell the patch's cells) and the patch report in the ECO's folder.
 def breakdown(flow, syn, platform, part_layout="nds_part"):
     masters = read_lefs(lef_paths(platform, flow, part_layout))
+    eco = {}
+    if part_layout != "nds_part":
+        eco = {"base_layout_path": os.path.join(flow, "nds_part", "final.def"),
+               "patch_path": os.path.join(flow, part_layout, "patch.rpt")}
     layouts = {"nds_part": part_layout, "nds_top": "nds_top"}
     return {level: level_breakdown(level, os.path.join(flow, layouts[level], "final.def"),
-                                   os.path.join(syn, level, "synth.v"), masters) for level in ("nds_part", "nds_top")}
+                                   os.path.join(syn, level, "synth.v"), masters,
+                                   **(eco if level == "nds_part" else {}))
+            for level in ("nds_part", "nds_top")}
 
 
 def report(results, estimate=None):
