@@ -37,3 +37,15 @@ equiv-part-eco: $(SYN_DIR)/nds_part_eco/synth.v
 	cd $(realpath $(SYN_DIR))/nds_part_eco/equiv && $(EQCHECK) --config job.yaml > run.log 2>&1 \
 	  || (grep -i verdict run.log; exit 1)
 	grep -i -o "verdict: [A-Z ]*" $(ECO_EQUIV)/run.log
+
+# FOUR-STATE CHECK, ECO REVISION
+# The base's xcheck on the patched RTL.
+ECO_RTL_FILES = $(call design_field,designs/nds_top_eco.json,files)
+
+.PHONY: xcheck-eco
+
+xcheck-eco: $(ECO_BUILD)/rtl.patched
+	mkdir -p build/xcheck_eco
+	$(POPPY) sim $(ECO_RTL_FILES) $(MACRO_MODELS) tb/nds_xcheck_tb.sv --top nds_xcheck_tb --seed 1 > build/xcheck_eco/run.log 2>&1 \
+	  || (tail -n 20 build/xcheck_eco/run.log; exit 1)
+	grep "XCHECK PASS" build/xcheck_eco/run.log
