@@ -88,7 +88,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: flow-part flow-top eco
 	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco
-	$(MAKE) --no-print-directory -k equiv-part-eco scan-sim scan-sim-eco xcheck targets targets-eco handoff
+	$(MAKE) --no-print-directory -k equiv-part-eco scan-sim scan-sim-eco xcheck xcheck-eco targets targets-eco handoff
 
 signoff-base:
 	$(MAKE) --no-print-directory -k signoff-part signoff-top
