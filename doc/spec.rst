@@ -527,8 +527,13 @@ placed count, as in sign-off's figure, and the total is reported beside the esti
      - ``rebuffer*``, ``load_slew*``, ``wire*``, ``max_length*``, ``split*``, ``clone*``, ``remap*``
      - 0.08 for each synthesized cell, and one for every 40 um of each net longer than 100 um (half perimeter of its placed
        pins)
+   * - ECO patch cells (ECO revision's partition only)
+     - cells under names that neither the frozen netlist nor the base revision's layout holds and no class above takes:
+       the patch's new gates, and the spare flops that became its registers
+     - the patch's gates and registers, as the patch script finds them from the two netlists before any spare is used
 
-The rates of the clock tree, hold and repair classes depend on the layout. They are set from the layouts of run signoff_release_1
+A patch gate that takes a spare gate keeps the spare's name and stays in the spare class, so the ECO patch class may
+come in under its budget by the spare gates used. The rates of the clock tree, hold and repair classes depend on the layout. They are set from the layouts of run signoff_release_1
 (the partition of commit 3bb93c4, the top of commit fa4a19b) and will be set again after the layout changes that follow. A hold cell
 is needed where the data arrives early: a scan flop's SI comes from its neighbour in the row, and an input with no minimum delay is
 timed from the mean clock arrival while the register that captures it may be clocked later. The long-net term is for the buses that
@@ -547,7 +552,7 @@ cross the top's spine.
      - 31,277 (31,278 less 1 tie cell)
      - 30,313
      - 15,949 (15,951 less 2 tie cells)
-     - 15,775
+     - 15,783
    * - port buffers
      - 350 inputs
      - 339
@@ -577,21 +582,37 @@ cross the top's spine.
      - 2,817 (8,553 scan hops, 316 registered input bits)
      - 3,008
      - 4,806 (4,032 scan hops, 847 registered input bits, 3,452 passed bits)
-     - 5,175
+     - 4,903
    * - repair cells
      - 3,428 (2,502, and 926 on 351 long nets)
      - 3,327
-     - 9,770 (1,276, and 8,494 on 1,741 long nets)
-     - 10,898
+     - 9,766 (1,276, and 8,490 on 1,741 long nets)
+     - 10,971
    * - placed cells
      - 38,685
      - 37,660
-     - 35,832
-     - 37,007
+     - 35,828
+     - 36,816
+   * - ECO revision: spare cells
+     - 50
+     - 46 (4 spare flops became the count's registers)
+     - 0
+     - 0
+   * - ECO revision: ECO patch cells
+     - 28 (24 gates, 4 registers)
+     - 24 (20 new gates, 4 registers; 4 gates took spare gates)
+     - none (the top is the base's)
+     - 0
+   * - ECO revision: placed cells
+     - 38,713
+     - 37,679
+     - 35,828
+     - 36,816
 
-With these budgets all levels come to 4 x 38,685 + 35,832 = 190,572 cells, beside 187,647 placed and the estimate of 129,000. The
-top departs furthest from its estimate. Its layout adds 21,056 cells to the 15,951 synthesized ones: 10,898 repair cells, 5,175 hold
-cells and 4,731 port buffers, with 398 in the clock tree. Most of them stand on the buses that cross the spine or leave the die, the
+The placed counts are those of the layouts of run signoff_release_4 (commit 49c4d2e), read by the cell check of ``make targets``
+and ``make targets-eco``. With these budgets all levels come to 4 x 38,685 + 35,828 = 190,568 cells, beside 187,456 placed (ECO
+revision 187,532) and the estimate of 129,000. The top departs furthest from its estimate. Its layout adds 20,865 cells to the 15,951
+synthesized ones: 10,971 repair cells, 4,903 hold cells and 4,731 port buffers, with 398 in the clock tree. Most of them stand on the buses that cross the spine or leave the die, the
 texture bus (7,513 cells with its input hold cells and port buffers), the reader responses (4,618), the AXI4 read data (2,394) and the
 fill bus (2,130), in run cell_classes_1.
 
@@ -786,6 +807,15 @@ routed partition).
        read only as ``passed_count_q == 8``, which is false at 1 to 7 and at 9 to 15 alike, and no grant is counted at
        8, so the replay takes the same grant after the same eight new reads. The count reaches no port or register
        read, and only the assertion ``a_count_bound`` sees it, which the mutant runs leave out.
+
+One survivor did change behaviour and now has a test. In the ECO revision's top draw, mutant 105 forces the term
+``free_replay & entry_valid[i] & !entry_ready[i] & !entry_busy[i]`` of the pending table's wake match to 1 for entry 5
+of ``u_part2``, so that any read of the entry's set in stage C wakes a reader parked there with no line. The base bench
+catches it in its no-line rounds, where a freed entry comes back with a stale tag. Under the revised rule the earlier
+reader's replay is granted inside the stream of new reads, so the ECO bench no longer met that case. The ECO bench's
+same-set test now ends with a quiet-set part: with both ways of a set decoding bursts that are held back and a reader
+parked with no line in entry k (2 to 14, on all four ports), one more read of the set must leave CNT_REPLAYS unchanged.
+It fails on the mutant and passes on the design (run quiet_set_1).
 
 
 RTL freeze

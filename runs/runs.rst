@@ -312,3 +312,19 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,439.0
+   * - quiet_set_1 (ECO top's surviving mutant 105 rebuilt in RTL copies; the ECO bench's new quiet-set part)
+     - bench: the earlier ECO bench passes with the mutant, the base bench and the new ECO bench fail on it, the new ECO bench passes on the design
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - cell_classes_2 (ECO patch class of the cell check on the layouts of signoff_release_3, commit 49c4d2e)
+     - targets check: every class of the ECO revision within its budget (24 patch cells, budget 28); fails on a missing or smaller patch report and on the wrong base layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
