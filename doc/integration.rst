@@ -19,7 +19,7 @@ partition, and so in the order in which nodes return when a woken replay compete
   that is not a fill write, so a replay waits at most eight new reads (Interface of nds_top, Where requests meet).
 
 The revised rule changes the order of responses that a traversal unit sees, and is chosen by the traversal units' owner. Both
-revisions are signed off with the same limits. Their partition timing views differ slightly, so a chip flow takes the views,
+revisions are judged by sign-off with the same limits. Their partition timing views differ slightly, so a chip flow takes the views,
 netlists and GDS of one revision together, from ``build/handoff/base/`` or ``build/handoff/eco/``.
 
 

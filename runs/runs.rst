@@ -328,3 +328,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not read
+   * - signoff_release_4 (release 1.1: the clone of signoff_release_3 at commit 49c4d2e, layout stages rebuilt from the same netlists; release runs)
+     - whole sign-off of both partitions and release runs of all four configurations: SIGNOFF PASS; own checks pass on both revisions (7 of 7 targets each)
+     - sign-off +28.8 and +67.1; ECO +25.6 and +67.1
+     - 0
+     - sign-off +4.9 and +9.7; ECO +4.9 and +9.7
+     - 0
+     - 0
+     - 5,940.2 and 4,439.0
