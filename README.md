@@ -18,24 +18,27 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
-Release 1.0 is commit 8f175ea, with this README written on top of it. Its base revision is **signed off**. Its
-ECO revision passes sign-off at every level but is **not signed off**, because one of the project's own checks
-misses on it (below).
+Release 1.1 is commit ac7cffa, with this README written on top of it. Its base revision is **signed off**. Its ECO
+revision passes every sign-off run, release runs included, and every check of the project's own, but it is **not yet
+signed off**: the project signs a revision off on one clean `make signoff` run in which every level gives SIGNOFF
+PASS and every own check passes, and release 1.1 has had no such run (below).
 
-`make signoff` rebuilt both revisions of both levels from a clean checkout of commit 18f4280 to GDS (run
-`signoff_release_3`), and the whole sign-off run of each of the four configurations gave SIGNOFF PASS, in both modes
-and at SS, TT and FF, each top's run reading its own revision's partition views and GDS. The ECO netlist was proved
-equal to the patched RTL, and the scan shift simulation, the four-state check, flat timing and every target passed on
-the base revision. On the ECO revision every target passed but the cell check, which finds the ECO's 24 cells in no
-class of the planned size (`signoff/pending`). The release runs (`signoff run --release`) on the same build gave
-SIGNOFF PASS for `nds_part`, `nds_part_eco` and `nds_top`; the release run of `nds_top_eco` was not run to its end.
-The commits after 18f4280 change documents and records, the flow's final summary line (it now takes the least slack
-over all path groups), the top's timing view session (it now leaves the AXI4-Lite clock's registers out of the port
-latency, which had stopped `make handoff`), the hand-off's copy loops (which passed their variables to the shell
-unexpanded) and add the ECO proof to `make signoff`; none changes a layout. `make handoff` was run again on the
-same build with those two fixes.
-`make ci` passed all seven steps in a fresh clone with an empty home folder on commit 18f4280.
-Figures come from `signoff_release_3` unless a row names another run.
+Release 1.1 is release 1.0 (commit 8f175ea, run `signoff_release_3`) with the ECO revision completed: the ECO bench
+gains a quiet-set part that catches a pending-table mutant which had survived the ECO top's draw, and the cell check
+gains a class for the ECO's patch cells, so `signoff/pending` is empty. No RTL, constraint or layout script changed.
+
+`make signoff` rebuilt both revisions of both levels from a clean checkout of commit 18f4280 for release 1.0: all
+four configurations gave SIGNOFF PASS, and every own check passed but the ECO revision's cell check. For release 1.1
+the layout stages ran again in that build at commit 49c4d2e, from the same netlists, and gave the same netlists,
+views and ECO, and GDS files that differ only in their time stamps (run `signoff_release_4`). On that build at
+commit 49c4d2e, `signoff run --release` gave SIGNOFF PASS for all four: `nds_part`, `nds_part_eco`, `nds_top` and
+`nds_top_eco`; the two partitions' whole runs passed too. The project's own checks passed on both revisions there:
+ECO proof EQUIVALENT, the ECO revision's scan shift simulation (the base's, on the same netlists, passed in release
+1.0), the four-state check of both revisions, flat timing in both modes, the port-register window and every target
+(7 of 7 on each revision). The commits after 49c4d2e add the ECO revision's four-state check to `make signoff` and change
+documents and records. `make ci` passed all seven steps in a fresh clone of commit a4b831d with an empty home folder
+(29.5 minutes, beside three sign-off runs). Figures come from `signoff_release_4`, which repeats those of
+`signoff_release_3` to the reports' resolution, unless a row names another run.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -51,14 +54,14 @@ Figures come from `signoff_release_3` unless a row names another run.
 | Top die area | <= 152,967 um2, channels of at most 12 um | 152,966 um2 (365.04 um x 419.04 um), 8.232 um between the partitions of a row | the same outline | sign-off goals |
 | Cells per partition | about 28,000 | 31,278 synthesized, 37,660 placed | 37,679 placed | sign-off |
 | Cells in the top | about 17,000 | 15,951 synthesized, 36,816 placed | the same layout | sign-off |
-| Placed cells, all levels | about 129,000 (estimate), each class within 25% of its budget | 187,456 (4 x 37,660 + 36,816), every class within its budget | 187,532; the ECO's 24 cells in no class, open | `make targets`, `make targets-eco` |
+| Placed cells, all levels | about 129,000 (estimate), each class within 25% of its budget | 187,456 (4 x 37,660 + 36,816), every class within its budget | 187,532 (4 x 37,679 + 36,816), every class within its budget, 24 ECO patch cells against 28 | `make targets`, `make targets-eco` |
 | SLVT share | <= 35% of cells | 7.5% of logic cells over all levels | 7.5% of logic cells over all levels | `make targets` |
 | Static IR drop | 0.8% partition, 2.2% top, 3% together | partition 0.48%, top 1.41%, 1.89% together | partition 0.48%, top 1.41%, 1.89% together | sign-off |
-| Scan chains, shift simulation | every chain shifts | 104 of 104 at the top, 24 of 24 in the partition, at most 504 flops a chain | the same | `make scan-sim`, `make scan-sim-eco` |
-| Control outputs after reset, four-state | none unknown | none in 400 cycles | not run on the ECO revision | `make xcheck` |
+| Scan chains, shift simulation | every chain shifts | 104 of 104 at the top, 24 of 24 in the partition, at most 504 flops a chain (`signoff_release_3`) | the same | `make scan-sim`, `make scan-sim-eco` |
+| Control outputs after reset, four-state | none unknown | none in 400 cycles | none in 400 cycles | `make xcheck`, `make xcheck-eco` |
 | Power at the workload (TT) | none | partition 48.8 mW, top 245.2 mW with the partitions' macros | partition 48.8 mW, top 245.2 mW | sign-off |
 | Line and branch coverage | >= 90% | partition 99.2% and 98.9%, top 99.3% and 98.5% | partition 99.2% and 99.0%, top 99.3% and 98.5% | sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 and 20 (18 at a release), top 30 and 19 | partition 28 and 20 (18 at a release), top 30 and 18 | sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | partition 29 and 20 (18 at a release), top 30 and 19 | partition 28 and 20 (18 at a release), top 30 and 19 | sign-off |
 | ECO cells added or moved in a partition | <= 300 | | 24 added, 0 moved (5 removed, 61 nets rerouted) | sign-off frozen figures |
 | ECO netlist against the patched RTL | equivalent | | equivalent | `make equiv-part-eco` |
 | Clock insertion at the top's registers | none | mean 440.6 ps at SS, 266.3 ps at FF | the same | sign-off |
@@ -69,7 +72,7 @@ The statement of work estimates about 129,000 placed cells. Synthesis of the fro
 partition, 15,951 at the top) with `CHILDREN_PER_CYCLE` at its lower bound of 2 (trial synthesis gave 34,077 cells a
 partition at 3 and 31,278 at 2), and the layout adds cells that the function does not set. The specification
 (section Area) plans the size class by class, and the cell check of `make targets` holds each class within 25% of
-its budget on the routed layouts of `signoff_release_3`:
+its budget on the routed layouts of `signoff_release_4`:
 
 | Class | Partition placed | Partition budget | Top placed | Top budget |
 |---|---|---|---|---|
@@ -81,12 +84,18 @@ its budget on the routed layouts of `signoff_release_3`:
 | hold cells | 3,008 | 2,817 | 4,903 | 4,806 |
 | repair cells | 3,327 | 3,428 | 10,971 | 9,766 |
 | placed cells | 37,660 | 38,685 | 36,816 | 35,828 |
+| ECO revision: spare cells | 46 | 50 | | |
+| ECO revision: ECO patch cells | 24 | 28 | | |
+| ECO revision: placed cells | 37,679 | 38,713 | | |
 | taps and end caps (not in the placed count) | 3,622 | 3,661 | 7,617 | 8,265 |
 
 Over all levels that is 187,456 placed cells (4 x 37,660 + 36,816) against budgets of 190,568 and the estimate of
 129,000. The top departs furthest from its estimate: most of its repair and hold cells and port buffers stand on
 the buses that cross the spine or leave the die (the texture bus, the reader responses, the AXI4 read data and the
-fill bus). The ECO revision's partition places 37,679 cells, 19 more than the base.
+fill bus). The ECO revision's partition places 37,679 cells, 19 more than the base: its 24 patch cells (20 new
+gates, and 4 spare flops that became the count's registers), 4 spare cells fewer and one synthesized cell swept.
+The ECO patch class counts cells under names that neither the frozen netlist nor the base layout holds, against the
+patch's own gates and registers; four of its gates took spare gates and stay in the spare class.
 
 The class rates of the clock tree, hold and repair cells were set from the first-pass layouts, so the check
 guards against a run that grows a class, not against the rates themselves.
@@ -106,19 +115,20 @@ Closed:
   or a time-out.
 - Both revisions of both levels from synthesis to GDS, with scan, clock trees, power grids and routing. The ECO is a
   scripted stage on the routed partition (`flow/nds_part/eco.tcl`), proved equal to the patched RTL.
-- A whole sign-off run of each level and revision with SIGNOFF PASS from one clean `make signoff`, and the project's
-  own checks on both revisions.
+- A whole sign-off run of each level and revision with SIGNOFF PASS from one clean `make signoff` (release 1.0), and a
+  release run of each with SIGNOFF PASS (release 1.1); the project's own checks on both revisions.
+- The ECO revision's cell check, with a class for the ECO patch (Specification, section Area), and its four-state
+  check.
+- Mutant 105 of the ECO top's draw (a term of `u_part2`'s wake match stuck at 1), caught by the ECO bench's
+  quiet-set part (`runs/quiet_set_1.rst`).
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
   by mode, timing reports per mode and corner, and the partition pin order.
 
 Open:
 
-- The ECO revision's cell check: the ECO's 24 cells in the partition (20 new, and 4 spare flops under their
-  registers' names) fall in no class, because the specification's table of the planned size has no class for an ECO
-  patch (`signoff/pending`).
-- The release run of `nds_top_eco` was stopped before its end; its whole run passed.
-- A mutant of the ECO top's draw survives with no argument yet: 105, one term of `u_part2`'s wake match stuck at 1
-  (`runs/signoff_release_3.rst`). It needs a better test.
+- A clean `make signoff` run of release 1.1, which would sign the ECO revision off. Release 1.1's layouts were
+  rebuilt in release 1.0's build from the same netlists, and the whole runs of the two tops in sign-off's own
+  folders are release 1.0's (their release runs are release 1.1's).
 - A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 440.6 ps at SS. The
   partition's 228 ps behind its pin and about 220 ps to reach the four pins set a floor near 450 ps
   (`runs/nds_top_clock_2.rst`). The port-register window passes with this tree.
@@ -131,8 +141,9 @@ Open:
   are not an independent prediction.
 - One of the ECO's four count flops is on the clock leaf next to the arbiter's (its spare flop's own leaf), because
   moving it onto the arbiter's leaf broke hold at its scan input by 4.7 ps at FF (`runs/eco_1.rst`).
-- The four-state check ran on the base revision only, and the routed ECO netlist has had no bench run beyond
-  sign-off's gate-level simulation.
+- The routed ECO netlist has had no bench run beyond sign-off's gate-level simulation.
+- The base bench has no quiet-set part: run `quiet_set_1` saw it catch mutant 105 in its no-line rounds, but
+  nothing in it checks directly that a read of a set leaves a reader parked there with no line asleep.
 - The locked cell limit of the sign-off configuration is 56,000 for the partition and 34,000 for the top, twice the
   estimates; it binds only as 1.5 times the synthesized size, which both levels meet.
 
