@@ -336,3 +336,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,439.0
+   * - window_typical_1 (flat analysis at SS, TT and FF on the layouts of signoff_release_4)
+     - targets check: the window at TT -15.9 ps (limit 47.15), SS +21.4 and FF -18.8 as before; fails on a register moved by 60 ps and on a missing TT file
+     - flat +29.4 (SS), +171.1 (TT)
+     - 0
+     - flat +4.9 (FF), +12.8 (TT)
+     - not run
+     - not run
+     - not read

@@ -295,6 +295,7 @@ def main():
         ("ir_drop", lambda: ir_drop(args)),
         ("slvt", lambda: slvt_share(args)),
         ("port_clock_slow", lambda: port_clocks(args, "slow")),
+        ("port_clock_typical", lambda: port_clocks(args, "typical")),
         ("port_clock_fast", lambda: port_clocks(args, "fast")),
     ]
     passed = 0

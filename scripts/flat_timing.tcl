@@ -8,8 +8,8 @@ set part_layout [expr {[info exists ::env(FLAT_PART)] ? $::env(FLAT_PART) : "nds
 set part_run [expr {[info exists ::env(FLAT_PART_RUN)] ? $::env(FLAT_PART_RUN) : "nds_part"}]
 set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "nds_top"}]
 set partitions {u_part0 u_part1 u_part2 u_part3}
-set corner_process {slow SS fast FF}
-set corner_check {slow {max setup} fast {min hold}}
+set corner_process {slow SS typical TT fast FF}
+set corner_check {slow {{max setup}} typical {{max setup} {min hold}} fast {{min hold}}}
 set crossing_count 10000
 file mkdir $out
 sta::set_thread_count $threads
@@ -43,11 +43,11 @@ proc no_warnings {text what} {
 }
 
 # CORNERS
-# Each corner is timed in a session of its own. With both loaded, the fast corner's generated clock (lite_clk)
+# Each corner is timed in a session of its own. With two loaded, the fast corner's generated clock (lite_clk)
 # took its source latency from the slow corner and hold read 126 ps worse than it is.
 if {![info exists ::env(FLAT_CORNER)]} {
   set failed 0
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     set ::env(FLAT_CORNER) $corner
     if {[catch {exec [info nameofexecutable] -no_init -exit [info script] > $out/flat_$corner.log 2>@1}]} {
       set failed 1
@@ -243,27 +243,31 @@ foreach partition $partitions {
 }
 
 set failed 0
+set summaries {}
 foreach {corner process} $corner_process {
-  lassign [dict get $corner_check $corner] delay check
-  lassign [worst_of $corner $delay] worst_slack worst_pin
-  lassign [worst_of $corner $delay -through $boundary_pins] crossing_slack crossing_pin
-  report_checks -scenes $corner -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -digits 1 \
-    -format full_clock_expanded > $out/flat_${check}_$corner.rpt
-  report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count 10 -endpoint_path_count 1 \
-    -digits 1 -format full_clock_expanded > $out/flat_${check}_crossing_$corner.rpt
+  foreach corner_check_item [dict get $corner_check $corner] {
+    lassign $corner_check_item delay check
+    lassign [worst_of $corner $delay] worst_slack worst_pin
+    lassign [worst_of $corner $delay -through $boundary_pins] crossing_slack crossing_pin
+    report_checks -scenes $corner -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+      -format full_clock_expanded > $out/flat_${check}_$corner.rpt
+    report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count 10 \
+      -endpoint_path_count 1 -digits 1 -format full_clock_expanded > $out/flat_${check}_crossing_$corner.rpt
 
-  # Launch and capture clock latency of each path across a partition pin, for the port clock check
-  report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count $crossing_count \
-    -endpoint_path_count 1 -digits 2 -format full_clock > $out/flat_ports_$corner.rpt
+    # Launch and capture clock latency of each path across a partition pin
+    report_checks -scenes $corner -path_delay $delay -through $boundary_pins -group_path_count $crossing_count \
+      -endpoint_path_count 1 -digits 2 -format full_clock > $out/flat_ports_${check}_$corner.rpt
 
-  set summary [format "FLAT %s worst %s %.1f ps at %s, worst crossing %s %.1f ps at %s" \
-    $corner $check $worst_slack $worst_pin $check $crossing_slack $crossing_pin]
-  puts $summary
-  set file [open $out/flat_summary_$corner.txt w]
-  puts $file $summary
-  close $file
-  if {$worst_slack < 0} { set failed 1 }
+    set summary [format "FLAT %s worst %s %.1f ps at %s, worst crossing %s %.1f ps at %s" \
+      $corner $check $worst_slack $worst_pin $check $crossing_slack $crossing_pin]
+    puts $summary
+    lappend summaries $summary
+    if {$worst_slack < 0} { set failed 1 }
+  }
 }
+set file [open $out/flat_summary_$corner.txt w]
+puts $file [join $summaries "\n"]
+close $file
 
 if {$failed} { stop "negative slack" }
 puts "FLAT PASS"
