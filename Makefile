@@ -24,7 +24,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim signoff-ci signoff-early signoff signoff-base signoff-eco signoff-part signoff-top signoff-part-eco signoff-top-eco ci model-test flow-place-part equiv-place scan-sim scan-sim-eco flat-timing flat-func flat-shift targets targets-eco
+.PHONY: all rtl lint synth synth-part synth-top slvt equiv model sim sim-idle signoff-ci signoff-ci-part signoff-ci-top signoff-early signoff-early-part signoff-early-top signoff signoff-base signoff-eco signoff-part signoff-top signoff-part-eco signoff-top-eco ci model-test flow-place-part equiv-place scan-sim scan-sim-eco flat-timing flat-func flat-shift flat-eco-func flat-eco-shift targets targets-eco
 
 all: synth
 
@@ -68,27 +68,48 @@ sim:
 	$(BENCH_DIR)/obj_dir/bench $(RUN) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/run.log 2>&1; status=$$?; \
 	  cat $(BENCH_DIR)/run.log; test $$status -eq 0 && grep -v '^- ' $(BENCH_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 
+# IDLE CHECK
+# The invalidate run with the idle check bound into each partition. It fails when the check was not bound or
+# saw no idle edge.
+sim-idle:
+	$(MAKE) --no-print-directory sim RUN=+test=invalidate BENCH_DIR=$(BENCH_DIR)/idle
+	grep -Eq '^IDLE 4 partitions: [1-9][0-9]* idle edges checked' $(BENCH_DIR)/idle/run.log
+
 # SIGN-OFF
-# The top's bench holds all four partitions, so its mutants cover the partition's RTL too.
+# The top's bench holds all four partitions, so its mutants cover the partition's RTL too. The two levels' runs
+# share nothing, so each pair runs side by side.
 signoff-ci:
+	$(MAKE) --no-print-directory -k -j 2 -O signoff-ci-part signoff-ci-top
+
+signoff-ci-part:
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/nds_part.ci
+
+signoff-ci-top:
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/nds_top.ci
 
 signoff-early: $(EARLY_PART) $(EARLY_TOP)
+	$(MAKE) --no-print-directory -k -j 2 -O signoff-early-part signoff-early-top
+
+signoff-early-part: $(EARLY_PART)
 	signoff run signoff/nds_part.toml -j $(SIGNOFF_JOBS) --early $(EARLY_PART) --out $(SIGNOFF_DIR)/nds_part.early
+
+signoff-early-top: $(EARLY_TOP)
 	signoff run signoff/nds_top.toml -j $(SIGNOFF_JOBS) --early $(EARLY_TOP) --out $(SIGNOFF_DIR)/nds_top.early
 
 # Both revisions of both levels from their netlists to GDS and hand-off views, the whole sign-off of each level
 # in sign-off's own folders (a top's run looks for its partition's there, so each revision's partition goes
 # first), then the proof of the ECO netlist against the patched RTL, the project's own checks on both revisions
-# and the hand-off folder. The two revisions' sign-off runs go side by side. With -k every step runs after a
-# failure. It runs outside CI and takes about two and a half hours. The first run after a change that moves the main figures renews them (make signoff
-# SIGNOFF_FLAGS=--record), and runs/signoff.csv is then committed.
+# and the hand-off folder. The two revisions' sign-off runs go side by side, and so do the own checks, which
+# depend on none but the layouts and sign-off runs. With -k every step runs after a failure. It runs outside CI.
+# The first run after a change that moves the main figures renews them (make signoff SIGNOFF_FLAGS=--record),
+# and runs/signoff.csv is then committed.
 SIGNOFF_FLAGS ?=
+OWN_CHECKS = equiv-part-eco scan-sim scan-sim-eco xcheck xcheck-eco targets targets-eco
+CHECK_JOBS ?= 6
 
 signoff: flow-part flow-top eco
 	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco
-	$(MAKE) --no-print-directory -k equiv-part-eco scan-sim scan-sim-eco xcheck xcheck-eco targets targets-eco handoff
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) -O $(OWN_CHECKS) handoff
 
 signoff-base:
 	$(MAKE) --no-print-directory -k signoff-part signoff-top
@@ -144,12 +165,17 @@ targets: flat-timing
 ECO_TARGETS_DIR ?= build/targets_eco
 ECO_FLAT = FLAT_PART=nds_part_eco FLAT_PART_RUN=nds_part_eco FLAT_TOP_RUN=nds_top_eco FLOW_OUT=$(FLOW_OUT)
 
-targets-eco:
-	mkdir -p $(ECO_TARGETS_DIR)/shift
-	FLAT_OUT=$(ECO_TARGETS_DIR) $(ECO_FLAT) sta -no_init -exit scripts/flat_timing.tcl
-	FLAT_OUT=$(ECO_TARGETS_DIR)/shift FLAT_SDC=constraints/nds_top_shift.sdc $(ECO_FLAT) sta -no_init -exit scripts/flat_timing.tcl
+targets-eco: flat-eco-func flat-eco-shift
 	$(PYTHON) scripts/check_targets.py --flat-dir $(ECO_TARGETS_DIR) --flow $(FLOW_OUT) --syn $(SYN_DIR) \
 	  --part-layout nds_part_eco --part-run nds_part_eco --top-run nds_top_eco
+
+flat-eco-func:
+	mkdir -p $(ECO_TARGETS_DIR)
+	FLAT_OUT=$(ECO_TARGETS_DIR) $(ECO_FLAT) sta -no_init -exit scripts/flat_timing.tcl
+
+flat-eco-shift:
+	mkdir -p $(ECO_TARGETS_DIR)/shift
+	FLAT_OUT=$(ECO_TARGETS_DIR)/shift FLAT_SDC=constraints/nds_top_shift.sdc $(ECO_FLAT) sta -no_init -exit scripts/flat_timing.tcl
 
 # TOP PICTURE
 # The routed top with its signal wires, for the specification's floorplan.
@@ -167,7 +193,7 @@ doc/images/nds_part_routed.png: $(FLOW_OUT)/nds_part/final.def flow/common/pictu
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step is a target of its own; the runner keeps going after a failure.
-CI_STEPS = model-test signoff-ci synth flow-place-part $(FLOW_CI) equiv-place signoff-early
+CI_STEPS = model-test signoff-ci sim-idle synth flow-place-part $(FLOW_CI) equiv-place signoff-early
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -344,3 +344,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not read
+   * - idle_check_2 (the idle check's invalidate run as a CI step)
+     - bench: 3000 idle edges checked, BENCH PASS; fails with the check left out of the build
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
