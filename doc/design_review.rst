@@ -310,3 +310,51 @@ was reviewed against the requirements and the first pass's figures, by working c
        not cut. The planned size is corrected class by class and each class is held to its budget (row P1). The README shows the
        estimate beside the measured count with the breakdown.
      - The cell check by class in ``make targets``; the README's target table.
+
+Review of the area recovery plan after release 1.1
+--------------------------------------------------
+
+The plan to recover the hold and repair cells of release 1.1 (Specification, section Area targets) was reviewed against the
+requirements, the release 1.1 figures and the kit's technology LEF and Liberty. The cases were worked by hand and nothing was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A top limit of 30,000 placed cells is missed by the plan's own measures. 36,816 less the hold cells above 1,200 (3,703) and
+       the texture cells above 3 a bit (2,450) leaves 30,663 before any clock branch for the port registers, since 6,937 of the
+       top's repair cells have no measure.
+     - medium
+     - The top's limit is 31,000 (173,000 over all levels). The top's repair cells are broken down by net group before the limit is
+       written, with a measure for each large group (the router's buffering against neighbours' crosstalk, the fill bus broadcast,
+       the AXI4 read data into the line cache).
+     - The breakdown of run cell_causes_1; the cell check by class on the recovered top (not yet run on a recovered layout).
+   * - R2
+     - The plan counted 46,393 cells added by the layout, of which 41,214 hold and repair cells, which leaves no room for the clock
+       tree and port buffers. That figure is the placed total less the synthesized count, while the layouts keep only 137,035 of
+       the synthesized cells and place 50,421 more.
+     - low
+     - The inventory is restated from the cell check's classes: hold 16,935, repair 24,279, port buffers 6,087, clock tree 2,818, tie
+       and spare 302, with taps and end caps outside the placed count.
+     - The cell check's class table of release 1.1 (run area_targets_1), and the same table after the recovery (not yet run).
+   * - R3
+     - A texture bus planned on M6 and M7 cannot run west to east on M7, which is vertical in this kit. All 528 bits need M6 tracks
+       (about 34 um of the 101.5 um spine), and M7 is needed by the nets that cross the band.
+     - medium
+     - The bus takes M6 tracks, with M4 where the line-cache macros leave it free, and M7 stays free for the nets that cross it.
+       Each repeater column holds all 528 bits.
+     - Global route of the top with the planned bus: overflow and the texture repeater count (not yet run on a layout that
+       passes).
+   * - R4
+     - A threshold-voltage step buys under 0.1% of the power at TT (leakage is about 0.4 mW of about 250 mW), and a grant path left
+       at 0 ps by it fails once the ECO adds its gate level, with only swaps back that count against the 300-cell limit.
+     - medium
+     - The step is dropped. The arbiter's region and spare cells are kept out of every recovery step, and the grant path keeps the
+       margin that the ECO needs.
+     - The ECO stage rerun on the recovered base: setup slack of the grant path and the ECO's frozen figures (not yet run).
