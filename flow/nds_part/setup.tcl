@@ -67,6 +67,15 @@ set macro_trunk_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 set macro_stage_least 60 ;# trunk and leaf of the macro branch, at least
 set macro_clock_advance 60
 
+# SCAN ORDER
+# After the tree, each chain is ordered leaf by leaf. A hop between leaves costs its length in um, plus 10 um
+# for each ps by which its hold pessimism at the fast corner passes 8 ps: in release 1.1, hops between leaves
+# under 8 ps carried 9 hold cells in 1,998, and those of 8 to 12 ps 0.12 a hop.
+set restitch_corner fast
+set restitch_skew_free 8
+set restitch_skew_cost 10
+set restitch_fixed {spare_flop_*}
+
 # PORTS
 set port_buffer BUFx2_ASAP7_75t_R
 set constant_ports {scan_en test_mode}
