@@ -20,7 +20,7 @@ FLOW_COMMON = flow/common/stage.tcl flow/common/platform.tcl flow/common/macros.
 EARLY_PART = $(FLOW_OUT)/nds_part/place.def
 FLOW_CI += flow-check
 
-.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures handoff FORCE
+.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures hold-causes handoff FORCE
 FORCE:
 
 flow: flow-part flow-top
@@ -201,6 +201,16 @@ flow-check-top: $(FLOW_OUT)/nds_top/floorplan.def $(FLOW_OUT)/nds_top/place.def
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_OUT)/nds_top/check.log 2>&1 \
 	  || (grep -E "^(FAIL|Error)" $(FLOW_OUT)/nds_top/check.log; tail -n 1 $(FLOW_OUT)/nds_top/check.log; exit 1)
 	grep -E "^(FAIL|[0-9]+ passed)" $(FLOW_OUT)/nds_top/check.log
+
+# HOLD CELLS BY CAUSE
+# The partition's hold cells at one stage, by the pins that they end on, and the leaf crossings of its chains.
+HOLD_STAGE ?= final
+HOLD_LOG ?= $(FLOW_OUT)/nds_part/hold_causes_$(HOLD_STAGE).log
+
+hold-causes:
+	FLOW_BLOCK=nds_part FLOW_DB=$(FLOW_OUT)/nds_part/$(HOLD_STAGE).odb $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
+	  scripts/hold_causes.tcl > $(HOLD_LOG) 2>&1 || (tail -n 5 $(HOLD_LOG); exit 1)
+	grep "^HOLD CELLS" $(HOLD_LOG)
 
 # PICTURES
 flow-pictures: $(FLOW_OUT)/nds_part/place.png
