@@ -368,3 +368,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not read
+   * - part_scan_leaf_1 (partition chains ordered by clock leaf after the tree)
+     - final, views and GDS; scan shift and equivalence of the routed netlist pass
+     - +21.8
+     - 0
+     - +5.2
+     - 1 edge
+     - 0
+     - 5,822.6 (flow)
