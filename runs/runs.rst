@@ -376,3 +376,19 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 1 edge
      - 0
      - 5,822.6 (flow)
+   * - part_port_clocks_1 (port register groups moved head by head on the partition's clock tree)
+     - clock tree, failed before writing its database: hold cells 2,259 against release 1.1's 1,813
+     - +1.3
+     - 0
+     - +6.5
+     - not routed
+     - not routed
+     - not read
+   * - part_port_clocks_2 (port register groups moved by cluster, with trunks and a bound on the tree's shift)
+     - global route: hold cells 3,405 against 3,008, the port hold moved onto the fill registers' fan-out and onto scan hops; groups taken off the partition
+     - +10.8
+     - 0
+     - +7.7
+     - 5 tracks
+     - not routed
+     - not read
