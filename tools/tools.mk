@@ -1,6 +1,8 @@
 # PLACE AND ROUTE
 # The layout scripts take OpenROAD's commands; this runs them in the router in use.
 PNR = laypnr
+# Settings that only this router takes, sourced at the start of every layout stage and of the ECO
+FLOW_HOOKS = tools/router_parts.tcl
 
 # SYNTHESIS
 GATESYN ?= gatesyn

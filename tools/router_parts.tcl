@@ -1,0 +1,4 @@
+# The router buffers nets against the slowing that switching neighbours may cause, most of all on wires over and
+# into the partitions. No limit of sign-off asks for that, and sign-off judges slew and timing on its own
+# extraction, so the cure is turned off. At the top it had added about 5,000 buffers at global routing.
+set_signoff_parts -noise_cures 0
