@@ -392,3 +392,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 5 tracks
      - not routed
      - not read
+   * - top_noise_cures_1 (both levels rebuilt with the router's crosstalk buffering off, netlists of release 1.1)
+     - final: top 33,670 placed (36,816), repair 6,451 (10,971), hold 6,761 (4,903); partition unchanged
+     - +73.7 (top, flow)
+     - 0
+     - +6.5 (top, flow)
+     - 0
+     - 0
+     - 4,105.8 (top)
