@@ -416,22 +416,6 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not routed
      - not read
-   * - area_targets_1 (the cell check with the Area targets' fixed limits, on the layouts of signoff_release_4)
-     - targets check: hold 3,008 and 4,903 against 800 and 1,200, placed 37,660 and 36,816 against 35,500 and 31,000, texture 4,034 against 1,584, all levels 187,456 against 173,000: FAIL, as expected before the recovery; fails on a texture bus with a register missing
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not read
-   * - cell_causes_1 (hold and repair cells by cause on the routed layouts of release 1.1)
-     - cause breakdown of every hold and repair cell of both levels and the ECO partition, with scan hold cells only on hops across clock leaves, and the script fails on a cut netlist, a missing netlist and a cell in neither class
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - not read
    * - top_texture_bus_6 (balanced stage branches, first build; other registers' mean counted the groups)
      - global route; stages within the window, 1,271 hold cells behind ``tex_in``
      - +55.8

@@ -1,6 +1,10 @@
 Texture bus columns under hard blockages
 ========================================
 
+The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
+``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
+on the main line.
+
 The first placement with the planned texture bus (``flow/nds_top/texture_bus.tcl``) stopped in its own placement
 check. Each of the 528 bits got its stage 1 inverter sized up and fixed beside its register, and two repeaters fixed
 in columns 2.592 um wide just west and east of the line-cache row (115.272 to 117.864 um and 247.048 to 249.640 um).

@@ -1,6 +1,10 @@
 Texture stage branches to the routed top
 ========================================
 
+The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
+``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
+on the main line.
+
 This run has the branches of ``top_texture_bus_6`` with the other registers' mean counted without the groups and
 estimated afresh before each branch is chosen again after the setup repair. Stage 1 aims at -32 ps at SS and -40 ps
 at FF, past what the limit of 36 ps allows at SS, so that the search takes all the advance at FF that SS leaves.
