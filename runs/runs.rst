@@ -432,3 +432,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - not read
+   * - eco_restitch_1 (the ECO stage by its script on the restitched partition of part_scan_leaf_1)
+     - ECO partition routed: patch 62 cells (24 before), 139 added (24), 50 removed (5), within the limit of 300; the base's repairs had rebuilt the grant logic
+     - +18.4 (flow, after the stage's repair; -276.0 before it)
+     - 0
+     - +8.0 (flow)
+     - not read
+     - 0
+     - not read
