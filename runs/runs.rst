@@ -440,3 +440,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not read
      - 0
      - not read
+   * - ci_timing_1 (make ci in a fresh clone of commit 59b5a1e, empty home folder, machine under load)
+     - CI: 8 of 8 steps pass in 23.6 minutes; sign-off step 788 s with its two runs side by side
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
