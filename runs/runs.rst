@@ -448,3 +448,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - part_port_clocks_3 (fill captures and the block register behind them moved early on the restitched partition, run H)
+     - global route: hold cells 1,454 against 1,384 (best run 1,428), the hold moved onto the block register and the unpacker stage behind it; groups taken off the partition
+     - +12.8
+     - 0
+     - +8.6
+     - 2 tracks
+     - not routed
+     - not read
