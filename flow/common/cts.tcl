@@ -302,7 +302,7 @@ set before_hold {}
 foreach inst [$db_block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

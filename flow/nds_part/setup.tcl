@@ -84,6 +84,8 @@ set constant_ports {scan_en test_mode}
 # The block keeps 6 ps of hold in hand, because hold inside a block reads 4 to 6 ps worse in flat timing
 # across the levels than in the block alone. Detailed routing waits for setup within 20 ps on global routes.
 set hold_margin 6
+# Options of the hold repair that only the router in use takes (tools/)
+set hold_repair_options {}
 set route_wns_floor -20
 
 # ROUTING AND FILL
