@@ -456,3 +456,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 2 tracks
      - not routed
      - not read
+   * - part_hold_repair_1 (partition with the hold repair kept to the ends that miss, restitched chains, crosstalk buffering off)
+     - final; sign-off slack and electrical only: PASS; hold cells 730 (limit 800), placed 35,321 (limit 35,500)
+     - +24.3 (sign-off)
+     - 0
+     - +1.7 (sign-off), -0.3 (flow, FF)
+     - 0
+     - 0
+     - 5,762.4
