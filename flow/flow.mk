@@ -60,12 +60,12 @@ $(eval $(call flow_stage,nds_part,groute,cts,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,droute,groute,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,final,droute,,$(PART_NETLIST),$(PART_SDC)))
 
-TOP_PLACE = flow/nds_top/texture.tcl flow/common/stitch.tcl
+TOP_PLACE = flow/nds_top/texture.tcl flow/nds_top/texture_bus.tcl tools/net_layers.tcl flow/common/stitch.tcl
 $(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF) $(PART_VIEWS) $(PART_CLOCKS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,pdn,floorplan,flow/common/supply_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,scan,pdn,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,place,scan,$(TOP_PLACE),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call flow_stage,nds_top,cts,place,,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,cts,place,flow/nds_top/texture_clock.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,groute,cts,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,droute,groute,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,final,droute,,$(TOP_NETLIST),$(TOP_SDC)))

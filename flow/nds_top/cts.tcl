@@ -33,6 +33,17 @@ estimate_parasitics -placement
 puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) as built" [mean_clock_arrival clk slow] \
   [mean_clock_arrival clk fast]]
 
+# TEXTURE STAGE BRANCHES
+# The port budgets are read again once the stages are back on the clock, since the mean then counts them.
+source flow/nds_top/texture_clock.tcl
+detach_texture_clocks
+build_texture_branches
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) with the texture stages" [mean_clock_arrival clk slow] \
+  [mean_clock_arrival clk fast]]
+
 # HARDENED BLOCK CLOCKS
 # A hardened block's registers sit behind its own tree, so its clock pin must run ahead of the registers here
 # by that tree's latency. The builder balances the pin only roughly against it, so each block's pin gets a
@@ -113,7 +124,7 @@ while {[llength $pending] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ne $trunk
-        && ![string match *_clock_buffer [$inst getName]]} {
+        && ![string match *_clock_buffer [$inst getName]] && ![string match clkbuf_texture_* [$inst getName]]} {
       set output [$inst findITerm Y]
       set arrival [clock_arrival [get_pins [$output getName /]] slow]
       if {$arrival < $register_mean - $macro_clock_advance - $macro_stage_least} {
@@ -164,7 +175,7 @@ proc early_tree_drivers {limit} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match *_clock_buffer [$inst getName]]
-          && ![string match macro_clock_* [$inst getName]]} {
+          && ![string match macro_clock_* [$inst getName]] && ![string match clkbuf_texture_* [$inst getName]]} {
         set output [$inst findITerm Y]
         set arrival [clock_arrival [get_pins [$output getName /]] slow]
         if {$arrival < $limit} {

@@ -1,5 +1,6 @@
 # TEXTURE STAGES
 source flow/nds_top/texture.tcl
+source flow/nds_top/texture_bus.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

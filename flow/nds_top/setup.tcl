@@ -61,6 +61,33 @@ set east_ports {tex_out*}
 # whole band that the floorplan allows.
 set texture_depth 10.0
 
+# TEXTURE BUS
+# Two repeaters a bit, beside the line cache on either side, so the longest stretch is the 133 um over the macros plus
+# half the bit's turn between its west and east pin rows. The sizes keep the far end of each stretch near 60 ps at SS
+# on M6 (11.9 ohm and 0.176 fF per um), and under 150 ps for the bits that turn furthest.
+set texture_driver INVx6_ASAP7_75t_R
+set texture_repeaters {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
+set texture_column_width 2.592
+set texture_bus_layers M4-M6
+
+# TEXTURE STAGE CLOCKS
+# Aims in ps from the mean of the other registers, at the slow and fast corners. Stage 1 needs about 33 ps of advance
+# at FF to meet hold behind tex_in with the repair's margin, and stage 2 a few ps of delay at FF for hold at tex_out.
+# The port-register window allows 47.15 ps at every corner. The limit holds the earliest and latest leaf, and keeps
+# 15 ps of the window for the drift of the other registers' mean from the clock tree to routing.
+# Stage 1's branch is RVT, so that its advance grows less than the tree's latency from FF to SS. Stage 2's is LVT
+# like the tree, so that its delay at FF does not turn into too much at SS.
+set texture_leaf_size 22
+set texture_leaf_buffers {west BUFx8_ASAP7_75t_R east BUFx8_ASAP7_75t_L}
+set texture_trunk_buffers {BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set texture_clock_reach 180.0
+# Stage 2 stands where the tree has few nets, all of them early, so its trunk may wait behind delay buffers.
+set texture_delay_buffers {west BUFx4_ASAP7_75t_R east BUFx4_ASAP7_75t_L}
+set texture_delay_limit 3
+set texture_clock_aims {u_tex_west {slow -26 fast -26} u_tex_east {slow 20 fast 20}}
+set texture_clock_limit 32.0
+
 # SCAN
 set scan_chains 8
 set scan_first_chain 96

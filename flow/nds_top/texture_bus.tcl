@@ -1,0 +1,156 @@
+# TEXTURE BUS
+# Each bit runs from the stage 1 inverter beside its register, through one repeater in a column just west of the
+# line cache and one just east of it, to its stage 2 register. The cells are placed here, before global placement,
+# and kept from every later repair, so the bus takes exactly two repeaters a bit.
+set db [ord::get_db]
+set bus_nets {}
+set bus_cells {}
+
+# Line-cache span, where the rows stop short of the macros by their halo
+set cache_x_min {}
+set cache_x_max {}
+foreach master_name $line_macros {
+  foreach inst [macros_of $master_name] {
+    set box [$inst getBBox]
+    set cache_x_min [expr {$cache_x_min eq "" ? [$box xMin] : min($cache_x_min, [$box xMin])}]
+    set cache_x_max [expr {$cache_x_max eq "" ? [$box xMax] : max($cache_x_max, [$box xMax])}]
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set column_width [expr {round($texture_column_width * $dbu)}]
+set west_column [list [expr {$cache_x_min - $halo - $column_width}] [expr {$cache_x_min - $halo}]]
+set east_column [list [expr {$cache_x_max + $halo}] [expr {$cache_x_max + $halo + $column_width}]]
+set stage_band [list [$die xMin] [expr {[$die xMin] + round($texture_depth * $dbu)}]]
+
+# First free site of a row inside a column
+proc column_site {y width column} {
+  global row_spans filled site
+  lassign $column column_min column_max
+  if {![dict exists $row_spans $y]} {
+    return {}
+  }
+  foreach span [dict get $row_spans $y] {
+    lassign $span span_min span_max orient
+    set taken [expr {[dict exists $filled $y] ? [dict get $filled $y] : {}}]
+    set start [expr {max($column_min, $span_min)}]
+    set start [expr {$span_min + (($start - $span_min + $site - 1) / $site) * $site}]
+    for {set x $start} {$x + $width <= min($column_max, $span_max)} {incr x $site} {
+      set clear 1
+      foreach interval $taken {
+        if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $orient]
+      }
+    }
+  }
+  return {}
+}
+
+# Nearest row to the given height first, then alternately above and below it
+proc place_near {inst y_home column} {
+  global row_step filled
+  set width [[$inst getMaster] getWidth]
+  set home [expr {round(double($y_home) / $row_step)}]
+  for {set offset 0} {$offset < 400} {incr offset} {
+    set row [expr {$home + ($offset % 2 ? ($offset + 1) / 2 : -($offset / 2))}]
+    set y [expr {$row * $row_step}]
+    set spot [column_site $y $width $column]
+    if {$spot ne ""} {
+      lassign $spot x orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend filled $y [list $x [expr {$x + $width}]]
+      return
+    }
+  }
+  error "TEXTURE BUS no free site for [$inst getName]"
+}
+
+proc input_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+lassign $texture_repeaters west_master east_master
+for {set bit 0} {$bit < 528} {incr bit} {
+  set first [$db_block findInst "u_tex_west.data_out\[$bit\]\$_DFF_P_"]
+  set second [$db_block findInst "u_tex_east.data_out\[$bit\]\$_DFF_P_"]
+  if {$first eq "NULL" || $second eq "NULL"} {
+    error "TEXTURE BUS no stage register for bit $bit"
+  }
+  # The synthesized netlist joins the stages by one inverter, since the register keeps only QN.
+  set data_pin [$second findITerm D]
+  set west_net [$data_pin getNet]
+  set inverter NULL
+  foreach term [$west_net getITerms] {
+    if {[$term isOutputSignal]} {
+      set inverter [$term getInst]
+    }
+  }
+  if {$inverter eq "NULL" || ![string match INV* [[$inverter getMaster] getName]]
+      || [input_net $inverter] ne [[$first findITerm QN] getNet] || [llength [$west_net getITerms]] != 2} {
+    error "TEXTURE BUS bit $bit is not one inverter between the stages"
+  }
+
+  # The inverter drives the first stretch, so it takes the drive of a repeater and stands beside stage 1.
+  $inverter swapMaster [$db findMaster $texture_driver]
+  set first_y [lindex [$first getLocation] 1]
+  place_near $inverter $first_y $stage_band
+
+  # The west repeater stands in the row of stage 1. The east one takes half of the bit's turn to the row of stage 2,
+  # so that the stretches on either side of it share the turn.
+  set west [odb::dbInst_create $db_block [$db findMaster $west_master] texture_repeater[expr {2 * $bit}]]
+  set east [odb::dbInst_create $db_block [$db findMaster $east_master] texture_repeater[expr {2 * $bit + 1}]]
+  set middle_net [odb::dbNet_create $db_block texture_bus_middle_$bit]
+  set east_net [odb::dbNet_create $db_block texture_bus_east_$bit]
+  [$west findITerm A] connect $west_net
+  [$west findITerm Y] connect $middle_net
+  [$east findITerm A] connect $middle_net
+  [$east findITerm Y] connect $east_net
+  $data_pin disconnect
+  $data_pin connect $east_net
+  place_near $west $first_y $west_column
+  place_near $east [expr {($first_y + [lindex [$second getLocation] 1]) / 2}] $east_column
+
+  lappend bus_cells [$inverter getName] [$west getName] [$east getName]
+  lappend bus_nets [$west_net getName] [$middle_net getName] [$east_net getName]
+}
+global_connect
+
+# The columns are kept for the repeaters over the height of the spine between the partition rows. The blockages are
+# soft, because the endcaps and the repeaters are fixed inside them.
+set spine_bottom {}
+set spine_top {}
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst [macros_of $partition_master] {
+  set box [$inst getBBox]
+  if {[$box yMin] > $die_middle} {
+    set spine_top [expr {$spine_top eq "" ? [$box yMin] : min($spine_top, [$box yMin])}]
+  } else {
+    set spine_bottom [expr {$spine_bottom eq "" ? [$box yMax] : max($spine_bottom, [$box yMax])}]
+  }
+}
+foreach column [list $west_column $east_column] {
+  lassign $column column_min column_max
+  set blockage [odb::dbBlockage_create $db_block $column_min $spine_bottom $column_max $spine_top]
+  $blockage setSoft
+}
+
+# Steps size, remove and rebuild cells put in by hand unless these are kept. The bus keeps to M4 to M6, and leaves M7
+# to the nets that cross it, where the router in use can keep single nets to layers.
+set_dont_touch [get_cells $bus_cells]
+set_dont_touch [get_nets $bus_nets]
+source tools/net_layers.tcl
+keep_nets_on_layers [get_nets $bus_nets] $texture_bus_layers
+puts [format "TEXTURE BUS %d inverters sized %s, %d repeaters in columns %.3f-%.3f and %.3f-%.3f um" \
+  528 $texture_driver 1056 [expr {double([lindex $west_column 0]) / $dbu}] [expr {double([lindex $west_column 1]) / $dbu}] \
+  [expr {double([lindex $east_column 0]) / $dbu}] [expr {double([lindex $east_column 1]) / $dbu}]]
