@@ -336,3 +336,19 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,439.0
+   * - top_texture_bus_4 (texture bus with two planned repeaters a bit, stage clock branches; release 1.1 netlists)
+     - global route; 33,471 cells placed at the top against 36,816; stage 1 outside the port-register window at SS and TT
+     - +69.0
+     - 0
+     - +7.0
+     - 0
+     - not routed
+     - not read
+   * - top_texture_bus_5 (stage branches held within 32 ps at every leaf, LVT branch for stage 2)
+     - clock tree, stopped: no stage 2 branch within the limit
+     - not run
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not read
