@@ -521,23 +521,29 @@ placed count, as in sign-off's figure, and the total is reported beside the esti
      - one buffer for every 12 clock sinks (registers, clock gates, macros and partitions)
    * - hold cells
      - ``hold*``
-     - 0.2 for each scan hop, 3.5 for each input bit that reaches a register through buffers alone, 0.3 for each bit that passes
-       between a top port and a partition pin
+     - at most 800 in the partition and 1,200 at the top (see Area targets)
    * - repair cells
      - ``rebuffer*``, ``load_slew*``, ``wire*``, ``max_length*``, ``split*``, ``clone*``, ``remap*``
      - 0.08 for each synthesized cell, and one for every 40 um of each net longer than 100 um (half perimeter of its placed
        pins)
+   * - placed cells
+     - every class above but taps and end caps
+     - at most 35,500 in the partition, 31,000 at the top and 173,000 over all levels (see Area targets)
+   * - texture repeaters (top)
+     - cells between the two texture stages that the frozen netlist does not hold, followed back from each stage-2
+       register to the stage-1 register of its bit (they are also counted in their own class)
+     - at most 3 on every bit (see Area targets)
    * - ECO patch cells (ECO revision's partition only)
      - cells under names that neither the frozen netlist nor the base revision's layout holds and no class above takes:
        the patch's new gates, and the spare flops that became its registers
      - the patch's gates and registers, as the patch script finds them from the two netlists before any spare is used
 
 A patch gate that takes a spare gate keeps the spare's name and stays in the spare class, so the ECO patch class may
-come in under its budget by the spare gates used. The rates of the clock tree, hold and repair classes depend on the layout. They are set from the layouts of run signoff_release_1
-(the partition of commit 3bb93c4, the top of commit fa4a19b) and will be set again after the layout changes that follow. A hold cell
-is needed where the data arrives early: a scan flop's SI comes from its neighbour in the row, and an input with no minimum delay is
-timed from the mean clock arrival while the register that captures it may be clocked later. The long-net term is for the buses that
-cross the top's spine.
+come in under its budget by the spare gates used. The rates of the clock tree and repair classes depend on the layout. They are set
+from the layouts of run signoff_release_1 (the partition of commit 3bb93c4, the top of commit fa4a19b). The long-net term is for the
+buses that cross the top's spine. The hold class, the placed counts and the texture repeaters are held to fixed limits instead, which
+Area targets derives from the causes of each class. A class held to a limit passes at or under it, and the others within 25% of
+their budget either way.
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +585,9 @@ cross the top's spine.
      - 337 (4,046 sinks)
      - 398
    * - hold cells
-     - 2,817 (8,553 scan hops, 316 registered input bits)
+     - at most 800
      - 3,008
-     - 4,806 (4,032 scan hops, 847 registered input bits, 3,452 passed bits)
+     - at most 1,200
      - 4,903
    * - repair cells
      - 3,428 (2,502, and 926 on 351 long nets)
@@ -589,10 +595,15 @@ cross the top's spine.
      - 9,766 (1,276, and 8,490 on 1,741 long nets)
      - 10,971
    * - placed cells
-     - 38,685
+     - at most 35,500
      - 37,660
-     - 35,828
+     - at most 31,000
      - 36,816
+   * - texture repeaters
+     -
+     -
+     - at most 3 a bit (1,584)
+     - 4,034 (up to 13 on one bit)
    * - ECO revision: spare cells
      - 50
      - 46 (4 spare flops became the count's registers)
@@ -604,17 +615,92 @@ cross the top's spine.
      - none (the top is the base's)
      - 0
    * - ECO revision: placed cells
-     - 38,713
+     - at most 35,500
      - 37,679
-     - 35,828
+     - at most 31,000
      - 36,816
 
 The placed counts are those of the layouts of run signoff_release_4 (commit 49c4d2e), read by the cell check of ``make targets``
-and ``make targets-eco``. With these budgets all levels come to 4 x 38,685 + 35,828 = 190,568 cells, beside 187,456 placed (ECO
-revision 187,532) and the estimate of 129,000. The top departs furthest from its estimate. Its layout adds 20,865 cells to the 15,951
+and ``make targets-eco``. All levels place 187,456 cells (ECO revision 187,532), against the limit of 173,000 and the estimate of
+129,000, so the hold class, the placed counts and the texture repeaters miss their limits on these layouts. The top departs furthest from its estimate. Its layout adds 20,865 cells to the 15,951
 synthesized ones: 10,971 repair cells, 4,903 hold cells and 4,731 port buffers, with 398 in the clock tree. Most of them stand on the buses that cross the spine or leave the die, the
 texture bus (7,513 cells with its input hold cells and port buffers), the reader responses (4,618), the AXI4 read data (2,394) and the
 fill bus (2,130), in run cell_classes_1.
+
+Area targets
+~~~~~~~~~~~~
+
+The layouts of release 1.1 keep 137,035 synthesized cells and place 50,421 more: 16,935 hold cells, 24,279 repair cells, 6,087
+port buffers, 2,818 clock tree cells and 302 tie and spare cells. Run cell_causes_1 followed each hold and repair cell to the pins
+it feeds and the driver that starts its chain. We remove the causes in the layout, with the RTL, outlines, limits and port budgets
+unchanged, and hold the result to the limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Cause, release 1.1
+     - Partition
+     - Top
+     - Measure
+   * - hold, scan input of a flop on another clock leaf
+     - 2,028
+     - 452
+     - chains restitched after the tree, by clock leaf
+   * - hold, input capture registers
+     - 915
+     - 3,301
+     - capture registers clocked ahead of the mean
+   * - hold, output ports and partition pins
+     - 0
+     - 733
+     - launch registers clocked after the mean
+   * - hold, inputs of registers, logic and macros inside the level
+     - 65
+     - 417
+     -
+   * - repair, between the texture stages
+     -
+     - 4,034
+     - a planned bus with repeaters placed by script
+   * - repair, other
+     - 3,327
+     - 6,937
+     - a measure for each group above a few hundred
+
+Hold cells are needed where the data arrives before the capture clock by less than the hold time. Within one clock leaf the two
+flops of a scan hop share their clock, and none of the 2,340 such hops in the partition carried a hold cell, while 1,945 of the
+6,179 hops across leaves did, one cell each on average. An input has no minimum delay and is timed from the mean register
+arrival, so its capture register, clocked near the mean, sees the 5% late derate of its own clock path (about 14 ps at FF), the
+8 ps hold uncertainty and its hold time, less the port buffer: about 30 ps, or four hold cells a bit at FF. An output has the
+same need on the launch side.
+
+The hold limits follow from the measures:
+
+- Partition, at most 800. The 8,561 flops sit on 759 leaves, so chains ordered by leaf cross leaves about 800 times. At the rate
+  of release 1.1 that is about 260 cells, fewer where a chain can cross from a later to an earlier leaf: 300. The 316 registered
+  input bits (512 fill registers and the request registers) keep about one cell each once their registers are clocked ahead of
+  the mean, as far as the port-register window allows: 400. Logic and spare: 100.
+- Top, at most 1,200. Scan by leaf over 310 leaves: 100. The 528 texture inputs keep one cell a bit, because an advance made of
+  cell delay grows by 1.6 to 2.2 times from FF to SS and the window (47.15 ps) bounds it at SS, so at FF it covers about 25 of the
+  30 ps: 530. The AXI4 and AXI4-Lite inputs on the same terms: 200. Outputs and partition pins with late launch registers: 150.
+  Inputs of registers, logic and macros inside the top, most of them toward the line-cache macros (417): 220.
+
+The texture bus crosses about 340 um between its stages in one cycle of 943 ps. M6 has 11.9 ohm and 0.176 fF a micrometre. A
+segment of 115 um driven by a BUFx12f (input 2.2 fF) has about 18 ps of wire delay at the Elmore estimate and a slew far under the
+kit's 320 ps limit, so the stage-1 driver and two repeaters cross the spine in about 100 ps at SS. The repeaters stand in two
+columns that the line-cache macros leave free, one each side. A third cell a bit is allowed where a bit's pins lie on different
+rows. So the limit is at most 3 a bit, 1,584 cells, where release 1.1 had 4,034 and up to 13 on one bit.
+
+The placed limits follow from these. The partition's 37,660 less the 2,208 hold cells above its limit is 35,452: at most 35,500.
+The top's 36,816 less 3,703 hold cells and 2,450 texture cells is 30,663: at most 31,000, which leaves about 300 cells for the
+clock branches of the port registers and nothing for the other 6,937 repair cells, each group of which needs its own measure. At
+global routing the router added about 5,000 buffers to nets over and into the partitions against the slowing by switching
+neighbours, which no limit of sign-off asks for, and the fill bus broadcast (1,737) and the AXI4 read data into the line-cache
+macros (996) are the next groups. All levels: 4 x 35,500 + 31,000 = 173,000.
+
+Power at the workload at TT is reported before and after: 48.8 mW a partition and 245.2 mW at the top in release 1.1 (run
+signoff_release_4). Leakage is under 1% of it in this kit, so no threshold-voltage step is planned.
 
 Pins
 ~~~~

@@ -352,3 +352,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not routed
      - not read
+   * - area_targets_1 (the cell check with the Area targets' fixed limits, on the layouts of signoff_release_4)
+     - targets check: hold 3,008 and 4,903 against 800 and 1,200, placed 37,660 and 36,816 against 35,500 and 31,000, texture 4,034 against 1,584, all levels 187,456 against 173,000: FAIL, as expected before the recovery; fails on a texture bus with a register missing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read

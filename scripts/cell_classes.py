@@ -32,6 +32,17 @@ REPAIR_PER_LOGIC_CELL = 0.08
 LONG_NET_UM = 100.0
 REPEATER_PITCH_UM = 40.0
 
+# AREA TARGETS
+# Fixed limits, derived in the specification's Area section from the causes of each class, not from a layout.
+# The ECO revision's partition is held to the base partition's limits.
+HOLD_LIMIT = {"nds_part": 800, "nds_top": 1200}
+PLACED_LIMIT = {"nds_part": 35500, "nds_top": 31000}
+PLACED_TOTAL_LIMIT = 173000
+TEXTURE_BITS = 528
+TEXTURE_REPEATERS_PER_BIT = 3
+TEXTURE_LAUNCH = re.compile(r"^u_tex_west\.data_out\[(\d+)\]")
+TEXTURE_CAPTURE = re.compile(r"^u_tex_east\.data_out\[(\d+)\]")
+
 CLASSES = ["synthesized logic", "port buffers", "taps and end caps", "tie cells", "spare cells", "clock tree",
            "hold cells", "repair cells"]
 # The ECO revision's partition adds one class: the cells that its patch placed under names that neither the frozen
@@ -374,7 +385,51 @@ def classify(masters, instances, layout, base_components=None):
     return counts, unmatched
 
 
-def level_breakdown(level, layout_path, netlist_path, masters, base_layout_path=None, patch_path=None):
+# TEXTURE BUS
+def texture_repeaters(routed_path, masters, frozen):
+    """Cells that the layout put between the two texture stages, bit by bit: each stage-2 register's D is followed
+    back through cells of one input to the stage-1 register of the same bit. Cells of the frozen netlist (the bus's
+    own inverter) are not counted."""
+    _, instances = read_netlist(routed_path, masters)
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin_direction(masters, master, pin) == "OUTPUT":
+                drivers[net] = name
+    counts = {}
+    for name, (master, pins) in instances.items():
+        capture = TEXTURE_CAPTURE.match(name)
+        if not capture or not REGISTER_MASTER.match(master):
+            continue
+        bit = int(capture.group(1))
+        net = pins.get("D")
+        cells = 0
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                raise Unreadable(f"{routed_path}: texture bit {bit}: no driver of {net}")
+            driver_master, driver_pins = instances[driver]
+            launch = TEXTURE_LAUNCH.match(driver)
+            if launch and REGISTER_MASTER.match(driver_master):
+                if int(launch.group(1)) != bit:
+                    raise Unreadable(f"{routed_path}: texture bit {bit} comes from {driver}")
+                break
+            inputs = [pin for pin in driver_pins if pin_direction(masters, driver_master, pin) == "INPUT"]
+            if len(inputs) != 1:
+                raise Unreadable(f"{routed_path}: texture bit {bit} passes {driver} ({driver_master})")
+            if driver not in frozen:
+                cells += 1
+            net = driver_pins[inputs[0]]
+        else:
+            raise Unreadable(f"{routed_path}: texture bit {bit}: no stage-1 register found")
+        counts[bit] = cells
+    if len(counts) != TEXTURE_BITS:
+        raise Unreadable(f"{routed_path}: {len(counts)} texture stage-2 registers, not {TEXTURE_BITS}")
+    return counts
+
+
+def level_breakdown(level, layout_path, netlist_path, masters, base_layout_path=None, patch_path=None,
+                    routed_path=None):
     layout = read_layout(layout_path)
     ports, instances = read_netlist(netlist_path, masters)
     base_components = None
@@ -387,16 +442,28 @@ def level_breakdown(level, layout_path, netlist_path, masters, base_layout_path=
     if base_layout_path is not None:
         budget[ECO_CLASS] = read_patch_size(patch_path)
         figures["patch gates and registers"] = budget[ECO_CLASS]
+    budget["hold cells"] = HOLD_LIMIT[level]
     rows = []
     for kind in classes + ["macros"]:
         target = budget[kind]
         ratio = counts[kind] / target if target else (1.0 if counts[kind] == 0 else float("inf"))
         if kind == "macros":
             verdict = counts[kind] == target
+        elif kind == "hold cells":
+            verdict = counts[kind] <= target
         else:
             verdict = abs(ratio - 1.0) <= TOLERANCE
         rows.append((kind, counts[kind], target, ratio, verdict))
     placed = sum(counts[kind] for kind in classes if kind != "taps and end caps")
+    rows.append(("placed cells", placed, PLACED_LIMIT[level], placed / PLACED_LIMIT[level],
+                 placed <= PLACED_LIMIT[level]))
+    if routed_path is not None:
+        per_bit = texture_repeaters(routed_path, masters, instances)
+        total = sum(per_bit.values())
+        limit = TEXTURE_REPEATERS_PER_BIT * TEXTURE_BITS
+        rows.append(("texture repeaters", total, limit, total / limit,
+                     max(per_bit.values()) <= TEXTURE_REPEATERS_PER_BIT))
+        figures["most texture repeaters on one bit"] = max(per_bit.values())
     return {"rows": rows, "placed": placed, "counts": counts, "unmatched": unmatched, "figures": figures}
 
 
@@ -415,9 +482,10 @@ def breakdown(flow, syn, platform, part_layout="nds_part"):
         eco = {"base_layout_path": os.path.join(flow, "nds_part", "final.def"),
                "patch_path": os.path.join(flow, part_layout, "patch.rpt")}
     layouts = {"nds_part": part_layout, "nds_top": "nds_top"}
+    texture = {"routed_path": os.path.join(flow, "nds_top", "final.v")}
     return {level: level_breakdown(level, os.path.join(flow, layouts[level], "final.def"),
                                    os.path.join(syn, level, "synth.v"), masters,
-                                   **(eco if level == "nds_part" else {}))
+                                   **(eco if level == "nds_part" else texture))
             for level in ("nds_part", "nds_top")}
 
 
@@ -456,8 +524,9 @@ def main():
     passed, lines = report(results)
     print("\n".join(lines))
     total = 4 * results["nds_part"]["placed"] + results["nds_top"]["placed"]
+    passed = passed and total <= PLACED_TOTAL_LIMIT
     print(f"CELLS {'PASS' if passed else 'FAIL'}: {total} placed over all levels "
-          f"(4 x {results['nds_part']['placed']} + {results['nds_top']['placed']})")
+          f"(4 x {results['nds_part']['placed']} + {results['nds_top']['placed']}), limit {PLACED_TOTAL_LIMIT}")
     return 0 if passed else 1
 
 

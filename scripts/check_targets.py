@@ -94,9 +94,13 @@ def placed_cells(args):
               for kind, count, target, _, passed in result["rows"] if not passed]
     missed += [f"{level} {len(result['unmatched'])} cells in no class" for level, result in results.items()
                if result["unmatched"]]
-    text = (f"{4 * part + top} placed cells (4 x {part} + {top}) beside the estimate of about {CELL_ESTIMATE}; "
+    total = 4 * part + top
+    if total > cell_classes.PLACED_TOTAL_LIMIT:
+        verdict = False
+        missed.append(f"all levels {total} against {cell_classes.PLACED_TOTAL_LIMIT}")
+    text = (f"{total} placed cells (4 x {part} + {top}) beside the estimate of about {CELL_ESTIMATE}; "
             + (f"off budget: {'; '.join(missed)}" if missed else
-               f"every class within {cell_classes.TOLERANCE:.0%} of its budget"))
+               f"every class within its budget and every limit met"))
     return verdict, text
 
 
