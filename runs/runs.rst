@@ -360,3 +360,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not read
+   * - cell_causes_1 (hold and repair cells by cause on the routed layouts of release 1.1)
+     - cause breakdown of every hold and repair cell of both levels and the ECO partition, with scan hold cells only on hops across clock leaves, and the script fails on a cut netlist, a missing netlist and a cell in neither class
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
