@@ -3,3 +3,8 @@
 proc keep_nets_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Routes the given nets ahead of all others, and has them give way last, within the given length in microns.
+proc route_nets_first {nets length} {
+  set_net_routing -max_length $length $nets
+}
