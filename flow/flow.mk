@@ -65,7 +65,7 @@ $(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF) $(PART_VIEWS) $(PART_CLO
 $(eval $(call flow_stage,nds_top,pdn,floorplan,flow/common/supply_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,scan,pdn,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,place,scan,$(TOP_PLACE),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call flow_stage,nds_top,cts,place,flow/nds_top/texture_clock.tcl,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,cts,place,flow/nds_top/branch_clock.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,groute,cts,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,droute,groute,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,final,droute,,$(TOP_NETLIST),$(TOP_SDC)))

@@ -33,15 +33,15 @@ estimate_parasitics -placement
 puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) as built" [mean_clock_arrival clk slow] \
   [mean_clock_arrival clk fast]]
 
-# TEXTURE STAGE BRANCHES
-# The port budgets are read again once the stages are back on the clock, since the mean then counts them.
-source flow/nds_top/texture_clock.tcl
-detach_texture_clocks
-build_texture_branches
+# PORT REGISTER BRANCHES
+# The port budgets are read again once the groups are back on the clock, since the mean then counts them.
+source flow/nds_top/branch_clock.tcl
+detach_branch_groups
+build_register_branches
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) with the texture stages" [mean_clock_arrival clk slow] \
+puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) with the branches" [mean_clock_arrival clk slow] \
   [mean_clock_arrival clk fast]]
 
 # HARDENED BLOCK CLOCKS
@@ -124,7 +124,7 @@ while {[llength $pending] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ne $trunk
-        && ![string match *_clock_buffer [$inst getName]] && ![string match clkbuf_texture_* [$inst getName]]} {
+        && ![string match *_clock_buffer [$inst getName]] && ![string match clkbuf_branch_* [$inst getName]]} {
       set output [$inst findITerm Y]
       set arrival [clock_arrival [get_pins [$output getName /]] slow]
       if {$arrival < $register_mean - $macro_clock_advance - $macro_stage_least} {
@@ -175,7 +175,7 @@ proc early_tree_drivers {limit} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match *_clock_buffer [$inst getName]]
-          && ![string match macro_clock_* [$inst getName]] && ![string match clkbuf_texture_* [$inst getName]]} {
+          && ![string match macro_clock_* [$inst getName]] && ![string match clkbuf_branch_* [$inst getName]]} {
         set output [$inst findITerm Y]
         set arrival [clock_arrival [get_pins [$output getName /]] slow]
         if {$arrival < $limit} {
@@ -380,6 +380,7 @@ repair_design
 repair_timing -setup
 puts [format "TREE registers at %.1f ps (slow), macro advance %.1f ps, after setup repair" \
   [mean_clock_arrival clk slow] [macro_advance slow]]
+retune_register_branches
 align_block_clocks
 repair_timing -setup
 set before_hold {}
@@ -422,6 +423,7 @@ foreach master_name $block_macros {
 }
 
 # STAGE REPORT
+report_register_branches
 set macro_inputs [macro_input_pins]
 set macro_hold_slow [worst_slack_at -to $macro_inputs min slow]
 set macro_hold_fast [worst_slack_at -to $macro_inputs min fast]

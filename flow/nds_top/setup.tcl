@@ -66,27 +66,38 @@ set texture_depth 10.0
 # half the bit's turn between its west and east pin rows. The sizes keep the far end of each stretch near 60 ps at SS
 # on M6 (11.9 ohm and 0.176 fF per um), and under 150 ps for the bits that turn furthest.
 set texture_driver INVx6_ASAP7_75t_R
+# Stage 1 drives the inverter's input, 3.2 fF, and its scan successor. From a x1 register that edge took 108 to 138 ps
+# at SS, over the 71 ps that the repair allows beside the partitions, which buffered 21 bits there.
+set texture_launch_register SDFHx3_ASAP7_75t_R
 set texture_repeaters {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 set texture_column_width 2.592
 set texture_bus_layers M4-M6
+# The middle stretch crosses the fill bus sender's channel, where M6 is busiest. It is routed first and gives way
+# last, so that the channel's own nets go round it rather than the bus.
+set texture_middle_length 200.0
 
-# TEXTURE STAGE CLOCKS
-# Aims in ps from the mean of the other registers, at the slow and fast corners. Stage 1 needs about 33 ps of advance
-# at FF to meet hold behind tex_in with the repair's margin, and stage 2 a few ps of delay at FF for hold at tex_out.
-# The port-register window allows 47.15 ps at every corner. The limit holds the earliest and latest leaf, and keeps
-# 15 ps of the window for the drift of the other registers' mean from the clock tree to routing.
-# Stage 1's branch is RVT, so that its advance grows less than the tree's latency from FF to SS. Stage 2's is LVT
-# like the tree, so that its delay at FF does not turn into too much at SS.
-set texture_leaf_size 22
-set texture_leaf_buffers {west BUFx8_ASAP7_75t_R east BUFx8_ASAP7_75t_L}
-set texture_trunk_buffers {BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-  BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set texture_clock_reach 180.0
-# Stage 2 stands where the tree has few nets, all of them early, so its trunk may wait behind delay buffers.
-set texture_delay_buffers {west BUFx4_ASAP7_75t_R east BUFx4_ASAP7_75t_L}
-set texture_delay_limit 3
-set texture_clock_aims {u_tex_west {slow -26 fast -26} u_tex_east {slow 20 fast 20}}
-set texture_clock_limit 32.0
+# PORT REGISTER BRANCHES
+# Each group is clocked from a branch of its own: name, register pattern, threshold flavour of its cells, and its aims
+# in ps from the mean of all registers at the slow and fast corners. Stage 1 captures tex_in, which has no minimum
+# delay, so it stands as far ahead of the mean as the port-register window allows. Its aim at FF lies beyond the limit,
+# so that the search takes all the advance at FF that the limit at SS leaves. Stage 2 launches tex_out behind the mean.
+# The window is 47.15 ps at every corner. The limit holds every sampled register at the clock tree and keeps 11 ps for
+# the drift from the clock tree to the routes. Stage 1 needs an offset that grows from FF to SS as fast as RVT cells
+# do. Stage 2 needs one that grows about as the tree's does: with SLVT cells it came 22 ps early at SS and 6 ps late
+# at FF, so its cells are LVT.
+set branch_groups {
+  texture_west {u_tex_west.data_out*} R {slow -32 fast -40}
+  texture_east {u_tex_east.data_out*} L {slow 18 fast 18}
+}
+set branch_limit 36.0
+set branch_leaf_size 22
+set branch_middles 2
+set branch_leaf_cell BUFx8_ASAP7_75t_%s
+set branch_node_cell BUFx12f_ASAP7_75t_%s
+set branch_delay_cell BUFx4_ASAP7_75t_%s
+set branch_trunk_cells {BUFx4_ASAP7_75t_%s BUFx8_ASAP7_75t_%s BUFx12f_ASAP7_75t_%s}
+set branch_delay_limit 4
+set branch_reach 200.0
 
 # SCAN
 set scan_chains 8

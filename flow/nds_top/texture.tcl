@@ -97,6 +97,9 @@ foreach {pattern direction edge} {tex_in in west tex_out out east} {
       if {$register eq "NULL"} {
         error "TEXTURE no register behind [$port getName]"
       }
+      if {$direction eq "in"} {
+        $register swapMaster [[ord::get_db] findMaster $texture_launch_register]
+      }
       lassign [$port getFirstPinLocation] found pin_x pin_y
       lappend entries [list $pin_y $register]
     }

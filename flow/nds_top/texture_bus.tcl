@@ -151,6 +151,7 @@ set_dont_touch [get_cells $bus_cells]
 set_dont_touch [get_nets $bus_nets]
 source tools/net_layers.tcl
 keep_nets_on_layers [get_nets $bus_nets] $texture_bus_layers
+route_nets_first [get_nets texture_bus_middle_*] $texture_middle_length
 puts [format "TEXTURE BUS %d inverters sized %s, %d repeaters in columns %.3f-%.3f and %.3f-%.3f um" \
   528 $texture_driver 1056 [expr {double([lindex $west_column 0]) / $dbu}] [expr {double([lindex $west_column 1]) / $dbu}] \
   [expr {double([lindex $east_column 0]) / $dbu}] [expr {double([lindex $east_column 1]) / $dbu}]]
