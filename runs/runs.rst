@@ -368,3 +368,19 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not read
+   * - top_texture_bus_6 (balanced stage branches, first build; other registers' mean counted the groups)
+     - global route; stages within the window, 1,271 hold cells behind ``tex_in``
+     - +55.8
+     - 0
+     - +6.2
+     - 0
+     - not routed
+     - not read
+   * - top_texture_bus_7 (branches chosen against the mean of the other registers, SDFHx3 stage 1, bus routed first)
+     - final; stages within 38 ps of the mean at SS, TT and FF on global routes; 32,888 placed, 4,093 hold; 9 slew violations on the bus
+     - +63.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - not read
