@@ -33,6 +33,17 @@ estimate_parasitics -placement
 puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) as built" [mean_clock_arrival clk slow] \
   [mean_clock_arrival clk fast]]
 
+# PORT REGISTER BRANCHES
+# The port budgets are read again once the groups are back on the clock, since the mean then counts them.
+source flow/nds_top/branch_clock.tcl
+detach_branch_groups
+build_register_branches
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) with the branches" [mean_clock_arrival clk slow] \
+  [mean_clock_arrival clk fast]]
+
 # HARDENED BLOCK CLOCKS
 # A hardened block's registers sit behind its own tree, so its clock pin must run ahead of the registers here
 # by that tree's latency. The builder balances the pin only roughly against it, so each block's pin gets a
@@ -113,7 +124,7 @@ while {[llength $pending] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ne $trunk
-        && ![string match *_clock_buffer [$inst getName]]} {
+        && ![string match *_clock_buffer [$inst getName]] && ![string match clkbuf_branch_* [$inst getName]]} {
       set output [$inst findITerm Y]
       set arrival [clock_arrival [get_pins [$output getName /]] slow]
       if {$arrival < $register_mean - $macro_clock_advance - $macro_stage_least} {
@@ -164,7 +175,7 @@ proc early_tree_drivers {limit} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match *_clock_buffer [$inst getName]]
-          && ![string match macro_clock_* [$inst getName]]} {
+          && ![string match macro_clock_* [$inst getName]] && ![string match clkbuf_branch_* [$inst getName]]} {
         set output [$inst findITerm Y]
         set arrival [clock_arrival [get_pins [$output getName /]] slow]
         if {$arrival < $limit} {
@@ -369,6 +380,7 @@ repair_design
 repair_timing -setup
 puts [format "TREE registers at %.1f ps (slow), macro advance %.1f ps, after setup repair" \
   [mean_clock_arrival clk slow] [macro_advance slow]]
+retune_register_branches
 align_block_clocks
 repair_timing -setup
 set before_hold {}
@@ -411,6 +423,7 @@ foreach master_name $block_macros {
 }
 
 # STAGE REPORT
+report_register_branches
 set macro_inputs [macro_input_pins]
 set macro_hold_slow [worst_slack_at -to $macro_inputs min slow]
 set macro_hold_fast [worst_slack_at -to $macro_inputs min fast]
