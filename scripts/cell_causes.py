@@ -128,6 +128,19 @@ class Level:
         self.forward_cache[name] = ends
         return ends
 
+    def chain_cells(self, name):
+        """The inserted cells that the chain runs through from this one towards its loads."""
+        cells = []
+        stack = [name]
+        while stack:
+            cell = stack.pop()
+            if cell in cells:
+                continue
+            cells.append(cell)
+            for net in self.outputs.get(cell, []):
+                stack.extend(load[0] for load in self.loads.get(net, []) if load[0] != "port" and self.passes(load[0]))
+        return cells
+
     def backward(self, name):
         """The driver that starts the chain through this inserted cell, and the cells of the chain on the way."""
         if name in self.backward_cache:
@@ -233,10 +246,19 @@ def leaf(level, register):
     return net
 
 
+def open_chain(level, name):
+    """The cell at the end of a chain whose last net has no load, which the repair left behind."""
+    for cell in level.chain_cells(name):
+        for net in level.outputs.get(cell, []):
+            if not level.loads.get(net):
+                return cell
+    raise Unreadable(f"{name}: the chain ends on no pin, and no net of it is without loads")
+
+
 def hold_cause(level, name):
     ends = level.forward(name)
     if not ends:
-        raise Unreadable(f"{name}: the chain ends on no pin")
+        return ("hold", "drives no pin", f"open at {open_chain(level, name)}")
     start_point, path = level.backward(name)
     kinds = {end_kind(level, end) for end in ends}
     kind = min(kinds, key=lambda each: (END_ORDER.index(each) if each in END_ORDER else len(END_ORDER), each))
@@ -265,7 +287,7 @@ def hold_cause(level, name):
 def repair_cause(level, name):
     ends = level.forward(name)
     if not ends:
-        raise Unreadable(f"{name}: the chain ends on no pin")
+        return ("repair", "drives no pin", f"open at {open_chain(level, name)}")
     start = level.backward(name)[0]
     kinds = {end_kind(level, end) for end in ends}
     if start == ("port", SCAN_ENABLE) or kinds == {"scan enable"}:
