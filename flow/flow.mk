@@ -20,7 +20,7 @@ FLOW_COMMON = flow/common/stage.tcl flow/common/platform.tcl flow/common/macros.
 EARLY_PART = $(FLOW_OUT)/nds_part/place.def
 FLOW_CI += flow-check
 
-.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures hold-causes handoff FORCE
+.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures hold-causes texture-window handoff FORCE
 FORCE:
 
 flow: flow-part flow-top
@@ -211,6 +211,17 @@ hold-causes:
 	FLOW_BLOCK=nds_part FLOW_DB=$(FLOW_OUT)/nds_part/$(HOLD_STAGE).odb $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
 	  scripts/hold_causes.tcl > $(HOLD_LOG) 2>&1 || (tail -n 5 $(HOLD_LOG); exit 1)
 	grep "^HOLD CELLS" $(HOLD_LOG)
+
+# TEXTURE STAGE WINDOW
+# The texture stages' clock offsets from the mean of all registers at SS, TT and FF, and the bus's worst edge, read
+# from one stage of the top: on its extraction where the stage wrote one, else on its global routes.
+WINDOW_STAGE ?= final
+WINDOW_LOG ?= $(FLOW_OUT)/nds_top/window_$(WINDOW_STAGE).log
+
+texture-window:
+	FLOW_OUT=$(FLOW_OUT)/nds_top FLOW_DB=$(FLOW_OUT)/nds_top/$(WINDOW_STAGE).odb $(PNR) -threads $(PNR_THREADS) -no_splash \
+	  -exit scripts/texture_window.tcl > $(WINDOW_LOG) 2>&1 || (tail -n 5 $(WINDOW_LOG); exit 1)
+	grep "^WINDOW" $(WINDOW_LOG)
 
 # PICTURES
 flow-pictures: $(FLOW_OUT)/nds_part/place.png
