@@ -432,3 +432,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - not read
+   * - top_area_1 (all area measures together, first build of both levels)
+     - final; 30,518 placed, 4,627 hold (2,827 of them padding at global routing), 2 texture repeaters a bit, 9 slew violations off the bus
+     - +46.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,021.2
