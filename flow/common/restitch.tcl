@@ -80,10 +80,11 @@ proc scan_chain_flops {bit} {
 
 # CLOCK LEAVES
 
-# Early and late rising clock arrival at a pin, in ps
+# Early and late rising clock arrival at a pin, in ps. At the top some chains also hold flops of the AXI4-Lite
+# clock, which is generated from clk and counts from the same edge, so the first rising clock is taken.
 proc clock_window {iterm corner} {
   sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 [sta::db_to_sta_pin $iterm]}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clock arrival at [$iterm getName /]"
   }
   return [list $early $late]

@@ -366,6 +366,22 @@ foreach bterm [$db_block getBTerms] {
 global_connect
 detailed_placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# With the tree, the branches and the port buffers in, the flops of each chain are put in a new order, leaf by leaf,
+# so that a hop between leaves goes where the hold check sees little skew. Membership and ends stay as stitched.
+if {[info exists restitch_skew_free]} {
+  source flow/common/restitch.tcl
+  set chain_bits {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chain_bits [expr {$scan_first_chain + $chain}]
+  }
+  set first_flops [lmap bit $chain_bits {lindex [scan_chain_flops $bit] 0}]
+  report_scan_input_hold fast $hold_margin $first_flops "as stitched at placement"
+  restitch_chains $chain_bits $restitch_corner $restitch_skew_free $restitch_skew_cost $restitch_fixed
+  estimate_parasitics -placement
+  report_scan_input_hold fast $hold_margin $first_flops restitched
+}
+
 # SCAN ENABLE TREE
 # The functional mode holds scan_en at 0, and the repair leaves nets under case analysis as they are, so the
 # case is lifted while the scan enable's buffer tree is repaired for slew.
@@ -387,7 +403,7 @@ set before_hold {}
 foreach inst [$db_block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -420,6 +436,12 @@ foreach master_name $block_macros {
       }
     }
   }
+}
+
+if {[info exists restitch_skew_free]} {
+  set causes [hold_causes [lmap name [dict keys $hold_cells] {$db_block findInst $name}] $first_flops]
+  puts [format "HOLD CELLS %d: %d on chain hops, %d on scan input ports, %d elsewhere, %d on both" [dict size $hold_cells] \
+    [dict get $causes hop] [dict get $causes port] [dict get $causes other] [dict get $causes both]]
 }
 
 # STAGE REPORT

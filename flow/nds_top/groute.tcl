@@ -9,7 +9,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -20,7 +20,7 @@ for {set round 0} {$round < 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
   puts [format "GROUTE round %d from wns %.1f ps" [expr {$round + 2}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt -verbose
   estimate_parasitics -global_routing

@@ -72,9 +72,17 @@ set texture_launch_register SDFHx3_ASAP7_75t_R
 set texture_repeaters {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 set texture_column_width 2.592
 set texture_bus_layers M4-M6
+# Over the line cache the macros block M1 to M4, so M6 is the only horizontal layer there. A row of 0.27 um holds
+# 4.2 M6 tracks, and the M6 straps (two of 0.288 um every 5.4 um) take one in seven of them. Two bits a row keep
+# the bus to about half of the tracks over its rows and leave the rest to the nets that cross the line cache, which
+# include the macros' own read and write data.
+set texture_bits_per_row 2
+# The middle stretch keeps to M6, with M5 for the steps into the repeaters' pins. Detours into the M4 strips above
+# and below the macros had taken some of these nets to 230 um and over the slew limit.
+set texture_middle_layers M5-M6
 # The middle stretch crosses the fill bus sender's channel, where M6 is busiest. It is routed first and gives way
-# last, so that the channel's own nets go round it rather than the bus.
-set texture_middle_length 200.0
+# last, so that the channel's own nets go round it rather than the bus. Straight, it runs 133 um.
+set texture_middle_length 150.0
 
 # PORT REGISTER BRANCHES
 # Each group is clocked from a branch of its own: name, register pattern, threshold flavour of its cells, and its aims
@@ -106,6 +114,12 @@ set scan_first_chain 96
 set scan_exclude {u_clk_rst.u_*_sync.*}
 set scan_band_height 4.32
 set clock_port clk
+# After the tree the chains are put in order by clock leaf, as in the partition. A hop across leaves costs 10 um of
+# chain for each ps of hold pessimism over 8 ps at FF. The top has no spare flops to hold in place.
+set restitch_corner fast
+set restitch_skew_free 8
+set restitch_skew_cost 10
+set restitch_fixed {}
 
 # PLACEMENT
 # The fill bus sender and its fanout to four partitions gather around the middle of the spine, where
@@ -135,7 +149,12 @@ set port_buffer BUFx2_ASAP7_75t_R
 set constant_ports {scan_en test_mode}
 
 # TIMING REPAIR
+# The top's own hold in the flow matched sign-off's in release 1.1 (+9.7 ps at FF, at the same end), so the margin
+# covers only the change from global routes to the extracted routes. That change reached 29 ps on the long axi_rdata
+# inputs in top_area_2, where 13 ends then missed hold at FF by up to 5.5 ps: those need a repair on the routed top.
 set hold_margin 6
+# Further options of the hold repair, which the router's hook may set
+set hold_repair_options {}
 set route_wns_floor -20
 
 # ROUTING AND FILL
