@@ -440,3 +440,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 4,021.2
+   * - top_area_2 (texture bus straight in shared rows, top chains restitched by leaf, hold repair without padding)
+     - final; 27,164 placed, 1,432 hold, 2 texture repeaters a bit, bus edge 305.5 ps; 13 axi_rdata ends miss hold at FF
+     - +70.7
+     - 0
+     - -5.5
+     - 0
+     - 0
+     - 3,750.4
