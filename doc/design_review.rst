@@ -334,7 +334,8 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - The top's limit is 31,000 (173,000 over all levels). The top's repair cells are broken down by net group before the limit is
        written, with a measure for each large group (the router's buffering against neighbours' crosstalk, the fill bus broadcast,
        the AXI4 read data into the line cache).
-     - The breakdown of run cell_causes_1; the cell check by class on the recovered top (not yet run on a recovered layout).
+     - The breakdown of run cell_causes_1; the cell check by class on the recovered top in run top_area_2 (27,164 placed at the
+       top, 171,076 over all levels, in the flow's layout; sign-off not run).
    * - R2
      - The plan counted 46,393 cells added by the layout, of which 41,214 hold and repair cells, which leaves no room for the clock
        tree and port buffers. That figure is the placed total less the synthesized count, while the layouts keep only 137,035 of
@@ -349,8 +350,8 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - medium
      - The bus takes M6 tracks, with M4 where the line-cache macros leave it free, and M7 stays free for the nets that cross it.
        Each repeater column holds all 528 bits.
-     - Global route of the top with the planned bus: overflow and the texture repeater count (not yet run on a layout that
-       passes).
+     - Global route of the top with the planned bus: in run top_area_2 no overflow and 2 repeaters a bit, with the middle
+       stretches on M5 and M6. M6 over the line cache is shared with the macros' own data, and 31 stretches still go round.
    * - R4
      - A threshold-voltage step buys under 0.1% of the power at TT (leakage is about 0.4 mW of about 250 mW), and a grant path left
        at 0 ps by it fails once the ECO adds its gate level, with only swaps back that count against the 300-cell limit.
