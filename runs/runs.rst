@@ -448,3 +448,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 3,750.4
+   * - top_area_3 (stage 1 branch limit 42 ps, aims -40 and -46 ps; trial, not adopted)
+     - global route; 1,338 hold (893 behind tex_in) against 1,432
+     - +36.5
+     - 0
+     - +7.2
+     - 0
+     - not routed
+     - not read
