@@ -3,7 +3,8 @@ Straight texture bus, top chains by leaf, hold repair without padding
 
 This run takes three changes into the top after ``top_area_1``. ``make flow-top`` built it (commit 6d35c08 less a
 rewording of two comments in ``flow/nds_top/setup.tcl``), with the partition rebuilt from its clock tree stage
-because ``flow/common/restitch.tcl`` changed. The partition came out as in ``top_area_1``.
+because ``flow/common/restitch.tcl`` changed. The partition came out as in ``top_area_1``. A second ``make flow-top``
+after the rewording ran the top again from its floorplan and wrote the same ``final.v``, byte for byte.
 
 - Texture bus. Both repeaters of a bit now share one row, so the middle stretch over the line cache has no turn,
   and the rows keep within the cache's height with at most two bits a row (272 rows from 167.67 to 251.10 um). The
@@ -54,9 +55,9 @@ stretch lengths from the routed nets of ``final.def``.
    * - overflow, detailed-routing violations
      - 0, 0
      - 0, 0
-   * - slew violations after routing
+   * - pins over the slew limit after routing
      - 9, none on the bus
-     - 10, none on the bus
+     - 12, none on the bus
    * - bus's worst edge (limit 320 ps)
      - 281.2 ps
      - 305.5 ps (``texture_repeater269/A``)
@@ -123,6 +124,24 @@ edges (global-route estimates, our session on ``groute.odb``):
    SLEW 294.263489 texture_repeater269/A texture_bus_middle_134
    SLEW 198.967621 texture_repeater571/A texture_bus_middle_285
 
+Scan shift
+----------
+
+``python3 scripts/scan_shift_sim.py --level nds_top`` on this run's ``final.v`` first failed on chains 72, 74, 75 and
+81 (``trace 0 chain elements after net scan_in[72]``), while the simulation measured each at its full 357 flops. The
+repair had put a ``CKINVDCx20`` on those ``scan_in`` nets, and the script's trace followed only cells named ``BUF``
+and ``INV``. ``top_area_1``'s netlist has 8 such cells too. The trace now follows them as inverters, and the second
+run passed:
+
+.. code-block:: text
+
+   TRACE nds_top: 104 chains, 38276 scan flops (16 s)
+   PASS nds_top scan shift: 104 chains, longest 504 flops, 1264 cycles
+
+A copy of the netlist with the input of that cell on ``scan_in[72]`` (``rebuffer843``) tied to 0 fails on chain 72
+alone (``FAIL nds_top scan shift: 1 of 104 chains mismatch``). The script's swap mutant takes flops of chains 0 and 1,
+which at the top run through the partitions, and stopped on an ``IndexError`` there.
+
 Hold at FF after routing
 ------------------------
 
@@ -151,8 +170,9 @@ What failed
 - The cell check fails on hold cells at the top, 1,432 against 1,200. 995 of them are behind ``tex_in``, 1.9 a
   bit. The repair cells (5,010) are under half of the check's budget, which its ratio band marks as a failure too.
 - The partition still misses its targets (1,384 hold cells against 800, 35,978 placed against 35,500).
-- 10 slew violations after routing, none on the bus: ``port_buffer9185/Y`` (389.1 ps) and three more port buffers,
-  and ``rd_rsp_node[238]`` of three partitions (322 ps). They were not traced.
+- 12 pins over the slew limit after routing, none on the bus: four port buffers (``port_buffer9185/Y`` at 389.1 ps
+  the worst), and ``rd_rsp_node[238]`` of all four partitions with the wire buffers they drive (321 to 323 ps). They
+  were not traced.
 - The bus's worst edge is 305.5 ps against 320, and 31 middle stretches still go round. M6 over the line cache is
   short of tracks for the bus and the macros' data together.
 
@@ -161,6 +181,4 @@ Not checked
 
 - Sign-off, ``make flat-timing`` and the port window of sign-off's clocks check did not run. The offsets were read
   by ``make texture-window``.
-- Scan shift of the restitched top (``scripts/scan_shift_sim.py``) was started on this run's netlist. Its result is
-  not in this record.
 - The slews on the global routes were read in a session of our own, not by the flow.

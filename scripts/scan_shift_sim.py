@@ -92,8 +92,8 @@ def read_modules(path):
 
 
 # CHAIN TRACE
-# From a net, only buffers and inverters are followed. Exactly one chain element must be reached:
-# a flop's SI, a scan_out port or a partition's scan_in.
+# From a net, only buffers and inverters are followed, the repair's clock inverters (CKINVDC) among them. Exactly one
+# chain element must be reached: a flop's SI, a scan_out port or a partition's scan_in.
 
 def next_element(net, loads, module, partitions):
     found = []
@@ -111,9 +111,9 @@ def next_element(net, loads, module, partitions):
                 found.append(("flop", instance, inversions))
             elif cell in partitions and pin.startswith("scan_in["):
                 found.append(("part", (instance, int(pin[8:-1])), inversions))
-            elif re.match(r"(BUF|INV)", cell) and pin == "A":
+            elif re.match(r"(BUF|INV|CKINVDC)", cell) and pin == "A":
                 output = module.instances[instance][1]["Y"][0]
-                queue.append((output, inversions + cell.startswith("INV")))
+                queue.append((output, inversions + bool(re.match(r"(INV|CKINVDC)", cell))))
     return found
 
 
