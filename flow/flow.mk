@@ -20,7 +20,7 @@ FLOW_COMMON = flow/common/stage.tcl flow/common/platform.tcl flow/common/macros.
 EARLY_PART = $(FLOW_OUT)/nds_part/place.def
 FLOW_CI += flow-check
 
-.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures hold-causes handoff FORCE
+.PHONY: flow flow-part flow-top flow-check flow-check-top flow-pictures hold-causes texture-window handoff FORCE
 FORCE:
 
 flow: flow-part flow-top
@@ -60,12 +60,12 @@ $(eval $(call flow_stage,nds_part,groute,cts,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,droute,groute,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,final,droute,,$(PART_NETLIST),$(PART_SDC)))
 
-TOP_PLACE = flow/nds_top/texture.tcl flow/common/stitch.tcl
+TOP_PLACE = flow/nds_top/texture.tcl flow/nds_top/texture_bus.tcl tools/net_layers.tcl flow/common/stitch.tcl
 $(eval $(call flow_stage,nds_top,floorplan,,$(PART_LEF) $(PART_VIEWS) $(PART_CLOCKS),$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,pdn,floorplan,flow/common/supply_pins.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,scan,pdn,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,place,scan,$(TOP_PLACE),$(TOP_NETLIST),$(TOP_SDC)))
-$(eval $(call flow_stage,nds_top,cts,place,,$(TOP_NETLIST),$(TOP_SDC)))
+$(eval $(call flow_stage,nds_top,cts,place,flow/nds_top/branch_clock.tcl,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,groute,cts,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,droute,groute,,$(TOP_NETLIST),$(TOP_SDC)))
 $(eval $(call flow_stage,nds_top,final,droute,,$(TOP_NETLIST),$(TOP_SDC)))
@@ -211,6 +211,17 @@ hold-causes:
 	FLOW_BLOCK=nds_part FLOW_DB=$(FLOW_OUT)/nds_part/$(HOLD_STAGE).odb $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
 	  scripts/hold_causes.tcl > $(HOLD_LOG) 2>&1 || (tail -n 5 $(HOLD_LOG); exit 1)
 	grep "^HOLD CELLS" $(HOLD_LOG)
+
+# TEXTURE STAGE WINDOW
+# The texture stages' clock offsets from the mean of all registers at SS, TT and FF, and the bus's worst edge, read
+# from one stage of the top: on its extraction where the stage wrote one, else on its global routes.
+WINDOW_STAGE ?= final
+WINDOW_LOG ?= $(FLOW_OUT)/nds_top/window_$(WINDOW_STAGE).log
+
+texture-window:
+	FLOW_OUT=$(FLOW_OUT)/nds_top FLOW_DB=$(FLOW_OUT)/nds_top/$(WINDOW_STAGE).odb $(PNR) -threads $(PNR_THREADS) -no_splash \
+	  -exit scripts/texture_window.tcl > $(WINDOW_LOG) 2>&1 || (tail -n 5 $(WINDOW_LOG); exit 1)
+	grep "^WINDOW" $(WINDOW_LOG)
 
 # PICTURES
 flow-pictures: $(FLOW_OUT)/nds_part/place.png

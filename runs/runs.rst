@@ -464,3 +464,27 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,762.4
+   * - top_area_1 (all area measures together, first build of both levels)
+     - final; 30,518 placed, 4,627 hold (2,827 of them padding at global routing), 2 texture repeaters a bit, 9 slew violations off the bus
+     - +46.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,021.2
+   * - top_area_2 (texture bus straight in shared rows, top chains restitched by leaf, hold repair without padding)
+     - final; 27,164 placed, 1,432 hold, 2 texture repeaters a bit, bus edge 305.5 ps; 13 axi_rdata ends miss hold at FF
+     - +70.7
+     - 0
+     - -5.5
+     - 0
+     - 0
+     - 3,750.4
+   * - top_area_3 (stage 1 branch limit 42 ps, aims -40 and -46 ps; trial, not adopted)
+     - global route; 1,338 hold (893 behind tex_in) against 1,432
+     - +36.5
+     - 0
+     - +7.2
+     - 0
+     - not routed
+     - not read

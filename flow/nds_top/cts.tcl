@@ -33,6 +33,17 @@ estimate_parasitics -placement
 puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) as built" [mean_clock_arrival clk slow] \
   [mean_clock_arrival clk fast]]
 
+# PORT REGISTER BRANCHES
+# The port budgets are read again once the groups are back on the clock, since the mean then counts them.
+source flow/nds_top/branch_clock.tcl
+detach_branch_groups
+build_register_branches
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "TREE registers at %.1f ps (slow) %.1f ps (fast) with the branches" [mean_clock_arrival clk slow] \
+  [mean_clock_arrival clk fast]]
+
 # HARDENED BLOCK CLOCKS
 # A hardened block's registers sit behind its own tree, so its clock pin must run ahead of the registers here
 # by that tree's latency. The builder balances the pin only roughly against it, so each block's pin gets a
@@ -113,7 +124,7 @@ while {[llength $pending] > 0} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ne $trunk
-        && ![string match *_clock_buffer [$inst getName]]} {
+        && ![string match *_clock_buffer [$inst getName]] && ![string match clkbuf_branch_* [$inst getName]]} {
       set output [$inst findITerm Y]
       set arrival [clock_arrival [get_pins [$output getName /]] slow]
       if {$arrival < $register_mean - $macro_clock_advance - $macro_stage_least} {
@@ -164,7 +175,7 @@ proc early_tree_drivers {limit} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match *_clock_buffer [$inst getName]]
-          && ![string match macro_clock_* [$inst getName]]} {
+          && ![string match macro_clock_* [$inst getName]] && ![string match clkbuf_branch_* [$inst getName]]} {
         set output [$inst findITerm Y]
         set arrival [clock_arrival [get_pins [$output getName /]] slow]
         if {$arrival < $limit} {
@@ -355,6 +366,22 @@ foreach bterm [$db_block getBTerms] {
 global_connect
 detailed_placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# With the tree, the branches and the port buffers in, the flops of each chain are put in a new order, leaf by leaf,
+# so that a hop between leaves goes where the hold check sees little skew. Membership and ends stay as stitched.
+if {[info exists restitch_skew_free]} {
+  source flow/common/restitch.tcl
+  set chain_bits {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chain_bits [expr {$scan_first_chain + $chain}]
+  }
+  set first_flops [lmap bit $chain_bits {lindex [scan_chain_flops $bit] 0}]
+  report_scan_input_hold fast $hold_margin $first_flops "as stitched at placement"
+  restitch_chains $chain_bits $restitch_corner $restitch_skew_free $restitch_skew_cost $restitch_fixed
+  estimate_parasitics -placement
+  report_scan_input_hold fast $hold_margin $first_flops restitched
+}
+
 # SCAN ENABLE TREE
 # The functional mode holds scan_en at 0, and the repair leaves nets under case analysis as they are, so the
 # case is lifted while the scan enable's buffer tree is repaired for slew.
@@ -369,13 +396,14 @@ repair_design
 repair_timing -setup
 puts [format "TREE registers at %.1f ps (slow), macro advance %.1f ps, after setup repair" \
   [mean_clock_arrival clk slow] [macro_advance slow]]
+retune_register_branches
 align_block_clocks
 repair_timing -setup
 set before_hold {}
 foreach inst [$db_block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -410,7 +438,14 @@ foreach master_name $block_macros {
   }
 }
 
+if {[info exists restitch_skew_free]} {
+  set causes [hold_causes [lmap name [dict keys $hold_cells] {$db_block findInst $name}] $first_flops]
+  puts [format "HOLD CELLS %d: %d on chain hops, %d on scan input ports, %d elsewhere, %d on both" [dict size $hold_cells] \
+    [dict get $causes hop] [dict get $causes port] [dict get $causes other] [dict get $causes both]]
+}
+
 # STAGE REPORT
+report_register_branches
 set macro_inputs [macro_input_pins]
 set macro_hold_slow [worst_slack_at -to $macro_inputs min slow]
 set macro_hold_fast [worst_slack_at -to $macro_inputs min fast]
