@@ -1,9 +1,8 @@
 Texture bus columns under hard blockages
 ========================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 The first placement with the planned texture bus (``flow/nds_top/texture_bus.tcl``) stopped in its own placement
 check. Each of the 528 bits got its stage 1 inverter sized up and fixed beside its register, and two repeaters fixed

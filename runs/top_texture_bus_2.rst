@@ -1,9 +1,8 @@
 Texture stage branches on a tree built without them
 ===================================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 The clock tree stage took the 1,056 texture stage registers off the clock before the tree was built, and then gave
 each stage a branch of its own (``flow/nds_top/texture_clock.tcl``): 24 leaf buffers (``BUFx8_ASAP7_75t_R``) of

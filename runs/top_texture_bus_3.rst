@@ -1,9 +1,8 @@
 Texture stage branches behind delay buffers
 ===========================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 With the tree built on all registers and the stages taken off afterwards, stage 1 came near its aim, while stage 2
 had too few tree nets near the east edge to be clocked after the mean. Three runs of the clock tree stage decided

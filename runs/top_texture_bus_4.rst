@@ -1,9 +1,8 @@
 Texture bus and stage branches to global routing
 ================================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 The first run that reached global routing had the texture bus of ``top_texture_bus_1`` (soft blockages) and the
 stage branches of ``top_texture_bus_3`` with the searches of the macro branch and partition pins passing over them.

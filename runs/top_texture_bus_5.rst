@@ -1,9 +1,8 @@
 Stage branches held within the window at every leaf
 ===================================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 After ``top_texture_bus_4`` the branch search holds the earliest and latest leaf of a branch within 32 ps of the
 other registers' mean at SS and FF, which keeps 15 ps of the 47.15 ps window for the drift of that mean from the

@@ -1,9 +1,8 @@
 Balanced branches for the port register groups
 ==============================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 The stage branches of ``top_texture_bus_4`` and ``_5`` drove 24 leaves from one trunk net along the 99 um of each
 edge, so the leaves spread over 11 ps, and they were chosen against a mean that later moved. The branch script is

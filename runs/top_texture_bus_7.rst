@@ -1,9 +1,8 @@
 Texture stage branches to the routed top
 ========================================
 
-The scripts of the texture bus runs (``flow/nds_top/texture_bus.tcl``, ``flow/nds_top/texture_clock.tcl``, later
-``flow/nds_top/branch_clock.tcl``) are kept on the branch ``area-top-tex`` (commit 3e8039c) and are not yet part of the flow
-on the main line.
+The texture bus scripts are now part of the flow (``flow/nds_top/texture_bus.tcl``; the early runs' ``texture_clock.tcl``
+became ``flow/nds_top/branch_clock.tcl``).
 
 This run has the branches of ``top_texture_bus_6`` with the other registers' mean counted without the groups and
 estimated afresh before each branch is chosen again after the setup repair. Stage 1 aims at -32 ps at SS and -40 ps
