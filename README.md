@@ -18,27 +18,33 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
-Release 1.1 is commit ac7cffa, with this README written on top of it. Its base revision is **signed off**. Its ECO
-revision passes every sign-off run, release runs included, and every check of the project's own, but it is **not yet
-signed off**: the project signs a revision off on one clean `make signoff` run in which every level gives SIGNOFF
-PASS and every own check passes, and release 1.1 has had no such run (below).
+Release 1.1 is commit ac7cffa (README on top of it, c070ca5). Its base revision is **signed off** (release 1.0, run
+`signoff_release_3`). Its ECO revision passes every sign-off run, release runs included, and every own check, but it
+is **not yet signed off**: the project signs a revision off on one clean `make signoff` run in which every level gives
+SIGNOFF PASS and every own check passes.
 
-Release 1.1 is release 1.0 (commit 8f175ea, run `signoff_release_3`) with the ECO revision completed: the ECO bench
-gains a quiet-set part that catches a pending-table mutant which had survived the ECO top's draw, and the cell check
-gains a class for the ECO's patch cells, so `signoff/pending` is empty. No RTL, constraint or layout script changed.
+Release 1.2 is to be that run. A clean `make signoff` of commit c070ca5 from a fresh clone (run `signoff_release_5`)
+rebuilt both revisions in 30 minutes and gave SIGNOFF PASS for `nds_part` (29), `nds_part_eco` (30) and `nds_top_eco`
+(30), with the figures of release 1.1. The base top's run was killed by the machine's out-of-memory killer a few minutes in,
+while layout runs of the area work were going on beside it, so `make signoff` stopped with an error after 3 h 46 min and
+did not reach its own checks. Those checks were started by hand on the same build: the ECO proof EQUIVALENT, scan shift
+of both revisions and both four-state checks pass. Release runs of the same build: `nds_part` and `nds_part_eco` SIGNOFF
+PASS. The base top's run again, the ECO top's release run, the flat timing and targets, the hand-off and the base top's
+release run were not finished when this README was written. So release 1.2 is **not** recorded, and the ECO revision
+stays not signed off (`signoff/pending`, `runs/signoff_release_5.rst`).
 
-`make signoff` rebuilt both revisions of both levels from a clean checkout of commit 18f4280 for release 1.0: all
-four configurations gave SIGNOFF PASS, and every own check passed but the ECO revision's cell check. For release 1.1
-the layout stages ran again in that build at commit 49c4d2e, from the same netlists, and gave the same netlists,
-views and ECO, and GDS files that differ only in their time stamps (run `signoff_release_4`). On that build at
-commit 49c4d2e, `signoff run --release` gave SIGNOFF PASS for all four: `nds_part`, `nds_part_eco`, `nds_top` and
-`nds_top_eco`; the two partitions' whole runs passed too. The project's own checks passed on both revisions there:
-ECO proof EQUIVALENT, the ECO revision's scan shift simulation (the base's, on the same netlists, passed in release
-1.0), the four-state check of both revisions, flat timing in both modes, the port-register window and every target
-(7 of 7 on each revision). The commits after 49c4d2e add the ECO revision's four-state check to `make signoff` and change
-documents and records. `make ci` passed all seven steps in a fresh clone of commit a4b831d with an empty home folder
-(29.5 minutes, beside three sign-off runs). Figures come from `signoff_release_4`, which repeats those of
-`signoff_release_3` to the reports' resolution, unless a row names another run.
+The main line after c070ca5 carries the area recovery, which is **not signed off**: the layout scripts changed
+(scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
+ends that miss, and a planned texture bus with clock branches of its own for the texture stages), and the cell check
+now holds the Specification's area targets (section Area targets). No whole sign-off run has been made of these
+layouts, and the ECO stage has not been rerun on them by sign-off. The best figures so far, from the flow's own timing
+and sign-off's slack check: partition 35,321 placed cells with 730 hold cells (`part_hold_repair_1`), top 27,164 with
+1,432 hold cells and 2 repeaters a bit on the texture bus (`top_area_2`), 168,448 over all levels from the two runs
+together, against the limit of 173,000. The top misses its hold limit (1,200) and has 13 hold misses of up to 5.5 ps at FF and 12 pins over the slew
+limit in the flow's timing. These are open (below).
+
+Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_5` repeats for the three
+runs that finished, unless a row names another run.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -46,7 +52,7 @@ documents and records. `make ci` passed all seven steps in a fresh clone of comm
 | Hold slack at FF, functional | >= 0 | partition +4.9 ps, top +9.7 ps | partition +4.9 ps, top +9.7 ps | sign-off |
 | Setup and hold, shift (100 MHz) | >= 0 | partition +6.22 ns and +4.9 ps, top +4.22 ns and +9.7 ps | partition +6.23 ns and +4.9 ps, top +4.22 ns and +9.7 ps | sign-off |
 | Flat timing across the levels | >= 0 | functional setup +29.4 ps at SS, hold +4.9 ps at FF; shift setup +4.22 ns at SS, hold +4.9 ps at FF | functional setup +27.2 ps at SS, hold +4.9 ps at FF; shift setup +4.17 ns at SS, hold +4.9 ps at FF | `make targets`, `make targets-eco` |
-| Port registers across the partition boundary | within 47.15 ps of their mean | +21.4 ps at SS, -18.8 ps at FF (9,276 registers: 544 in the top and 2,183 in each partition) | +21.3 ps at SS, -18.8 ps at FF (9,288 registers: 544 in the top and 2,186 in each partition) | `make targets`, `make targets-eco` |
+| Port registers across the partition boundary | within 47.15 ps of their mean | +21.4 ps at SS, -15.9 ps at TT (`window_typical_1`), -18.8 ps at FF (9,276 registers: 544 in the top and 2,183 in each partition) | +21.3 ps at SS, -18.8 ps at FF (9,288 registers: 544 in the top and 2,186 in each partition) | `make targets`, `make targets-eco` |
 | Hit reads per 1,000 cycles, four ports | >= 4,000 | 4,000 | 4,000 | bench `workload` |
 | Hit latency | <= 5 cycles | 4 | 4 | bench `workload` |
 | Fill-to-wake latency | <= 12 cycles at two children per cycle | 12 | 12 | bench `fill_stream` |
@@ -55,6 +61,7 @@ documents and records. `make ci` passed all seven steps in a fresh clone of comm
 | Cells per partition | about 28,000 | 31,278 synthesized, 37,660 placed | 37,679 placed | sign-off |
 | Cells in the top | about 17,000 | 15,951 synthesized, 36,816 placed | the same layout | sign-off |
 | Placed cells, all levels | about 129,000 (estimate), each class within 25% of its budget | 187,456 (4 x 37,660 + 36,816), every class within its budget | 187,532 (4 x 37,679 + 36,816), every class within its budget, 24 ECO patch cells against 28 | `make targets`, `make targets-eco` |
+| Area targets (Specification, section Area targets; held by the cell check since commit 257e219) | hold cells at most 800 a partition and 1,200 at the top; placed at most 35,500, 31,000 and 173,000; at most 3 cells a bit between the texture stages | release 1.1 misses them: hold 3,008 and 4,903, placed 37,660 and 36,816 (187,456), texture 4,034 with up to 13 on a bit (`area_targets_1`). Main line, not signed off: hold 730 and 1,432, placed 35,321 and 27,164 (168,448), texture 2 a bit (`part_hold_repair_1`, `top_area_2`) | | `make targets` |
 | SLVT share | <= 35% of cells | 7.5% of logic cells over all levels | 7.5% of logic cells over all levels | `make targets` |
 | Static IR drop | 0.8% partition, 2.2% top, 3% together | partition 0.48%, top 1.41%, 1.89% together | partition 0.48%, top 1.41%, 1.89% together | sign-off |
 | Scan chains, shift simulation | every chain shifts | 104 of 104 at the top, 24 of 24 in the partition, at most 504 flops a chain (`signoff_release_3`) | the same | `make scan-sim`, `make scan-sim-eco` |
@@ -97,8 +104,24 @@ gates, and 4 spare flops that became the count's registers), 4 spare cells fewer
 The ECO patch class counts cells under names that neither the frozen netlist nor the base layout holds, against the
 patch's own gates and registers; four of its gates took spare gates and stay in the spare class.
 
-The class rates of the clock tree, hold and repair cells were set from the first-pass layouts, so the check
-guards against a run that grows a class, not against the rates themselves.
+The class rates of the clock tree and repair cells were set from the first-pass layouts, so the check guards
+against a run that grows those classes, not against the rates themselves. Since commit 257e219 the hold cells, the
+placed counts and the cells between the texture stages are held to the fixed limits of the Specification's Area
+targets instead, derived from the causes of each class (run `cell_causes_1`, `scripts/cell_causes.py`). The release
+1.1 layouts above miss them.
+
+The area recovery on the main line (runs `part_scan_leaf_1`, `top_noise_cures_1`, `part_hold_repair_1`,
+`top_texture_bus_1` to `_7`, `top_area_1` to `_3`; three attempts at clocking the partition's port registers in time
+that did not pay, `part_port_clocks_1` to `_3`) gives, in the flow's own layouts:
+
+| Class | Partition, release 1.1 | Partition, `part_hold_repair_1` | Top, release 1.1 | Top, `top_area_2` |
+|---|---|---|---|---|
+| hold cells | 3,008 | 730 | 4,903 | 1,432 |
+| repair cells | 3,327 | 3,370 | 10,971 | 5,010 |
+| placed cells | 37,660 | 35,321 | 36,816 | 27,164 |
+
+The top's run was made on the partition of `part_scan_leaf_1` (35,978 placed, 1,384 hold cells), before the
+partition's hold repair was changed; a build of both levels together from the main line is still to be signed off.
 
 ## Closed and open
 
@@ -121,14 +144,26 @@ Closed:
   check.
 - Mutant 105 of the ECO top's draw (a term of `u_part2`'s wake match stuck at 1), caught by the ECO bench's
   quiet-set part (`runs/quiet_set_1.rst`).
+- The idle check of each partition runs in CI (`make sim-idle`, run `idle_check_2`), and the flat analysis judges the
+  port-register window at TT as well as SS and FF (`window_typical_1`).
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
   by mode, timing reports per mode and corner, and the partition pin order.
 
 Open:
 
-- A clean `make signoff` run of release 1.1, which would sign the ECO revision off. Release 1.1's layouts were
-  rebuilt in release 1.0's build from the same netlists, and the whole runs of the two tops in sign-off's own
-  folders are release 1.0's (their release runs are release 1.1's).
+- Release 1.2: a clean `make signoff` run in which everything passes, which would sign the ECO revision off. The run
+  of commit c070ca5 (`signoff_release_5`) lost its base top run to the out-of-memory killer; the rest of it that
+  finished passed (Status).
+- The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
+  the top's placed and texture limits in the flow, but the top keeps 1,432 hold cells (limit 1,200, most behind
+  `tex_in`, whose capture registers cannot be clocked earlier within the port-register window), 13 hold misses of up
+  to 5.5 ps at FF behind `axi_rdata` that need a scripted hold repair on the routed top, and 12 pins over the slew
+  limit (port buffers and one `rd_rsp_node` pin of each partition). The partition's hold slack fell to +1.7 ps in
+  sign-off's slack check. Neither level has had a whole sign-off run, nor flat timing, since these changes.
+- The ECO stage on the recovered partition grew from 24 to 139 added cells (run `eco_restitch_1`), because the base's
+  repairs rebuilt the arbiter's grant logic; the arbiter's region must be kept from every repair of the base.
+- CI takes 23.6 minutes on a loaded machine against the 20-minute aim (`ci_timing_1`); the step times on an idle
+  machine are not yet measured.
 - A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 440.6 ps at SS. The
   partition's 228 ps behind its pin and about 220 ps to reach the four pins set a floor near 450 ps
   (`runs/nds_top_clock_2.rst`). The port-register window passes with this tree.
@@ -136,9 +171,8 @@ Open:
   partition's `node_q` bit 20, the top's fill-found flag of `u_part0` (the partition bench catches it) and the ECO
   count's increment bit 3. At a release the partition bench does not count, so the partition's control draw is
   caught 18 of 20 times there against 20 of 20 with it.
-- The idle check of each partition is bound into `make sim` only; sign-off's bench and CI do not run it.
-- The cell budgets' rates for the clock tree, hold and repair cells were set from the first-pass layouts, so they
-  are not an independent prediction.
+- The cell budgets' rates for the clock tree and repair cells were set from the first-pass layouts, so they are not an
+  independent prediction; on the recovered top the repair class comes in under half of its budget and fails.
 - One of the ECO's four count flops is on the clock leaf next to the arbiter's (its spare flop's own leaf), because
   moving it onto the arbiter's leaf broke hold at its scan input by 4.7 ps at FF (`runs/eco_1.rst`).
 - The routed ECO netlist has had no bench run beyond sign-off's gate-level simulation.
@@ -155,8 +189,8 @@ open tools Verilator, Yosys, OpenROAD, OpenSTA and KLayout. `make model` needs D
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, function sign-off of both levels (bench and coverage, and mutants on the top), synthesis, the partition through global placement with its floorplan check, the placed netlist against the RTL, and the early sign-off of both levels |
-| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off of each, the ECO netlist's proof, then the project's own checks and the hand-off folders (about two and a half hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
+| `make ci` | the test command that CI runs: model tests, function sign-off of both levels (bench and coverage, and mutants on the top), the idle check's bench run, synthesis, the partition through global placement with its floorplan check, the placed netlist against the RTL, and the early sign-off of both levels |
+| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off of each, the ECO netlist's proof, then the project's own checks side by side and the hand-off folders (outside CI; the run of commit c070ca5, whose own checks ran one after another, reached them after 3 h 46 min, and they took about 1 h 40 min in release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make synth` | synthesis of both levels and the SLVT check |
 | `make flow-part` | the partition from synthesis to GDS and its views |
 | `make flow-top` | the top from synthesis to GDS, on the partition's views |
@@ -168,6 +202,8 @@ open tools Verilator, Yosys, OpenROAD, OpenSTA and KLayout. `make model` needs D
 | `make scan-sim`, `make scan-sim-eco` | the scan shift simulation through every chain of both routed levels, per revision |
 | `make targets`, `make targets-eco` | flat timing across the levels in both modes and the targets that sign-off does not measure, per revision |
 | `make sim RUN="+test=merge"` | one bench run by hand |
+| `make sim-idle` | the invalidate run with the idle check bound into every partition |
+| `python3 scripts/cell_causes.py --level nds_top` | hold and repair cells of a routed level by cause |
 
 ## Layout
 
