@@ -488,3 +488,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - not routed
      - not read
+   * - signoff_release_5 (clean make signoff of commit c070ca5 in a fresh clone; release runs from its build)
+     - make signoff exited 2: base top's whole run killed by the out-of-memory killer; nds_part, nds_part_eco, nds_top_eco whole runs and both partitions' release runs SIGNOFF PASS; own checks by hand pass so far
+     - sign-off +28.8 and +67.1 (ECO top); ECO partition +25.6
+     - 0
+     - sign-off +4.9 and +9.7
+     - 0
+     - 0
+     - 5,940.2 and 4,439.0
