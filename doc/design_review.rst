@@ -343,7 +343,8 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - low
      - The inventory is restated from the cell check's classes: hold 16,935, repair 24,279, port buffers 6,087, clock tree 2,818, tie
        and spare 302, with taps and end caps outside the placed count.
-     - The cell check's class table of release 1.1 (run area_targets_1), and the same table after the recovery (not yet run).
+     - The cell check's class table of release 1.1 (run area_targets_1), and on the recovered layouts, flow only (runs
+       part_hold_repair_1 and top_area_2); not yet on a signed-off layout.
    * - R3
      - A texture bus planned on M6 and M7 cannot run west to east on M7, which is vertical in this kit. All 528 bits need M6 tracks
        (about 34 um of the 101.5 um spine), and M7 is needed by the nets that cross the band.
@@ -358,4 +359,6 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - medium
      - The step is dropped. The arbiter's region and spare cells are kept out of every recovery step, and the grant path keeps the
        margin that the ECO needs.
-     - The ECO stage rerun on the recovered base: setup slack of the grant path and the ECO's frozen figures (not yet run).
+     - The ECO stage rerun on the recovered base: setup slack of the grant path and the ECO's frozen figures. Run
+       eco_restitch_1 found the provision not yet kept: the base's repairs rebuilt the grant logic, and the ECO added 139
+       cells (24 in release 1.1), with the grant path at -276 ps before the stage's own repair and +18.4 ps after it.
