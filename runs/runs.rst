@@ -496,3 +496,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,439.0
+   * - area_main_1 (both levels from the main line's area recovery, commit 6ebe844; sign-off slack and electrical of the top)
+     - final; all levels 168,577 placed (limit 173,000); top hold 1,759 (limit 1,200); top sign-off: electrical PASS, slack FAIL on 4 hold ends
+     - +57.8 (top, sign-off)
+     - 0
+     - -2.0 (top, sign-off FF)
+     - 0
+     - 0
+     - not read
