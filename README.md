@@ -37,11 +37,12 @@ The main line after c070ca5 carries the area recovery, which is **not signed off
 (scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
 ends that miss, and a planned texture bus with clock branches of its own for the texture stages), and the cell check
 now holds the Specification's area targets (section Area targets). No whole sign-off run has been made of these
-layouts, and the ECO stage has not been rerun on them by sign-off. The best figures so far, from the flow's own timing
-and sign-off's slack check: partition 35,321 placed cells with 730 hold cells (`part_hold_repair_1`), top 27,164 with
-1,432 hold cells and 2 repeaters a bit on the texture bus (`top_area_2`), 168,448 over all levels from the two runs
-together, against the limit of 173,000. The top misses its hold limit (1,200) and has 13 hold misses of up to 5.5 ps at FF and 12 pins over the slew
-limit in the flow's timing. These are open (below).
+layouts, and the ECO stage has not been rerun on them by sign-off. Both levels built together from the main line (run
+`area_main_1`, commit 6ebe844) place 35,321 cells a partition with 730 hold cells and 27,293 at the top with 1,759 hold
+cells and 2 cells a bit on the texture bus, 168,577 over all levels against the limit of 173,000. Timed by sign-off's
+slack and electrical checks alone, the partition passes (setup +24.3 ps, hold +1.7 ps) and the top passes the
+electrical check, with setup +57.8 ps, but misses hold at FF by 2.0 ps on four ends behind `axi_rdata`. The top's hold
+cells (limit 1,200) and those four ends are open (below).
 
 Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_5` repeats for the three
 runs that finished, unless a row names another run.
@@ -61,7 +62,7 @@ runs that finished, unless a row names another run.
 | Cells per partition | about 28,000 | 31,278 synthesized, 37,660 placed | 37,679 placed | sign-off |
 | Cells in the top | about 17,000 | 15,951 synthesized, 36,816 placed | the same layout | sign-off |
 | Placed cells, all levels | about 129,000 (estimate), each class within 25% of its budget | 187,456 (4 x 37,660 + 36,816), every class within its budget | 187,532 (4 x 37,679 + 36,816), every class within its budget, 24 ECO patch cells against 28 | `make targets`, `make targets-eco` |
-| Area targets (Specification, section Area targets; held by the cell check since commit 257e219) | hold cells at most 800 a partition and 1,200 at the top; placed at most 35,500, 31,000 and 173,000; at most 3 cells a bit between the texture stages | release 1.1 misses them: hold 3,008 and 4,903, placed 37,660 and 36,816 (187,456), texture 4,034 with up to 13 on a bit (`area_targets_1`). Main line, not signed off: hold 730 and 1,432, placed 35,321 and 27,164 (168,448), texture 2 a bit (`part_hold_repair_1`, `top_area_2`) | | `make targets` |
+| Area targets (Specification, section Area targets; held by the cell check since commit 257e219) | hold cells at most 800 a partition and 1,200 at the top; placed at most 35,500, 31,000 and 173,000; at most 3 cells a bit between the texture stages | release 1.1 misses them: hold 3,008 and 4,903, placed 37,660 and 36,816 (187,456), texture 4,034 with up to 13 on a bit (`area_targets_1`). Main line, not signed off: hold 730 and 1,759, placed 35,321 and 27,293, texture 2 a bit, 168,577 (`area_main_1`) | | `make targets` |
 | SLVT share | <= 35% of cells | 7.5% of logic cells over all levels | 7.5% of logic cells over all levels | `make targets` |
 | Static IR drop | 0.8% partition, 2.2% top, 3% together | partition 0.48%, top 1.41%, 1.89% together | partition 0.48%, top 1.41%, 1.89% together | sign-off |
 | Scan chains, shift simulation | every chain shifts | 104 of 104 at the top, 24 of 24 in the partition, at most 504 flops a chain (`signoff_release_3`) | the same | `make scan-sim`, `make scan-sim-eco` |
@@ -116,12 +117,12 @@ that did not pay, `part_port_clocks_1` to `_3`) gives, in the flow's own layouts
 
 | Class | Partition, release 1.1 | Partition, `part_hold_repair_1` | Top, release 1.1 | Top, `top_area_2` |
 |---|---|---|---|---|
-| hold cells | 3,008 | 730 | 4,903 | 1,432 |
-| repair cells | 3,327 | 3,370 | 10,971 | 5,010 |
-| placed cells | 37,660 | 35,321 | 36,816 | 27,164 |
+| hold cells | 3,008 | 730 | 4,903 | 1,432 (1,759 in `area_main_1`) |
+| repair cells | 3,327 | 3,370 | 10,971 | 5,010 (4,810) |
+| placed cells | 37,660 | 35,321 | 36,816 | 27,164 (27,293) |
 
-The top's run was made on the partition of `part_scan_leaf_1` (35,978 placed, 1,384 hold cells), before the
-partition's hold repair was changed; a build of both levels together from the main line is still to be signed off.
+Run `top_area_2` was made on the partition of `part_scan_leaf_1` (35,978 placed, 1,384 hold cells); run `area_main_1`
+builds both levels together from the main line and is the one to compare with the next sign-off.
 
 ## Closed and open
 
@@ -155,11 +156,11 @@ Open:
   of commit c070ca5 (`signoff_release_5`) lost its base top run to the out-of-memory killer; the rest of it that
   finished passed (Status).
 - The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
-  the top's placed and texture limits in the flow, but the top keeps 1,432 hold cells (limit 1,200, most behind
-  `tex_in`, whose capture registers cannot be clocked earlier within the port-register window), 13 hold misses of up
-  to 5.5 ps at FF behind `axi_rdata` that need a scripted hold repair on the routed top, and 12 pins over the slew
-  limit (port buffers and one `rd_rsp_node` pin of each partition). The partition's hold slack fell to +1.7 ps in
-  sign-off's slack check. Neither level has had a whole sign-off run, nor flat timing, since these changes.
+  the top's placed and texture limits, but the top keeps 1,759 hold cells (limit 1,200, 1,064 behind `tex_in`, whose
+  capture registers cannot be clocked earlier within the port-register window) and misses hold at FF by 2.0 ps on four
+  ends behind `axi_rdata` in sign-off's slack check, for a scripted hold repair on the routed top (run `area_main_1`).
+  The partition's hold slack fell to +1.7 ps. Neither level has had a whole sign-off run, nor flat timing, since these
+  changes.
 - The ECO stage on the recovered partition grew from 24 to 139 added cells (run `eco_restitch_1`), because the base's
   repairs rebuilt the arbiter's grant logic; the arbiter's region must be kept from every repair of the base.
 - CI takes 23.6 minutes on a loaded machine against the 20-minute aim (`ci_timing_1`); the step times on an idle
