@@ -23,6 +23,7 @@ beside them at 02:11 from the same build.
    Elapsed (wall clock) time (h:mm:ss or m:ss): 3:45:57
    SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release)
    SIGNOFF PASS nds_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults              (--release)
+   SIGNOFF PASS nds_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults               (--release)
 
 What failed
 -----------
@@ -52,11 +53,18 @@ Own checks, by hand on the same build
    PASS nds_top scan shift: 104 chains, longest 504 flops, 1264 cycles
    XCHECK PASS: no control output unknown in 400 cycles after reset                 (make xcheck)
    XCHECK PASS: no control output unknown in 400 cycles after reset                 (make xcheck-eco)
+   FLAT slow worst setup 27.2 ps ..., worst crossing setup 63.8 ps                   (make targets-eco, functional)
+   FLAT fast worst hold 4.9 ps ..., worst crossing hold 23.8 ps
+   FLAT slow worst setup 4174.4 ps ...                                              (shift)
+   FLAT fast worst hold 4.9 ps ..., worst crossing hold 22.9 ps
+   TARGET port_clock_slow PASS: slow: farthest register +21.3 ps from the mean of 446.2 ps ..., 9288 registers
+   TARGET port_clock_fast PASS: fast: farthest register -18.8 ps from the mean of 280.2 ps ..., 9288 registers
+   targets: 7 passed, 0 failed                                                      (make targets-eco)
 
 Figures
 -------
 
-The runs that finished repeat release 1.1's figures (run signoff_release_4) to the reports' resolution. WNS and hold in
+The ECO top's release run (started at 04:22) gave SIGNOFF PASS at 06:20. The runs that finished repeat release 1.1's figures (run signoff_release_4) to the reports' resolution. WNS and hold in
 ps, shift setup in ns, TNS 0 everywhere:
 
 .. list-table::
@@ -86,8 +94,8 @@ count's bit 3), 9, 93 and 109 in the ECO revision, the same survivors as release
 Not run or not finished at the time of writing
 ----------------------------------------------
 
-- The base top's whole run (started again), the ECO top's release run (started at 04:22), the flat timing and targets of
-  both revisions (``make targets`` waits for the base top's parasitics), and the hand-off.
-- The base top's release run: it cannot start before the base top's whole run ends without a third top run at once.
+- The base top's whole run (started again at 05:25), the base revision's flat timing and targets (``make targets`` waits
+  for the base top's parasitics), and the hand-off.
+- The base top's release run, started at 06:23 beside the base top's whole run.
 - The time of a clean run with the own checks side by side (the Makefile of commit bff6ce6 and later), since this run
   used the Makefile of commit c070ca5.
