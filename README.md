@@ -25,13 +25,13 @@ SIGNOFF PASS and every own check passes.
 
 Release 1.2 is to be that run. A clean `make signoff` of commit c070ca5 from a fresh clone (run `signoff_release_5`)
 rebuilt both revisions in 30 minutes and gave SIGNOFF PASS for `nds_part` (29), `nds_part_eco` (30) and `nds_top_eco`
-(30), with the figures of release 1.1. The base top's run was killed by the machine's out-of-memory killer a few minutes in,
-while layout runs of the area work were going on beside it, so `make signoff` stopped with an error after 3 h 46 min and
+(30), with the figures of release 1.1. The base top's run was killed by the machine's out-of-memory killer a few
+minutes in, while layout runs of the area work were going on beside it, so `make signoff` stopped with an error after 3 h 46 min and
 did not reach its own checks. Those checks were started by hand on the same build: the ECO proof EQUIVALENT, scan shift
-of both revisions and both four-state checks pass. Release runs of the same build: `nds_part` and `nds_part_eco` SIGNOFF
-PASS. The base top's run again, the ECO top's release run, the flat timing and targets, the hand-off and the base top's
-release run were not finished when this README was written. So release 1.2 is **not** recorded, and the ECO revision
-stays not signed off (`signoff/pending`, `runs/signoff_release_5.rst`).
+of both revisions, both four-state checks, and the ECO revision's flat timing and targets (7 of 7) pass. Release runs of
+the same build: `nds_part`, `nds_part_eco` and `nds_top_eco` SIGNOFF PASS. The base top's whole run again, its release
+run, the base revision's flat timing and targets and the hand-off were still running when this README was written. So release 1.2 is **not** recorded, and the ECO
+revision stays not signed off (`signoff/pending`, `runs/signoff_release_5.rst`).
 
 The main line after c070ca5 carries the area recovery, which is **not signed off**: the layout scripts changed
 (scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
