@@ -91,6 +91,11 @@ Power 48.75 mW a partition and 245.17 mW at the top (ECO), IR drop 0.48% in the 
 release draws: survivors 8 (``node_q`` bit 20), 93 and 109 (the fill-found flags, control) in the base, 6 (the ECO
 count's bit 3), 9, 93 and 109 in the ECO revision, the same survivors as release 1.1, each argued in the Specification.
 
+The ECO revision's window at TT was read with the flat analysis of commit e5a8fea (typical corner alone) on the same
+build, since the Makefile of c070ca5 times SS and FF only: ``TARGET port_clock_typical PASS: typical: farthest register
+-16.0 ps from the mean of 340.2 ps (u_csr.read_q[0]$_SDFF_PP0_), limit 47.15 ps; 9288 registers``, with flat TT setup
++170.1 ps and hold +12.8 ps. The base revision's TT window on the same layouts is -15.9 ps (run window_typical_1).
+
 Not run or not finished at the time of writing
 ----------------------------------------------
 
