@@ -23,6 +23,9 @@ between 15 and 20 on 15 cores), so these times are upper bounds. The last run be
 (signoff_release_4), took 29.5 minutes, with 1,133 s for the sign-off step when its two runs went one after the other and
 387 s for the early sign-off.
 
+A second run, in a fresh clone of commit fc93cea after the area recovery had joined the layout scripts, passed 8 of 8
+steps in 27.2 minutes under heavier load (sign-off step 920 s, idle check 203 s, early sign-off 205 s).
+
 Not done
 --------
 
