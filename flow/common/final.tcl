@@ -1,3 +1,113 @@
+# ROUTED HOLD REPAIR
+# The repair at global routing sees estimated wires. On the top's long axi_rdata inputs the extracted routes came
+# out slower at FF than the estimate, and sign-off then read -2.0 ps on four ends where the flow read +0.4 ps (run
+# area_main_1). So the routed block is extracted, and only ends under the routed margin get hold cells. Every
+# cell that was there stays where it is, and only the nets of the new cells lose their wires.
+set db_block [ord::get_db_block]
+
+proc routed_slack {} {
+  global platform
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  return [list [corner_slack max slow] [corner_slack max fast] [corner_slack min slow] [corner_slack min fast]]
+}
+
+proc cell_state {} {
+  global db_block
+  set state {}
+  foreach inst [$db_block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+proc count_violations {path} {
+  set violations 0
+  if {[file exists $path]} {
+    set report [open $path]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $report
+  }
+  return $violations
+}
+
+set slack [routed_slack]
+puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast)" {*}$slack]
+set round 0
+while {[tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin && $round < 2} {
+  incr round
+  set before [cell_state]
+
+  # Repair with every placed cell locked
+  set locked {}
+  foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves {*}$hold_repair_options
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # New and resized cells
+  set changed {}
+  foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+
+  # Legalize those alone
+  set locked {}
+  foreach inst [$db_block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/final_hold_congestion.rpt
+
+  # Reroute their nets
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $rerouted $net] < 0} {
+        lappend rerouted $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  set limits [list -droute_end_iter $route_iterations]
+  if {[info exists route_time_limit]} {
+    lappend limits -droute_time_limit $route_time_limit
+  }
+  detailed_route -output_drc $reports/final_hold_drc.rpt {*}$limits -verbose 1
+  set violations [count_violations $reports/final_hold_drc.rpt]
+  if {$violations > 0} {
+    error "ROUTED HOLD $violations violations left after routing the repair"
+  }
+
+  set slack [routed_slack]
+  puts [format "ROUTED HOLD round %d: %d cells added or resized, %d nets rerouted; wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast)" \
+    $round [llength $changed] [llength $rerouted] {*}$slack]
+}
+write_db $out/final_hold.odb
+
 # FILL
 # Fillers carry only the rails, so they go in after routing without touching a wire.
 filler_placement $filler_cells

@@ -86,6 +86,8 @@ set constant_ports {scan_en test_mode}
 set hold_margin 6
 # Options of the hold repair that only the router in use takes (tools/)
 set hold_repair_options {}
+# The routed repair keeps the same margin on the flow's extraction of the routed block.
+set routed_hold_margin 6
 set route_wns_floor -20
 
 # ROUTING AND FILL

@@ -155,6 +155,9 @@ set constant_ports {scan_en test_mode}
 set hold_margin 6
 # Further options of the hold repair, which the router's hook may set
 set hold_repair_options {}
+# The routed repair aims at this on the flow's extraction, which read the axi_rdata ends 2.4 ps better than sign-off
+# at FF (run area_main_1).
+set routed_hold_margin 6
 set route_wns_floor -20
 
 # ROUTING AND FILL
