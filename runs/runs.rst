@@ -496,6 +496,14 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,940.2 and 4,439.0
+   * - signoff_release_6 (clean make signoff of commit bff6ce6 in a fresh clone; release runs from its build)
+     - nds_part, nds_part_eco and nds_top whole runs SIGNOFF PASS; ECO top, own checks and release runs not finished when recorded
+     - sign-off +28.8 (partition), +67.1 (top); ECO partition +25.6
+     - 0
+     - sign-off +4.9 and +9.7
+     - 0
+     - 0
+     - 5,940.2 and 4,439.0
    * - area_main_1 (both levels from the main line's area recovery, commit 6ebe844; sign-off slack and electrical of the top)
      - final; all levels 168,577 placed (limit 173,000); top hold 1,759 (limit 1,200); top sign-off: electrical PASS, slack FAIL on 4 hold ends
      - +57.8 (top, sign-off)
