@@ -512,3 +512,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - not read
+   * - area_main_2 (both levels from commit ccf25a0 with the routed hold repair, fresh build; sign-off slack and electrical)
+     - final; all levels 169,167 placed; top hold 2,168 (limit 1,200); partition slack PASS; top slack PASS, electrical FAIL (1 slew pin)
+     - +24.3 (partition), +95.2 (top), sign-off
+     - 0
+     - +5.1 (partition), +0.6 (top), sign-off FF
+     - 0
+     - 0
+     - not read

@@ -23,29 +23,26 @@ Release 1.1 is commit ac7cffa (README on top of it, c070ca5). Its base revision 
 is **not yet signed off**: the project signs a revision off on one clean `make signoff` run in which every level gives
 SIGNOFF PASS and every own check passes.
 
-Release 1.2 is to be that run. A clean `make signoff` of commit c070ca5 from a fresh clone (run `signoff_release_5`)
-rebuilt both revisions in 30 minutes and gave SIGNOFF PASS for `nds_part` (29), `nds_part_eco` (30) and `nds_top_eco`
-(30), with the figures of release 1.1. The base top's run was killed by the machine's out-of-memory killer a few
-minutes in, while layout runs of the area work were going on beside it, so `make signoff` stopped with an error after 3 h 46 min and
-did not reach its own checks. Those checks were started by hand on the same build: the ECO proof EQUIVALENT, scan shift
-of both revisions, both four-state checks, and the ECO revision's flat timing and targets (7 of 7) pass. Release runs of
-the same build: `nds_part`, `nds_part_eco` and `nds_top_eco` SIGNOFF PASS. The base top's whole run again, its release
-run, the base revision's flat timing and targets and the hand-off were still running when this README was written. So release 1.2 is **not** recorded, and the ECO
-revision stays not signed off (`signoff/pending`, `runs/signoff_release_5.rst`).
+Release 1.2 is to be that run, made of commit bff6ce6: release 1.1's layout scripts with the flat analysis at TT, the
+idle check in CI and the own checks run side by side (run `signoff_release_6`). A clean `make signoff` from a fresh
+clone gave SIGNOFF PASS for `nds_part` (29), `nds_part_eco` (30) and `nds_top` (30), with the figures of release 1.1.
+The ECO top's run, the own checks, the hand-off and the four release runs had not finished when this README was
+written, so release 1.2 is **not** recorded and the ECO revision stays not signed off (`signoff/pending`). The earlier
+attempt at commit c070ca5 (`signoff_release_5`) lost its base top run to the out-of-memory killer.
 
-The main line after c070ca5 carries the area recovery, which is **not signed off**: the layout scripts changed
+The main line after bff6ce6 carries the area recovery, which is **not signed off**: the layout scripts changed
 (scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
-ends that miss, and a planned texture bus with clock branches of its own for the texture stages), and the cell check
-now holds the Specification's area targets (section Area targets). No whole sign-off run has been made of these
-layouts, and the ECO stage has not been rerun on them by sign-off. Both levels built together from the main line (run
-`area_main_1`, commit 6ebe844) place 35,321 cells a partition with 730 hold cells and 27,293 at the top with 1,759 hold
-cells and 2 cells a bit on the texture bus, 168,577 over all levels against the limit of 173,000. Timed by sign-off's
-slack and electrical checks alone, the partition passes (setup +24.3 ps, hold +1.7 ps) and the top passes the
-electrical check, with setup +57.8 ps, but misses hold at FF by 2.0 ps on four ends behind `axi_rdata`. The top's hold
-cells (limit 1,200) and those four ends are open (below).
+ends that miss, a planned texture bus with clock branches of its own for the texture stages, and a hold repair on each
+routed level), and the cell check holds the Specification's area targets (section Area targets). No whole sign-off
+run has been made of these layouts, and the ECO stage has not been rerun on them by sign-off. Both levels built from
+commit ccf25a0 on an empty build folder (run `area_main_2`) place 35,323 cells a partition with 732 hold cells and
+27,875 at the top with 2,168 hold cells and 2 cells a bit on the texture bus, 169,167 over all levels against the limit
+of 173,000. Timed by sign-off's slack and electrical checks alone, the partition passes (setup +24.3 ps, hold +5.1 ps),
+and the top passes the slack check (setup +95.2 ps, hold +0.6 ps) but fails the electrical check on one output port
+buffer's slew (0.3324 ns against 0.32 ns). The top's hold cells (limit 1,200) and that slew miss are open (below).
 
-Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_5` repeats for the three
-runs that finished, unless a row names another run.
+Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_5` and
+`signoff_release_6` repeat for the runs that finished, unless a row names another run.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -153,14 +150,13 @@ Closed:
 Open:
 
 - Release 1.2: a clean `make signoff` run in which everything passes, which would sign the ECO revision off. The run
-  of commit c070ca5 (`signoff_release_5`) lost its base top run to the out-of-memory killer; the rest of it that
-  finished passed (Status).
+  of commit bff6ce6 (`signoff_release_6`) passed three of the four whole runs; the ECO top, the own checks and the
+  release runs had not finished (Status).
 - The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
-  the top's placed and texture limits, but the top keeps 1,759 hold cells (limit 1,200, 1,064 behind `tex_in`, whose
-  capture registers cannot be clocked earlier within the port-register window) and misses hold at FF by 2.0 ps on four
-  ends behind `axi_rdata` in sign-off's slack check, for a scripted hold repair on the routed top (run `area_main_1`).
-  The partition's hold slack fell to +1.7 ps. Neither level has had a whole sign-off run, nor flat timing, since these
-  changes.
+  the top's placed and texture limits, but the top keeps 2,168 hold cells on a fresh build (limit 1,200; 1,759 in run
+  `area_main_1`, 1,064 of them behind `tex_in`, whose capture registers cannot be clocked earlier within the
+  port-register window), and one output port buffer misses the slew limit at SS (run `area_main_2`). Neither level has
+  had a whole sign-off run, nor flat timing, since these changes.
 - The ECO stage on the recovered partition grew from 24 to 139 added cells (run `eco_restitch_1`), because the base's
   repairs rebuilt the arbiter's grant logic; the arbiter's region must be kept from every repair of the base.
 - CI takes 23.6 minutes on a loaded machine against the 20-minute aim (`ci_timing_1`); the step times on an idle
