@@ -12,16 +12,57 @@ What ran
 
 A fresh clone of the repository, ``git checkout bff6ce6``, an empty build folder, and ``make signoff`` as a new user
 starts it. The first start at 14:11 was stopped at 14:21 by a wrong process kill (a pattern match on the command line
-that hit this run's top layout stage), so the build folder was emptied and ``make signoff`` started again at 14:30. The
-record below is of that second start. Layouts of both levels, the ECO and the views took about 15 minutes on this
-machine, and the four whole sign-off runs followed, the two revisions side by side. Only the partition and top sign-off
-runs' slack and electrical checks of another build ran beside them, after 17:05.
+that hit this run's top layout stage), so the build folder was emptied and ``make signoff`` started again at 14:30:02.
+The record below is of that second start. Layouts of both levels, the ECO and the views took about 15 minutes on this
+machine, the four whole sign-off runs followed with the two revisions side by side, and the own checks and the hand-off
+ran side by side after them. Beside it ran only layout runs of the main line at 8 threads and, after 17:05, the slack
+and electrical checks of those layouts. ``make signoff`` exited 0 at 17:48:23, after 3 h 18 min.
 
 .. code-block:: text
 
    SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (whole run)
    SIGNOFF PASS nds_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults              (whole run)
    SIGNOFF PASS nds_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                   (whole run)
+   SIGNOFF PASS nds_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults               (whole run)
+   ECO cells added 24, moved 0, resized 0, removed 5, spares used 8, nets rerouted 40                  (ECO stage)
+
+Own checks, in the same ``make signoff``
+----------------------------------------
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT                                                              (equiv-part-eco)
+   PASS nds_part scan shift: 24 chains, longest 357 flops, 970 cycles               (scan-sim and scan-sim-eco)
+   PASS nds_top scan shift: 104 chains, longest 504 flops, 1264 cycles              (both revisions)
+   XCHECK PASS: no control output unknown in 400 cycles after reset                 (xcheck and xcheck-eco)
+   FLAT fast worst hold 4.9 ps at u_part0/u_node_cache.b_write_data[67]$_DFF_P_/SI  (targets and targets-eco)
+   targets: 8 passed, 0 failed                                                      (targets)
+   targets: 8 passed, 0 failed                                                      (targets-eco)
+
+Flat timing and port-register window (limit 47.15 ps), functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Flat setup SS / TT
+     - Flat hold TT / FF
+     - Window SS / TT / FF
+   * - Base
+     - +29.4 / +171.1
+     - +12.8 / +4.9
+     - +21.4 / -15.9 / -18.8
+   * - ECO
+     - +27.2 / +170.1
+     - +12.8 / +4.9
+     - +21.3 / -16.0 / -18.8
+
+The hand-off folders of both revisions (``build/handoff/base`` and ``build/handoff/eco``) were written by this run from
+this build: GDS, LEF, Liberty at three corners, netlist, SDC of both modes, and each level's parasitics at SS, TT and
+FF and its timing reports, copied from this run's own sign-off folders.
+
+No figure moved from release 1.1 beyond the reports' resolution, and every run's record check passed against
+``runs/signoff.csv``, so the figures were not renewed with ``--record``.
 
 Figures
 -------
@@ -52,11 +93,14 @@ setup in ns, TNS 0 everywhere:
      - +18.8 / +13.2 / +9.7
      - +4.22
      - 245.16
+   * - nds_top_eco
+     - +67.1 / +181.6 / +240.2
+     - +18.8 / +13.2 / +9.7
+     - +4.22
+     - 245.17
 
-Not finished when this record was written
------------------------------------------
+Release runs
+------------
 
-- The ECO top's whole run, then the ECO proof, the own checks of both revisions and the hand-off folders.
-- The four ``signoff run --release`` runs from this build.
-
-Release 1.2 is recorded only once all of these have passed.
+``signoff run --release`` of ``nds_part`` and ``nds_top`` from this build started at 17:41, side by side, each in an
+``--out`` of its own. The ECO revision's two follow once these end. None had finished when this record was written.

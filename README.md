@@ -18,17 +18,13 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
-Release 1.1 is commit ac7cffa (README on top of it, c070ca5). Its base revision is **signed off** (release 1.0, run
-`signoff_release_3`). Its ECO revision passes every sign-off run, release runs included, and every own check, but it
-is **not yet signed off**: the project signs a revision off on one clean `make signoff` run in which every level gives
-SIGNOFF PASS and every own check passes.
-
-Release 1.2 is to be that run, made of commit bff6ce6: release 1.1's layout scripts with the flat analysis at TT, the
-idle check in CI and the own checks run side by side (run `signoff_release_6`). A clean `make signoff` from a fresh
-clone gave SIGNOFF PASS for `nds_part` (29), `nds_part_eco` (30) and `nds_top` (30), with the figures of release 1.1.
-The ECO top's run, the own checks, the hand-off and the four release runs had not finished when this README was
-written, so release 1.2 is **not** recorded and the ECO revision stays not signed off (`signoff/pending`). The earlier
-attempt at commit c070ca5 (`signoff_release_5`) lost its base top run to the out-of-memory killer.
+Release 1.2 is commit bff6ce6, and both of its revisions are **signed off** (run `signoff_release_6`). It is
+release 1.1's design and layout scripts with the flat analysis at TT, the idle check in CI and the own checks run side
+by side. One clean `make signoff` from a fresh clone with an empty build folder gave SIGNOFF PASS for `nds_part` (29),
+`nds_part_eco` (30), `nds_top` (30) and `nds_top_eco` (30), the ECO proof EQUIVALENT, scan shift and the four-state
+check passing on both revisions, and the targets 8 of 8 on each, in 3 h 18 min on this machine. Its figures repeat
+release 1.1's. The four `signoff run --release` runs from that build had not finished when this README was written
+(`nds_part` and `nds_top` running). Release 1.1 (commit ac7cffa) had signed off the base revision only.
 
 The main line after bff6ce6 carries the area recovery, which is **not signed off**: the layout scripts changed
 (scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
@@ -41,8 +37,8 @@ of 173,000. Timed by sign-off's slack and electrical checks alone, the partition
 and the top passes the slack check (setup +95.2 ps, hold +0.6 ps) but fails the electrical check on one output port
 buffer's slew (0.3324 ns against 0.32 ns). The top's hold cells (limit 1,200) and that slew miss are open (below).
 
-Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_5` and
-`signoff_release_6` repeat for the runs that finished, unless a row names another run.
+Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_6` (release 1.2)
+repeats to the reports' resolution, unless a row names another run.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -136,8 +132,9 @@ Closed:
   or a time-out.
 - Both revisions of both levels from synthesis to GDS, with scan, clock trees, power grids and routing. The ECO is a
   scripted stage on the routed partition (`flow/nds_part/eco.tcl`), proved equal to the patched RTL.
-- A whole sign-off run of each level and revision with SIGNOFF PASS from one clean `make signoff` (release 1.0), and a
-  release run of each with SIGNOFF PASS (release 1.1); the project's own checks on both revisions.
+- Both revisions signed off: one clean `make signoff` of commit bff6ce6 with SIGNOFF PASS at all four
+  configurations and every own check passing on both revisions (release 1.2, `signoff_release_6`); a release run of
+  each configuration with SIGNOFF PASS at release 1.1.
 - The ECO revision's cell check, with a class for the ECO patch (Specification, section Area), and its four-state
   check.
 - Mutant 105 of the ECO top's draw (a term of `u_part2`'s wake match stuck at 1), caught by the ECO bench's
@@ -149,9 +146,8 @@ Closed:
 
 Open:
 
-- Release 1.2: a clean `make signoff` run in which everything passes, which would sign the ECO revision off. The run
-  of commit bff6ce6 (`signoff_release_6`) passed three of the four whole runs; the ECO top, the own checks and the
-  release runs had not finished (Status).
+- The release runs of release 1.2 (`signoff run --release` on the four configurations from the build of
+  `signoff_release_6`) had not finished.
 - The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
   the top's placed and texture limits, but the top keeps 2,168 hold cells on a fresh build (limit 1,200; 1,759 in run
   `area_main_1`, 1,064 of them behind `tex_in`, whose capture registers cannot be clocked earlier within the
@@ -187,7 +183,7 @@ open tools Verilator, Yosys, OpenROAD, OpenSTA and KLayout. `make model` needs D
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: model tests, function sign-off of both levels (bench and coverage, and mutants on the top), the idle check's bench run, synthesis, the partition through global placement with its floorplan check, the placed netlist against the RTL, and the early sign-off of both levels |
-| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off of each, the ECO netlist's proof, then the project's own checks side by side and the hand-off folders (outside CI; the run of commit c070ca5, whose own checks ran one after another, reached them after 3 h 46 min, and they took about 1 h 40 min in release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
+| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off of each, the ECO netlist's proof, then the project's own checks side by side and the hand-off folders (outside CI; 3 h 18 min for release 1.2 from an empty build, run `signoff_release_6`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make synth` | synthesis of both levels and the SLVT check |
 | `make flow-part` | the partition from synthesis to GDS and its views |
 | `make flow-top` | the top from synthesis to GDS, on the partition's views |
