@@ -34,10 +34,23 @@ proc count_violations {path} {
   return $violations
 }
 
+# Port buffers whose output misses the slew limit on the extracted wire
+proc slow_port_buffers {} {
+  global db_block
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  set buffers {}
+  foreach {match name} [regexp -all -inline {\n(port_buffer\S*)/Y\s} $text] {
+    lappend buffers [$db_block findInst $name]
+  }
+  return $buffers
+}
+
 set slack [routed_slack]
-puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast)" {*}$slack]
+set slow_buffers [slow_port_buffers]
+puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast), %d port buffers over the slew limit" \
+  {*}$slack [llength $slow_buffers]]
 set round 0
-while {[tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin && $round < 2} {
+while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [llength $slow_buffers] > 0) && $round < 2} {
   incr round
   set before [cell_state]
 
@@ -53,6 +66,15 @@ while {[tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin && $rou
   repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves {*}$hold_repair_options
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # A port buffer that drives a long wire to its pin misses the slew limit once the wire is extracted: the top's
+  # scan_out[72] and scan_out[73] read 364 ps against 320 ps at SS (run area_main_2). Such a buffer is sized up
+  # in place, past its dont_touch mark, which keeps it from the timing repairs.
+  foreach inst $slow_buffers {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    $inst setDoNotTouch 1
   }
 
   # New and resized cells
@@ -103,8 +125,12 @@ while {[tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin && $rou
   }
 
   set slack [routed_slack]
+  set slow_buffers [slow_port_buffers]
   puts [format "ROUTED HOLD round %d: %d cells added or resized, %d nets rerouted; wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast)" \
     $round [llength $changed] [llength $rerouted] {*}$slack]
+}
+if {[llength $slow_buffers] > 0} {
+  error "ROUTED HOLD port buffers still over the slew limit: [lmap inst $slow_buffers {$inst getName}]"
 }
 write_db $out/final_hold.odb
 
