@@ -50,10 +50,26 @@ Cells (``scripts/cell_classes.py``):
 
 All levels place 169,167 cells against 173,000.
 
+Port buffer slew
+----------------
+
+The two buffers were placed by the tree stage's port buffering and drive a long wire to their pins. The routed repair
+now also sizes up each port buffer whose output misses the slew limit on the extracted wire (to BUFx4, past its
+dont_touch mark) and fails the stage if one still misses (commit after ccf25a0). Only the top's final stage ran again:
+
+.. code-block:: text
+
+   ROUTED HOLD before: ... worst hold 21.1 ps (slow) 1.7 ps (fast), 2 port buffers over the slew limit
+   ROUTED HOLD round 1: 10 cells added or resized, 20 nets rerouted; ... worst hold 22.5 ps (slow) 7.2 ps (fast)
+   PASS  electrical ... PASS  slack 42 of 42 items passed
+   figures: period_ns=0.943 setup_slack_ns=0.0952 hold_slack_ns=0.000616
+
+The top now passes sign-off's slack and electrical checks, with 0.6 ps of hold at FF.
+
 Open
 ----
 
-- The slew miss of the top's output port buffers for ``scan_out[72]`` and ``scan_out[73]``: the flow's own final
-  report showed both (364.8 and 363.5 ps against 320 ps on its extraction), and the flow does not yet fail on it.
 - The top's hold cells, 2,168 against 1,200.
 - No whole sign-off run, flat timing or ECO stage on these layouts.
+- The top's hold at FF is +0.6 ps in sign-off against +3.6 ps in the flow's final report: the routed margin of 6 ps
+  leaves little once sign-off's extraction is applied.
