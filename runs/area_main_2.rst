@@ -55,7 +55,7 @@ Port buffer slew
 
 The two buffers were placed by the tree stage's port buffering and drive a long wire to their pins. The routed repair
 now also sizes up each port buffer whose output misses the slew limit on the extracted wire (to BUFx4, past its
-dont_touch mark) and fails the stage if one still misses (commit after ccf25a0). Only the top's final stage ran again:
+dont_touch mark) and fails the stage if one still misses (commit 2c3afcc). Only the top's final stage ran again:
 
 .. code-block:: text
 

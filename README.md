@@ -31,7 +31,7 @@ The main line after bff6ce6 carries the area recovery, which is **not signed off
 ends that miss, a planned texture bus with clock branches of its own for the texture stages, and a hold repair on each
 routed level), and the cell check holds the Specification's area targets (section Area targets). No whole sign-off
 run has been made of these layouts, and the ECO stage has not been rerun on them by sign-off. Both levels built from
-commit ccf25a0 on an empty build folder (run `area_main_2`) place 35,323 cells a partition with 732 hold cells and
+commits ccf25a0 and 2c3afcc on an empty build folder (run `area_main_2`) place 35,323 cells a partition with 732 hold cells and
 27,875 at the top with 2,168 hold cells and 2 cells a bit on the texture bus, 169,167 over all levels against the limit
 of 173,000. Timed by sign-off's slack and electrical checks alone, the partition passes (setup +24.3 ps, hold +5.1 ps),
 and, once the routed repair also sized up two output port buffers, the top passes both (setup +95.2 ps, hold +0.6 ps).
