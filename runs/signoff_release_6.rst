@@ -103,4 +103,11 @@ Release runs
 ------------
 
 ``signoff run --release`` of ``nds_part`` and ``nds_top`` from this build started at 17:41, side by side, each in an
-``--out`` of its own. The ECO revision's two follow once these end. None had finished when this record was written.
+``--out`` of its own, and ``nds_part_eco`` at 18:29 once ``nds_part`` had ended.
+
+.. code-block:: text
+
+   SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release, 18:23)
+
+The base top's and the ECO partition's release runs were still running when this record was written, and the ECO top's
+had not started.

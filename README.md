@@ -23,8 +23,8 @@ release 1.1's design and layout scripts with the flat analysis at TT, the idle c
 by side. One clean `make signoff` from a fresh clone with an empty build folder gave SIGNOFF PASS for `nds_part` (29),
 `nds_part_eco` (30), `nds_top` (30) and `nds_top_eco` (30), the ECO proof EQUIVALENT, scan shift and the four-state
 check passing on both revisions, and the targets 8 of 8 on each, in 3 h 18 min on this machine. Its figures repeat
-release 1.1's. The four `signoff run --release` runs from that build had not finished when this README was written
-(`nds_part` and `nds_top` running). Release 1.1 (commit ac7cffa) had signed off the base revision only.
+release 1.1's. Of the four `signoff run --release` runs from that build, `nds_part` gave SIGNOFF PASS; the others had not
+finished when this README was written. Release 1.1 (commit ac7cffa) had signed off the base revision only.
 
 The main line after bff6ce6 carries the area recovery, which is **not signed off**: the layout scripts changed
 (scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
@@ -146,8 +146,8 @@ Closed:
 
 Open:
 
-- The release runs of release 1.2 (`signoff run --release` on the four configurations from the build of
-  `signoff_release_6`) had not finished.
+- Three release runs of release 1.2 (`nds_part_eco`, `nds_top`, `nds_top_eco` with `signoff run --release` from the
+  build of `signoff_release_6`) had not finished; `nds_part`'s passed.
 - The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
   the top's placed and texture limits, but the top keeps 2,168 hold cells on a fresh build (limit 1,200; 1,759 in run
   `area_main_1`, 1,064 of them behind `tex_in`, whose capture registers cannot be clocked earlier within the
