@@ -42,7 +42,7 @@ eco-top: $(ECO_TOP)/final.gds
 
 $(ECO_PART)/eco.stamp: FORCE $(FLOW_OUT)/nds_part/final.stamp | $(SYN_DIR)/nds_part_eco/synth.v
 	@mkdir -p $(@D)
-	@cat $(FLOW_OUT)/nds_part/final.stamp $(SYN_DIR)/nds_part_eco/synth.v eco/cone_patch.py flow/nds_part/eco.tcl \
+	@cat $(FLOW_OUT)/nds_part/final.stamp $(SYN_DIR)/nds_part_eco/synth.v eco/cone_patch.py flow/nds_part/eco.tcl flow/nds_part/grant_logic.tcl \
 	  $(FLOW_COMMON) flow/nds_part/setup.tcl flow/common/report_final.tcl $(PART_SDC) | sha256sum > $@.new
 	@echo "$(PNR) $(PNR_THREADS)" | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi

@@ -50,7 +50,7 @@ $(FLOW_OUT)/$(1)/$(2).odb: $(FLOW_OUT)/$(1)/$(2).stamp | $(if $(3),$(FLOW_OUT)/$
 $(FLOW_OUT)/$(1)/$(2).def: $(FLOW_OUT)/$(1)/$(2).odb ;
 endef
 
-PART_PLACE = flow/nds_part/spares.tcl flow/common/stitch.tcl
+PART_PLACE = flow/nds_part/spares.tcl flow/common/stitch.tcl flow/nds_part/grant_logic.tcl
 $(eval $(call flow_stage,nds_part,floorplan,,,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,pdn,floorplan,flow/common/supply_pins.tcl,$(PART_NETLIST),$(PART_SDC)))
 $(eval $(call flow_stage,nds_part,scan,pdn,,$(PART_NETLIST),$(PART_SDC)))

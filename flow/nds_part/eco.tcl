@@ -19,6 +19,19 @@ set_dont_use $dont_use_cells
 set db_block [ord::get_db_block]
 set db [ord::get_db]
 
+# The base kept the grant logic from its repairs for this patch. The patch may now replace or sweep it, and the
+# repair below may size it.
+source flow/nds_part/grant_logic.tcl
+set grant_cells [grant_logic_cells $db_block $arb_pattern]
+set grant_kept 0
+foreach inst $grant_cells {
+  if {[$inst isDoNotTouch] && ![string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    incr grant_kept
+  }
+}
+puts "ECO grant logic: $grant_kept of [llength $grant_cells] cells kept by the base"
+
 # TIMING BEFORE
 foreach corner $corners {
   read_spef -corner $corner $base/final.spef

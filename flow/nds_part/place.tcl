@@ -1,3 +1,14 @@
+# GRANT LOGIC
+# Kept as synthesis wrote it through every repair of the base layout, for the ECO revision's patch, from before
+# the timing-driven global placement, which buffers and sizes too. Only the combinational cells are marked: a
+# marked flop stops the clock tree builder.
+source flow/nds_part/grant_logic.tcl
+set grant_cells [grant_logic_cells [ord::get_db_block] $arb_pattern]
+foreach inst $grant_cells {
+  $inst setDoNotTouch 1
+}
+puts "GRANT LOGIC [llength $grant_cells] cells kept from the repairs"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
