@@ -63,7 +63,14 @@ while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [ll
     }
   }
   global_route -start_incremental
+  # A level that names hold delay cells lets the hold repair, and only it, use them (see its setup).
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
   repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves {*}$hold_repair_options
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

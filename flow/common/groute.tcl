@@ -9,7 +9,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+# A level that names hold delay cells lets the hold repair, and only it, use them (see its setup).
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing

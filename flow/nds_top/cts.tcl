@@ -392,18 +392,37 @@ set_case_analysis 0 [get_ports scan_en]
 # TIMING REPAIR
 # Setup first, then hold at both corners with a small margin. Cells that the hold repair adds are counted,
 # and those on the way into a macro pin apart.
+# The port budgets count from the register whose arrival lies nearest the mean, chosen when the constraints are
+# read. The block clocks and the restitch have moved the tree since the last reading, and the branches are tuned
+# again below, so the constraints are read again before each repair. Read once, after the branches were built, they
+# left the stage 1 registers 61 ps short of hold at FF where a fresh reading of the same tree found about 25, and
+# the repair gave most tex_in bits three hold buffers (run area_main_3).
+proc read_port_budgets {} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+read_port_budgets
 repair_design
 repair_timing -setup
 puts [format "TREE registers at %.1f ps (slow), macro advance %.1f ps, after setup repair" \
   [mean_clock_arrival clk slow] [macro_advance slow]]
 retune_register_branches
 align_block_clocks
+read_port_budgets
 repair_timing -setup
 set before_hold {}
 foreach inst [$db_block getInsts] {
   dict set before_hold [$inst getName] 1
 }
+# A level that names hold delay cells lets the hold repair, and only it, use them (see its setup).
+if {[info exists hold_delay_cells]} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {[info exists hold_delay_cells]} {
+  set_dont_use $hold_delay_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -104,7 +104,10 @@ set branch_leaf_cell BUFx8_ASAP7_75t_%s
 set branch_node_cell BUFx12f_ASAP7_75t_%s
 set branch_delay_cell BUFx4_ASAP7_75t_%s
 set branch_trunk_cells {BUFx4_ASAP7_75t_%s BUFx8_ASAP7_75t_%s BUFx12f_ASAP7_75t_%s}
-set branch_delay_limit 4
+# Stage 2 must stand behind the mean, and the tree nets late enough for it lie deep in the leaves, 80 ps and more
+# behind. With at most four delay cells the search found stage 2 no later than 8 ps before the mean at FF on one
+# tree (run area_main_3), so it may take up to eight.
+set branch_delay_limit 8
 set branch_reach 200.0
 
 # SCAN
@@ -159,6 +162,11 @@ set hold_repair_options {}
 # at FF (run area_main_1).
 set routed_hold_margin 6
 set route_wns_floor -20
+# The kit's delay cells, which the platform's bar on fractional drives keeps from every repair. The hold repair alone
+# may use them. Most of the top's hold cells stand behind tex_in, whose stage 1 registers need about 25 ps more at FF
+# than the port buffer and wire give (run area_main_3): with buffers of 12 to 18 ps at FF that took two or three a
+# bit, where one delay cell of 26 to 34 ps serves. Their weak output is kept to short nets by the repair's slew limit.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ROUTING AND FILL
 set route_iterations 64
