@@ -34,20 +34,52 @@ proc count_violations {path} {
   return $violations
 }
 
-# Port buffers whose output misses the slew limit on the extracted wire
+# Planned buffers that drive a pin over the slew limit on the extracted wire: the port buffers and the texture bus's
+# repeaters, which the timing repairs leave alone. Each is sized up one step in the round below.
+set planned_buffer_sizes {
+  port_buffer* {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  texture_repeater* {BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+}
+proc planned_size_up {inst} {
+  global planned_buffer_sizes
+  foreach {pattern sizes} $planned_buffer_sizes {
+    if {[string match $pattern [$inst getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $sizes $master]} {
+        return [dict get $sizes $master]
+      }
+      return ""
+    }
+  }
+  return ""
+}
 proc slow_port_buffers {} {
-  global db_block
+  global db_block planned_buffer_sizes
   sta::with_output_to_variable text {report_check_types -max_slew -violators}
   set buffers {}
-  foreach {match name} [regexp -all -inline {\n(port_buffer\S*)/Y\s} $text] {
-    lappend buffers [$db_block findInst $name]
+  foreach {match inst_name pin_name} [regexp -all -inline {\n(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set inst [$db_block findInst [string map {"\\" ""} $inst_name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach {pattern sizes} $planned_buffer_sizes {
+          if {[string match $pattern [$driver getName]] && [lsearch -exact $buffers $driver] < 0} {
+            lappend buffers $driver
+          }
+        }
+      }
+    }
   }
   return $buffers
 }
 
 set slack [routed_slack]
 set slow_buffers [slow_port_buffers]
-puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast), %d port buffers over the slew limit" \
+puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast), %d planned buffers driving pins over the slew limit" \
   {*}$slack [llength $slow_buffers]]
 set round 0
 while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [llength $slow_buffers] > 0) && $round < 2} {
@@ -75,12 +107,17 @@ while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [ll
     $inst setPlacementStatus PLACED
   }
 
-  # A port buffer that drives a long wire to its pin misses the slew limit once the wire is extracted: the top's
-  # scan_out[72] and scan_out[73] read 364 ps against 320 ps at SS (run area_main_2). Such a buffer is sized up
-  # in place, past its dont_touch mark, which keeps it from the timing repairs.
+  # A planned buffer that drives a long wire misses the slew limit once the wire is extracted: the top's port
+  # buffers of scan_out[72] and scan_out[73] read 364 ps against 320 ps at SS (run area_main_2), and one texture
+  # repeater's input 321.3 ps after the middle stretch of its bit (run area_main_5). Such a buffer is sized up one
+  # step in place, past its dont_touch mark, which keeps it from the timing repairs.
   foreach inst $slow_buffers {
+    set larger [planned_size_up $inst]
+    if {$larger eq ""} {
+      error "ROUTED HOLD no larger size for [$inst getName] ([[$inst getMaster] getName])"
+    }
     $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
     $inst setDoNotTouch 1
   }
 
@@ -137,7 +174,7 @@ while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [ll
     $round [llength $changed] [llength $rerouted] {*}$slack]
 }
 if {[llength $slow_buffers] > 0} {
-  error "ROUTED HOLD port buffers still over the slew limit: [lmap inst $slow_buffers {$inst getName}]"
+  error "ROUTED HOLD planned buffers still driving pins over the slew limit: [lmap inst $slow_buffers {$inst getName}]"
 }
 write_db $out/final_hold.odb
 
