@@ -520,3 +520,27 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - not read
+   * - area_main_3 (repeat of area_main_2 on the same machine; trial with the port budgets read again at both levels' tree stages)
+     - final; repeat equal to area_main_2; trial: top hold 4,228 (stage 2 branch 16 ps before the mean at FF, 2,251 hold cells on tex_out), partition hold 847
+     - +34.9 (top, trial)
+     - 0
+     - -2.1 (top, trial)
+     - 0
+     - 0
+     - 3,971.7 (top, trial)
+   * - area_main_4 (grant logic kept before global placement; top budgets read again; stage 2 branch up to 8 delay cells)
+     - final; ECO patch 24 cells, 40 nets (eco-part); top hold 1,978 (tex_in 1,260); partition hold 750
+     - +21.4 (partition), +55.2 (top)
+     - 0
+     - +6.0 (partition), +7.9 (top)
+     - 0
+     - 0
+     - 5,764.4 and 3,796.9
+   * - area_main_5 (top hold repairs may use the kit's delay cells, commit 41f9e30; sign-off slack and electrical)
+     - final; top hold 982, placed 26,742, all levels 168,378; partition slack PASS; top slack PASS, electrical FAIL (one texture repeater input 321.7 ps)
+     - +22.4 (partition), +65.3 (top), sign-off
+     - 0
+     - +4.5 (partition), +1.5 (top), sign-off
+     - 0
+     - 0
+     - 5,764.4 and 3,664.6
