@@ -497,7 +497,7 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 5,940.2 and 4,439.0
    * - signoff_release_6 (clean make signoff of commit bff6ce6 in a fresh clone; release runs from its build)
-     - make signoff exit 0 in 3 h 18 min: all four whole runs SIGNOFF PASS, ECO proof EQUIVALENT, scan shift, four-state and targets (8 of 8) pass on both revisions; release runs not finished when recorded
+     - make signoff exit 0 in 3 h 18 min: all four whole runs SIGNOFF PASS, ECO proof EQUIVALENT, scan shift, four-state and targets (8 of 8) pass on both revisions; a second clean build with every whole run a release run: all four SIGNOFF PASS, figures equal
      - sign-off +28.8 (partition), +67.1 (top); ECO partition +25.6
      - 0
      - sign-off +4.9 and +9.7

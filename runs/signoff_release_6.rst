@@ -109,5 +109,32 @@ Release runs
 
    SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release, 18:23)
 
-The base top's and the ECO partition's release runs were still running when this record was written, and the ECO top's
-had not started.
+The other three did not finish: the machine was replaced before they ended, and the build folder went with it.
+
+Release runs from a second clean build
+--------------------------------------
+
+On the new machine, commit bff6ce6 was built again in a fresh clone with an empty build folder, and ``make signoff
+SIGNOFF_FLAGS=--release`` ran as a new user starts it: every whole run of the four configurations was a release run,
+each in its own folder, the revisions' partitions first and side by side, then their tops, as ``make signoff`` orders
+them. It started at 19:40:54 and exited 0 at 22:36:51 (2 h 56 min; largest process 11.1 GB). Beside it ran layout
+runs of the main line at 8 threads and, from 21:28, the first part of the next release's ``make signoff``.
+
+.. code-block:: text
+
+   SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (--release)
+   SIGNOFF PASS nds_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults              (--release)
+   SIGNOFF PASS nds_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                   (--release)
+   SIGNOFF PASS nds_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults               (--release)
+   Verdict: EQUIVALENT                                                                                 (equiv-part-eco)
+   PASS nds_part scan shift: 24 chains, longest 357 flops, 970 cycles                                  (both revisions)
+   PASS nds_top scan shift: 104 chains, longest 504 flops, 1264 cycles                                 (both revisions)
+   XCHECK PASS: no control output unknown in 400 cycles after reset                                   (both revisions)
+   targets: 8 passed, 0 failed                                                                         (targets, targets-eco)
+
+Every figure of the four reports equals the first build's, among them setup +28.8 / +110.5 / +149.6 ps and hold
++18.3 / +12.8 / +4.9 ps in the partition, +67.1 / +181.6 / +240.2 ps and +18.8 / +13.2 / +9.7 ps at the top, and
+power 48.75, 48.76, 245.16 and 245.17 mW, as do the window's +21.4, -15.9 and -18.8 ps (base) and +21.3, -16.0 and
+-18.8 ps (ECO). So each configuration of release 1.2 has a release run with SIGNOFF PASS, from one build in which
+every own check passed too. The hand-off folders of both revisions were written by this build from its own sign-off
+folders.

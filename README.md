@@ -22,9 +22,10 @@ Release 1.2 is commit bff6ce6, and both of its revisions are **signed off** (run
 release 1.1's design and layout scripts with the flat analysis at TT, the idle check in CI and the own checks run side
 by side. One clean `make signoff` from a fresh clone with an empty build folder gave SIGNOFF PASS for `nds_part` (29),
 `nds_part_eco` (30), `nds_top` (30) and `nds_top_eco` (30), the ECO proof EQUIVALENT, scan shift and the four-state
-check passing on both revisions, and the targets 8 of 8 on each, in 3 h 18 min on this machine. Its figures repeat
-release 1.1's. Of the four `signoff run --release` runs from that build, `nds_part` gave SIGNOFF PASS; the others had not
-finished when this README was written. Release 1.1 (commit ac7cffa) had signed off the base revision only.
+check passing on both revisions, and the targets 8 of 8 on each, in 3 h 18 min. Its figures repeat release 1.1's. A
+second clean build of bff6ce6, `make signoff SIGNOFF_FLAGS=--release`, made every whole run a release run: all four gave
+SIGNOFF PASS with every own check passing and every figure equal to the first build's (same run record). Release 1.1
+(commit ac7cffa) had signed off the base revision only.
 
 The main line after bff6ce6 carries the area recovery, which is **not signed off**: the layout scripts changed
 (scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
@@ -133,8 +134,8 @@ Closed:
 - Both revisions of both levels from synthesis to GDS, with scan, clock trees, power grids and routing. The ECO is a
   scripted stage on the routed partition (`flow/nds_part/eco.tcl`), proved equal to the patched RTL.
 - Both revisions signed off: one clean `make signoff` of commit bff6ce6 with SIGNOFF PASS at all four
-  configurations and every own check passing on both revisions (release 1.2, `signoff_release_6`); a release run of
-  each configuration with SIGNOFF PASS at release 1.1.
+  configurations and every own check passing on both revisions (release 1.2, `signoff_release_6`), and a release run
+  of each of the four configurations with SIGNOFF PASS from a second clean build of the same commit.
 - The ECO revision's cell check, with a class for the ECO patch (Specification, section Area), and its four-state
   check.
 - Mutant 105 of the ECO top's draw (a term of `u_part2`'s wake match stuck at 1), caught by the ECO bench's
@@ -146,8 +147,6 @@ Closed:
 
 Open:
 
-- Three release runs of release 1.2 (`nds_part_eco`, `nds_top`, `nds_top_eco` with `signoff run --release` from the
-  build of `signoff_release_6`) had not finished; `nds_part`'s passed.
 - The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
   the top's placed and texture limits, but the top keeps 2,168 hold cells on a fresh build (limit 1,200; 1,759 in run
   `area_main_1`, 1,064 of them behind `tex_in`, whose capture registers cannot be clocked earlier within the
