@@ -699,6 +699,40 @@ global routing the router added about 5,000 buffers to nets over and into the pa
 neighbours, which no limit of sign-off asks for, and the fill bus broadcast (1,737) and the AXI4 read data into the line-cache
 macros (996) are the next groups. All levels: 4 x 35,500 + 31,000 = 173,000.
 
+The top's repair cells on the recovered layout (run area_main_5, ``scripts/cell_causes.py --groups``) number 4,841. The
+groups of more than 200 cells, with the measure planned for each (none is taken yet):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Group
+     - Cells
+     - Measure
+   * - texture bus, stage 1 to stage 2
+     - 1,056
+     - none: the planned repeaters, two a bit
+   * - fill bus broadcast, ``u_fill_bus.fill_data`` to the four partitions' ``fill_data`` pins, with the logic before it
+     - 1,079
+     - a planned broadcast like the texture bus: one repeater row in the spine for each pair of partitions, placed by
+       script, in place of the repair's buffers on each branch
+   * - AXI4 read data, ``axi_rdata`` ports to ``u_axi_rd.beat_data``
+     - 421
+     - the beat registers placed by the west edge beside their pins, so that the wire before them is short
+   * - beat data to the line-cache data macros
+     - 332
+     - the write data driven from the macros' side: one repeater a bit in a row beside the line cache
+   * - scan enable tree
+     - 278
+     - none: one buffer for about 15 scan flops, as the tree's fanout limit asks
+   * - scan inputs to the partitions' ``scan_in`` pins
+     - 264
+     - the chains' inputs entered nearer each partition's pins (the top's west-edge pins stay)
+
+The repair class's budget keeps its first-pass rates (8% of the logic and a repeater every 40 um of long net), which
+count the texture bus's stretches as unplanned long nets: the recovered top needs under half of it, and the check fails
+the class until the budget is derived from these groups.
+
 Power at the workload at TT is reported before and after: 48.8 mW a partition and 245.2 mW at the top in release 1.1 (run
 signoff_release_4). Leakage is under 1% of it in this kit, so no threshold-voltage step is planned.
 
