@@ -154,8 +154,8 @@ Open:
   changes.
 - The ECO stage on the recovered partition grew from 24 to 139 added cells (run `eco_restitch_1`), because the base's
   repairs rebuilt the arbiter's grant logic; the arbiter's region must be kept from every repair of the base.
-- CI takes 23.6 minutes on a loaded machine against the 20-minute aim (`ci_timing_1`); the step times on an idle
-  machine are not yet measured.
+- CI took 20 min 10 s beside two top sign-off runs (`ci_timing_2`) and 18 min 13 s in CI's own run of commit e8698a5,
+  against the 20-minute aim; the step times on an otherwise idle machine are not yet measured.
 - A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 440.6 ps at SS. The
   partition's 228 ps behind its pin and about 220 ps to reach the four pins set a floor near 450 ps
   (`runs/nds_top_clock_2.rst`). The port-register window passes with this tree.
