@@ -544,3 +544,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,764.4 and 3,664.6
+   * - ci_timing_2 (.ci/run in a fresh clone of commit 7e728b2, empty home folder, beside two top sign-off runs)
+     - CI: 8 of 8 steps pass in 20 min 10 s; sign-off step 812 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
