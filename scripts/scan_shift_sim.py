@@ -92,8 +92,9 @@ def read_modules(path):
 
 
 # CHAIN TRACE
-# From a net, only buffers and inverters are followed, the repair's clock inverters (CKINVDC) among them. Exactly one
-# chain element must be reached: a flop's SI, a scan_out port or a partition's scan_in.
+# From a net, only buffers and inverters are followed, the repair's clock inverters (CKINVDC) and the hold repair's delay
+# cells (HB1xp67 to HB4xp67) among them. Exactly one chain element must be reached: a flop's SI, a scan_out port or a
+# partition's scan_in.
 
 def next_element(net, loads, module, partitions):
     found = []
@@ -111,7 +112,7 @@ def next_element(net, loads, module, partitions):
                 found.append(("flop", instance, inversions))
             elif cell in partitions and pin.startswith("scan_in["):
                 found.append(("part", (instance, int(pin[8:-1])), inversions))
-            elif re.match(r"(BUF|INV|CKINVDC)", cell) and pin == "A":
+            elif re.match(r"(BUF|INV|CKINVDC|HB[1-4]xp67)", cell) and pin == "A":
                 output = module.instances[instance][1]["Y"][0]
                 queue.append((output, inversions + bool(re.match(r"(INV|CKINVDC)", cell))))
     return found
@@ -177,15 +178,17 @@ def flow_lengths(level):
 # MUTANTS
 
 def mutate(kind, module, chains, text):
+    # The level's own chains: at the top the partitions' chains hold no flop of the top's netlist.
+    own = sorted(index for index, chain in chains.items() if len(chain["flops"]) > 200)
     if kind == "swap":
-        first = chains[0]["flops"][100]
-        second = chains[1]["flops"][200]
+        first = chains[own[0]]["flops"][100]
+        second = chains[own[1]]["flops"][200]
         nets = {first: module.instances[second][1]["SI"][0], second: module.instances[first][1]["SI"][0]}
-        print(f"MUTANT SI of {first} (chain 0 flop 101) and {second} (chain 1 flop 201) swapped")
+        print(f"MUTANT SI of {first} (chain {own[0]} flop 101) and {second} (chain {own[1]} flop 201) swapped")
     else:
-        first = chains[2]["flops"][50]
+        first = chains[own[2]]["flops"][50]
         nets = {first: None}
-        print(f"MUTANT SI of {first} (chain 2 flop 51) tied to 0")
+        print(f"MUTANT SI of {first} (chain {own[2]} flop 51) tied to 0")
     for instance, net in nets.items():
         pattern = re.compile(r"(\s" + re.escape(("\\" + instance + " ") if not re.fullmatch(r"\w+", instance) else instance)
                              + r"\s*\(.*?\.SI\()([^)]*)(\))", re.S)
