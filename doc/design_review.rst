@@ -334,8 +334,10 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - The top's limit is 31,000 (173,000 over all levels). The top's repair cells are broken down by net group before the limit is
        written, with a measure for each large group (the router's buffering against neighbours' crosstalk, the fill bus broadcast,
        the AXI4 read data into the line cache).
-     - The breakdown of run cell_causes_1; the cell check by class on the recovered top in run top_area_2 (27,164 placed at the
-       top, 171,076 over all levels, in the flow's layout; sign-off not run).
+     - The breakdown of run cell_causes_1; the cell check by class on the recovered layouts of commit 681d24b (runs
+       area_main_5 and signoff_release_7): 26,742 placed at the top with 982 hold cells (542 behind ``tex_in``),
+       35,409 a partition, 168,378 over all levels. The top's repair class (4,841 cells) still fails its budget of
+       first-pass rates.
    * - R2
      - The plan counted 46,393 cells added by the layout, of which 41,214 hold and repair cells, which leaves no room for the clock
        tree and port buffers. That figure is the placed total less the synthesized count, while the layouts keep only 137,035 of
@@ -343,8 +345,8 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - low
      - The inventory is restated from the cell check's classes: hold 16,935, repair 24,279, port buffers 6,087, clock tree 2,818, tie
        and spare 302, with taps and end caps outside the placed count.
-     - The cell check's class table of release 1.1 (run area_targets_1), and on the recovered layouts, flow only (runs
-       part_hold_repair_1 and top_area_2); not yet on a signed-off layout.
+     - The cell check's class table of release 1.1 (run area_targets_1), and of the recovered layouts of commit 681d24b
+       in the clean ``make signoff`` of run signoff_release_7.
    * - R3
      - A texture bus planned on M6 and M7 cannot run west to east on M7, which is vertical in this kit. All 528 bits need M6 tracks
        (about 34 um of the 101.5 um spine), and M7 is needed by the nets that cross the band.
@@ -353,6 +355,9 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
        Each repeater column holds all 528 bits.
      - Global route of the top with the planned bus: in run top_area_2 no overflow and 2 repeaters a bit, with the middle
        stretches on M5 and M6. M6 over the line cache is shared with the macros' own data, and 31 stretches still go round.
+       In run signoff_release_7 (commit 681d24b) global routing ends with no overflow (M6 at 32% of its tracks) and 1,056
+       texture repeaters, 2 a bit; one middle stretch needed its driver sized up from BUFx12f to BUFx16f after routing
+       (321.3 ps against the 320 ps slew limit, run area_main_5).
    * - R4
      - A threshold-voltage step buys under 0.1% of the power at TT (leakage is about 0.4 mW of about 250 mW), and a grant path left
        at 0 ps by it fails once the ECO adds its gate level, with only swaps back that count against the 300-cell limit.
@@ -362,3 +367,7 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - The ECO stage rerun on the recovered base: setup slack of the grant path and the ECO's frozen figures. Run
        eco_restitch_1 found the provision not yet kept: the base's repairs rebuilt the grant logic, and the ECO added 139
        cells (24 in release 1.1), with the grant path at -276 ps before the stage's own repair and +18.4 ps after it.
+       With the grant logic kept from the base's repairs (commit 45c767d), the ECO stage of run signoff_release_7 adds 24
+       cells, moves none and reroutes 40 nets, as in release 1.1; its worst path, from the new count register, reads
+       -100.4 ps at SS before the stage's repair and +15.3 ps after it (three cells of the patch resized), and sign-off
+       reads the ECO partition at +22.7 ps.
