@@ -552,3 +552,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - signoff_release_7 (clean make signoff --record of commit 681d24b, release 1.3, in a fresh clone)
+     - make signoff exit 2 in 2 h 57 min: all four whole runs SIGNOFF PASS, ECO proof EQUIVALENT, four-state and flat timing pass on both revisions; targets 7 of 8 (the top's repair class); scan shift trace failed at the top's delay cells, passed in the same build with commit 8284ff7
+     - sign-off +22.4 (partition), +65.3 (top), +41.4 (ECO top)
+     - 0
+     - sign-off +4.5 and +1.5 (top at SS)
+     - 0
+     - 0
+     - 5,765.6 and 3,666.0

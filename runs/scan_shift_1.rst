@@ -82,6 +82,18 @@ The ``--mutate`` option changes a copy of the partition netlist before it is tra
    * - SI of flop 51 of chain 2 tied to 0
      - exit 1, chain 2 traced to a dead end after 50 flops, no delay matches
 
+Since commit 8284ff7 the trace also follows the hold repair's delay cells (HB1xp67 to HB4xp67), which the top's scan
+paths hold from release 1.3 on, and the mutants take the level's own chains, so they apply at the top too. On the routed
+top of run area_main_5 the unchanged netlist passes (104 chains, longest 504 flops, 1264 cycles), and the swap mutant
+there fails:
+
+.. code-block:: text
+
+   MUTANT SI of u_axi_rd.beat_data[176]$_DFF_P_ (chain 96 flop 101) and u_fill_bus.fill_data[242]$_DFF_P_ (chain 97 flop 201) swapped
+   96   504     404  416  -  -  MISMATCH trace reaches scan_out[97], ..., shows scan_in[97] after 604 cycles (same)
+   97   504     604  610  -  -  MISMATCH trace reaches scan_out[96], ..., shows scan_in[96] after 404 cycles (same)
+   FAIL nds_top scan shift: 2 of 104 chains mismatch                                                   (exit 1)
+
 Not checked
 -----------
 

@@ -27,19 +27,41 @@ second clean build of bff6ce6, `make signoff SIGNOFF_FLAGS=--release`, made ever
 SIGNOFF PASS with every own check passing and every figure equal to the first build's (same run record). Release 1.1
 (commit ac7cffa) had signed off the base revision only.
 
-The main line after bff6ce6 carries the area recovery, which is **not signed off**: the layout scripts changed
-(scan chains ordered by clock leaf after the tree, the router's crosstalk buffering off, the hold repair kept to the
-ends that miss, a planned texture bus with clock branches of its own for the texture stages, and a hold repair on each
-routed level), and the cell check holds the Specification's area targets (section Area targets). No whole sign-off
-run has been made of these layouts, and the ECO stage has not been rerun on them by sign-off. Both levels built from
-commits ccf25a0 and 2c3afcc on an empty build folder (run `area_main_2`) place 35,323 cells a partition with 732 hold cells and
-27,875 at the top with 2,168 hold cells and 2 cells a bit on the texture bus, 169,167 over all levels against the limit
-of 173,000. Timed by sign-off's slack and electrical checks alone, the partition passes (setup +24.3 ps, hold +5.1 ps),
-and, once the routed repair also sized up two output port buffers, the top passes both (setup +95.2 ps, hold +0.6 ps).
-The top's hold cells (limit 1,200) are open (below).
+Release 1.3 is commit 681d24b, the area recovery (run `signoff_release_7`). Its layout scripts order the scan chains by
+clock leaf after the tree, leave the router's crosstalk buffering off, keep the hold repair to the ends that miss, plan
+the texture bus with clock branches of its own for the texture stages, repair hold on each routed level, keep the
+arbiter's grant logic from the partition's repairs for the ECO, and let the top's hold repair use the kit's delay cells;
+RTL, constraints, outlines, locked limits and port budgets are release 1.2's. One clean `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (28),
+`nds_part_eco` (29), `nds_top` (29) and `nds_top_eco` (29), so both revisions are signed off again, with the ECO proof
+EQUIVALENT, the four-state check and flat timing passing on both revisions, and the ECO stage adding 24 cells as in
+release 1.2. The run exited 2 on two own checks: the targets 7 of 8 on each revision, where the cell check fails the
+top's repair class against its first-pass budget (open, below), and the scan shift check, whose chain trace stopped at
+the top's new delay cells; with the trace mended (commit 8284ff7) the scan shift check passed on both revisions in the
+same build. No `signoff run --release` has been made of release 1.3 yet.
 
-Figures in the table below come from `signoff_release_4` (release 1.1), which `signoff_release_6` (release 1.2)
-repeats to the reports' resolution, unless a row names another run.
+Release 1.3 against release 1.2 (runs `signoff_release_7` and `signoff_release_6`; WNS and worst hold in ps at SS / TT
+/ FF, both modes; TNS is 0 everywhere):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Placed cells, partition / top / all levels (limits 35,500 / 31,000 / 173,000) | 37,660 / 36,816 / 187,456 | 35,409 / 26,742 / 168,378 |
+| Hold cells, partition / top (limits 800 / 1,200) | 3,008 / 4,903 | 750 / 982 |
+| Repair cells, partition / top | 3,327 / 10,971 | 3,632 / 4,841 |
+| Texture bus cells a bit, most (limit 3) | 13 | 2 |
+| `nds_part` setup / hold | +28.8 / +110.5 / +149.6; +18.3 / +12.8 / +4.9 | +22.4 / +100.5 / +144.1; +12.9 / +9.7 / +4.5 |
+| `nds_part_eco` setup / hold | +25.6 / +111.0 / +150.5; +15.2 / +12.8 / +4.9 | +22.7 / +101.5 / +143.1; +12.9 / +9.7 / +3.6 |
+| `nds_top` setup / hold | +67.1 / +181.6 / +240.2; +18.8 / +13.2 / +9.7 | +65.3 / +182.1 / +241.8; +1.5 / +9.3 / +2.6 |
+| `nds_top_eco` setup / hold | +67.1 / +181.6 / +240.2; +18.8 / +13.2 / +9.7 | +41.4 / +182.1 / +241.8; +1.5 / +9.3 / +2.6 |
+| Shift setup at SS, partition / top (ns) | +6.22 / +4.22 | +6.24 / +4.29 |
+| Flat timing, base: setup SS, TT; hold TT, FF | +29.4, +171.1; +12.8, +4.9 | +41.2, +170.6; +9.7, +6.3 |
+| Flat timing, ECO: setup SS, TT; hold TT, FF | +27.2, +170.1; +12.8, +4.9 | +29.9, +170.6; +9.7, +6.4 |
+| Port-register window at SS, TT, FF, base (limit 47.15) | +21.4, -15.9, -18.8 | -31.6, +22.7, +22.1 |
+| Power at TT, partition / top (mW), base and ECO | 48.75 / 245.16, 48.76 / 245.17 | 48.55 / 242.16, 48.55 / 242.18 |
+| ECO stage | 24 added, 0 moved, 5 removed | 24 added, 0 moved, 5 removed |
+
+Figures in the table below are release 1.2's: they come from `signoff_release_4` (release 1.1), which `signoff_release_6`
+(release 1.2) repeats to the reports' resolution, unless a row names another run. Release 1.3's are in the table above.
 
 | Target | Limit | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -142,29 +164,32 @@ Closed:
   quiet-set part (`runs/quiet_set_1.rst`).
 - The idle check of each partition runs in CI (`make sim-idle`, run `idle_check_2`), and the flat analysis judges the
   port-register window at TT as well as SS and FF (`window_typical_1`).
+- The area recovery (release 1.3, `signoff_release_7`): hold cells 750 a partition and 982 at the top (limits 800 and
+  1,200), 35,409 and 26,742 placed (168,378 over all levels, limit 173,000), 2 texture bus cells a bit (limit 3), both
+  revisions signed off again, and the ECO stage back at 24 added cells with the grant logic kept from the base's repairs.
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
   by mode, timing reports per mode and corner, and the partition pin order.
 
 Open:
 
-- The area targets on a signed-off layout. The main line's layouts meet the partition's hold and placed limits and
-  the top's placed and texture limits, but the top keeps 2,168 hold cells on a fresh build (limit 1,200; 1,759 in run
-  `area_main_1`, 1,064 of them behind `tex_in`, whose capture registers cannot be clocked earlier within the
-  port-register window), run `area_main_2`. Neither level has had a whole sign-off run, nor flat timing, since these
-  changes.
-- The ECO stage on the recovered partition grew from 24 to 139 added cells (run `eco_restitch_1`), because the base's
-  repairs rebuilt the arbiter's grant logic; the arbiter's region must be kept from every repair of the base.
+- Release runs (`signoff run --release`) of release 1.3's four configurations, and a `make signoff` of it that exits 0:
+  its clean run exited 2 on the cell check's repair class and on the scan shift trace mended after it (`signoff_release_7`).
+- The cell check's repair class at the top: 4,841 cells against a budget of 9,988 whose rates (8% of the logic and a
+  repeater every 40 um of long net) were set from the first-pass layouts and count the texture bus's stretches as
+  unplanned long nets, so the check's 25% rule fails it. The Specification (section Area targets) lists the top's repair
+  groups of more than 200 cells with a planned measure for each; none is taken, and the budget is not yet derived from
+  them. The clock tree class's rate also comes from the first-pass layouts.
+- The top's worst hold in sign-off fell from +9.7 ps (at FF, release 1.2) to +1.5 ps at SS and +2.6 ps at FF (release
+  1.3): the routed repair aims at 6 ps on the flow's extraction, which read +7.7 ps at SS and +5.9 ps at FF there.
 - CI took 20 min 10 s beside two top sign-off runs (`ci_timing_2`) and 18 min 13 s in CI's own run of commit e8698a5,
   against the 20-minute aim; the step times on an otherwise idle machine are not yet measured.
-- A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 440.6 ps at SS. The
+- A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 440.6 ps at SS (461.7 ps in release 1.3). The
   partition's 228 ps behind its pin and about 220 ps to reach the four pins set a floor near 450 ps
   (`runs/nds_top_clock_2.rst`). The port-register window passes with this tree.
 - Mutant survivors that no legal stimulus can show, each argued in the specification (section Verification): the
   partition's `node_q` bit 20, the top's fill-found flag of `u_part0` (the partition bench catches it) and the ECO
   count's increment bit 3. At a release the partition bench does not count, so the partition's control draw is
   caught 18 of 20 times there against 20 of 20 with it.
-- The cell budgets' rates for the clock tree and repair cells were set from the first-pass layouts, so they are not an
-  independent prediction; on the recovered top the repair class comes in under half of its budget and fails.
 - One of the ECO's four count flops is on the clock leaf next to the arbiter's (its spare flop's own leaf), because
   moving it onto the arbiter's leaf broke hold at its scan input by 4.7 ps at FF (`runs/eco_1.rst`).
 - The routed ECO netlist has had no bench run beyond sign-off's gate-level simulation.
