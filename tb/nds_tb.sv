@@ -806,6 +806,11 @@ module nds_tb;
     settle();
     // Asserted between edges, as an asynchronous reset may be.
     rst_n = 0;
+    core_reset_forget();
+  endtask
+
+  // Bench state that a core reset clears.
+  function automatic void core_reset_forget();
     count_reads = 0;
     count_rsp_data = 0;
     count_rsp_error = 0;
@@ -824,7 +829,7 @@ module nds_tb;
     snapshot_misses = '0;
     snapshot_replays = '0;
     shared_set_accepts = 0;
-  endtask
+  endfunction
 
   // base_active follows BASE in every cycle of the reset.
   task automatic core_reset_end();
@@ -842,6 +847,14 @@ module nds_tb;
     lite_arvalid = 0;
     lite_bready = 0;
     lite_rready = 0;
+    lite_reset_forget();
+    repeat (length) @(posedge lite_clock);
+    settle();
+    rst_lite_n = 1;
+  endtask
+
+  // Register model after a lite reset. ENABLE returns to 0, so the ports close within 8 edges.
+  function automatic void lite_reset_forget();
     reg_ctrl = 0;
     reg_base_lo = 0;
     reg_base_hi = 0;
@@ -851,10 +864,123 @@ module nds_tb;
       forbid_accept = 1;
       forbid_from = cycle + 9;
     end
-    repeat (length) @(posedge lite_clock);
-    settle();
-    rst_lite_n = 1;
+  endfunction
+
+  // FIRST EDGE OF A RESET
+  // Edge e is the first edge of a domain's clock after its reset falls. Each reset is asserted asynchronously, so
+  // every ready and valid output of the domain must already be sampled 0 at edge e and no handshake completes there.
+  typedef struct {
+    logic [PORTS-1:0] req_valid;
+    logic [PORTS-1:0] req_ready;
+    logic [PORTS-1:0] rsp_valid;
+    logic [PORTS-1:0] rsp_ready;
+    logic             arvalid;
+    logic             arready;
+    logic             rvalid;
+    logic             rready;
+  } core_edge_t;
+
+  typedef struct {
+    logic awvalid;
+    logic awready;
+    logic wvalid;
+    logic wready;
+    logic bvalid;
+    logic bready;
+    logic arvalid;
+    logic arready;
+    logic rvalid;
+    logic rready;
+  } lite_edge_t;
+
+  // Called in the process that was woken by the edge, so the values are those that the edge samples.
+  function automatic core_edge_t core_edge_sample();
+    core_edge_t seen;
+    for (int port = 0; port < PORTS; port++) begin
+      seen.req_valid[port] = req_valid[port];
+      seen.req_ready[port] = req_ready[port];
+      seen.rsp_valid[port] = rsp_valid[port];
+      seen.rsp_ready[port] = rsp_ready[port];
+    end
+    seen.arvalid = axi_arvalid;
+    seen.arready = axi_arready;
+    seen.rvalid = axi_rvalid;
+    seen.rready = axi_rready;
+    return seen;
+  endfunction
+
+  function automatic lite_edge_t lite_edge_sample();
+    lite_edge_t seen;
+    seen.awvalid = lite_awvalid;
+    seen.awready = lite_awready;
+    seen.wvalid = lite_wvalid;
+    seen.wready = lite_wready;
+    seen.bvalid = lite_bvalid;
+    seen.bready = lite_bready;
+    seen.arvalid = lite_arvalid;
+    seen.arready = lite_arready;
+    seen.rvalid = lite_rvalid;
+    seen.rready = lite_rready;
+    return seen;
+  endfunction
+
+  // Asserts rst_n now, between edges, and samples edge e.
+  task automatic core_reset_now(output core_edge_t seen);
+    rst_n = 0;
+    core_reset_forget();
+    @(posedge clk);
+    seen = core_edge_sample();
   endtask
+
+  task automatic lite_reset_now(output lite_edge_t seen);
+    rst_lite_n = 0;
+    lite_reset_forget();
+    @(posedge lite_clock);
+    seen = lite_edge_sample();
+  endtask
+
+  function automatic string taken_note(logic valid, logic ready, string what);
+    if (valid === 1'b1 && ready === 1'b1)
+      return {", so ", what};
+    return "";
+  endfunction
+
+  function automatic void core_edge_check(string where, core_edge_t seen);
+    for (int port = 0; port < PORTS; port++) begin
+      if (seen.req_ready[port] !== 1'b0)
+        fail($sformatf("%s: rd%0d_req_ready %b at the first edge of the core reset, rd%0d_req_valid %b%s", where, port,
+                       seen.req_ready[port], port, seen.req_valid[port],
+                       taken_note(seen.req_valid[port], seen.req_ready[port], "a request is accepted")));
+      if (seen.rsp_valid[port] !== 1'b0)
+        fail($sformatf("%s: rd%0d_rsp_valid %b at the first edge of the core reset, rd%0d_rsp_ready %b%s", where, port,
+                       seen.rsp_valid[port], port, seen.rsp_ready[port],
+                       taken_note(seen.rsp_valid[port], seen.rsp_ready[port], "a response is taken")));
+    end
+    if (seen.arvalid !== 1'b0)
+      fail($sformatf("%s: axi_arvalid %b at the first edge of the core reset, axi_arready %b%s", where, seen.arvalid,
+                     seen.arready, taken_note(seen.arvalid, seen.arready, "an AR transfer completes")));
+    if (seen.rready !== 1'b0)
+      fail($sformatf("%s: axi_rready %b at the first edge of the core reset, axi_rvalid %b%s", where, seen.rready,
+                     seen.rvalid, taken_note(seen.rvalid, seen.rready, "an R beat is taken")));
+  endfunction
+
+  function automatic void lite_edge_check(string where, lite_edge_t seen);
+    if (seen.awready !== 1'b0)
+      fail($sformatf("%s: lite_awready %b at the first edge of the lite reset, lite_awvalid %b%s", where, seen.awready,
+                     seen.awvalid, taken_note(seen.awvalid, seen.awready, "AW is accepted")));
+    if (seen.wready !== 1'b0)
+      fail($sformatf("%s: lite_wready %b at the first edge of the lite reset, lite_wvalid %b%s", where, seen.wready,
+                     seen.wvalid, taken_note(seen.wvalid, seen.wready, "W is accepted")));
+    if (seen.bvalid !== 1'b0)
+      fail($sformatf("%s: lite_bvalid %b at the first edge of the lite reset, lite_bready %b%s", where, seen.bvalid,
+                     seen.bready, taken_note(seen.bvalid, seen.bready, "a write response is taken")));
+    if (seen.arready !== 1'b0)
+      fail($sformatf("%s: lite_arready %b at the first edge of the lite reset, lite_arvalid %b%s", where, seen.arready,
+                     seen.arvalid, taken_note(seen.arvalid, seen.arready, "AR is accepted")));
+    if (seen.rvalid !== 1'b0)
+      fail($sformatf("%s: lite_rvalid %b at the first edge of the lite reset, lite_rready %b%s", where, seen.rvalid,
+                     seen.rready, taken_note(seen.rvalid, seen.rready, "a read response is taken")));
+  endfunction
 
   task automatic bring_up(input logic [47:0] base);
     repeat (12) @(posedge clk);
@@ -1348,6 +1474,148 @@ module nds_tb;
     end
   endtask
 
+  // Edge of the last beat of the node's last burst, or -1 while a beat is missing.
+  function automatic longint burst_end_edge(logic [25:0] node);
+    for (int index = burst_history.size() - 1; index >= 0; index--)
+      if (burst_history[index].node == node)
+        return burst_history[index].done_edge;
+    return -1;
+  endfunction
+
+  task automatic wait_bad_beat(input logic [25:0] node, input string where);
+    int waited;
+    waited = 0;
+    while (!bad_beat_edge.exists(int'(node))) begin
+      edges(1);
+      if (++waited > 2000)
+        report_hang({where, ": no bad beat"});
+    end
+    edges(2);
+  endtask
+
+  // Writes the ERROR clear. R is the first edge at which lite_bvalid is sampled 1 for the write, and the clear acts at
+  // edge R-1. With place set, beat 1 of the node's burst, held until then, is released at the edge that accepts the
+  // write so that it is taken at edge R + offset, R being predicted from the latency measured on an earlier clear.
+  task automatic error_clear_placed(input logic [25:0] node, input bit place, input int offset, input longint latency,
+                                    output longint accept_edge, output longint response_edge);
+    int ticket;
+    accept_edge = -1;
+    if (place && latency + longint'(offset) < 2)
+      fail($sformatf("clear against beat 1: beat 1 cannot be released in time for edge R%0s%0d", offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset));
+    ticket = ++lite_write_tickets;
+    lite_write_queue.push_back('{address: STATUS, data: 32'h4, strobe: 4'hF, order: 0});
+    while (lite_write_done < ticket) begin
+      @(negedge clk);
+      if (accept_edge < 0 && lite_accept_edge == cycle) begin
+        accept_edge = cycle;
+        if (place)
+          hold_beat1_until[int'(node)] = accept_edge + latency + longint'(offset) - 1;
+      end
+    end
+    response_edge = lite_response_edge;
+    if (accept_edge < 0)
+      fail("clear against beat 1: the edge that accepted the write was not seen");
+    if (lite_write_resp !== 2'd0)
+      fail($sformatf("write of 4 to STATUS answered BRESP %0d", lite_write_resp));
+    else
+      model_write(STATUS, 32'h4, 4'hF);
+  endtask
+
+  // A bad beat 1 after a bad beat 0 is no new error. ERROR is cleared between the two beats, then in the clk cycle of
+  // beat 1 and next to it, and must stay 0 with ERR_NODE keeping the capture of beat 0 with VALID 0.
+  task automatic error_repeat_beat();
+    logic [25:0] node;
+    logic [31:0] data;
+    longint      accept_edge;
+    longint      response_edge;
+    longint      latency;
+    longint      end_edge;
+    int          offsets [4];
+    int          waited;
+    string       where;
+    offsets = '{-2, -1, 0, 2};
+
+    // SLVERR on beat 0, clear, DECERR on beat 1
+    where = "repeated bad beat";
+    settle();
+    node = 26'h056A4D2;
+    if (!node_free(node))
+      fail($sformatf("%s: node %h already in use", where, node));
+    node_take(node);
+    error_plan_code[int'(node)] = 2;
+    error_plan_code_beat1[int'(node)] = 3;
+    error_plan_beat[int'(node)] = 2;
+    hold_beat1_until[int'(node)] = cycle + 100000;
+    push_read(0, node, 0, 0, EXPECT_ERROR);
+    wait_bad_beat(node, where);
+    csr_read(STATUS, data);
+    if (data[2] !== 1'b1)
+      fail($sformatf("%s: STATUS %h after SLVERR on beat 0, expected ERROR 1", where, data));
+    csr_expect(ERR_NODE, {1'b1, 1'b0, 2'd1, 2'b00, node}, "after SLVERR on beat 0");
+    if (burst_end_edge(node) >= 0)
+      fail($sformatf("%s: beat 1 not held back", where));
+    error_clear_placed(node, 0, 0, 0, accept_edge, response_edge);
+    latency = response_edge - accept_edge;
+    csr_read(STATUS, data);
+    if (data[2] !== 1'b0)
+      fail($sformatf("%s: STATUS %h after the clear, expected ERROR 0", where, data));
+    csr_expect(ERR_NODE, {1'b0, 1'b0, 2'd1, 2'b00, node}, "after the clear, with beat 1 held");
+    settle();
+    hold_beat1_until[int'(node)] = cycle;
+    waited = 0;
+    while (burst_end_edge(node) < 0) begin
+      edges(1);
+      if (++waited > 2000)
+        report_hang({where, ": beat 1 never taken"});
+    end
+    edges(4);
+    csr_read(STATUS, data);
+    if (data[2] !== 1'b0)
+      fail($sformatf("%s: STATUS %h after DECERR on beat 1, expected ERROR 0", where, data));
+    csr_expect(ERR_NODE, {1'b0, 1'b0, 2'd1, 2'b00, node}, "after DECERR on beat 1");
+    drain();
+    check_capture(where);
+
+    // Clear at edge R-1, against beat 1 taken at R-2 (the same cycle), R-1, R and R+2
+    foreach (offsets[index]) begin
+      where = $sformatf("clear against beat 1 at edge R%0s%0d", offsets[index] < 0 ? "-" : "+",
+                        offsets[index] < 0 ? -offsets[index] : offsets[index]);
+      csr_write(STATUS, 32'h4);
+      settle();
+      node = fresh_node('0, '0);
+      error_plan_code[int'(node)] = 2 + index % 2;
+      error_plan_code_beat1[int'(node)] = 3 - index % 2;
+      error_plan_beat[int'(node)] = 2;
+      hold_beat1_until[int'(node)] = cycle + 100000;
+      push_read(index % PORTS, node, 0, 0, EXPECT_ERROR);
+      push_read((index + 1) % PORTS, node, 0, 0, EXPECT_ERROR);
+      wait_bad_beat(node, where);
+      check_capture({where, ", beat 0 captured"});
+      error_clear_placed(node, 1, offsets[index], latency, accept_edge, response_edge);
+      drain();
+      end_edge = burst_end_edge(node);
+      if (end_edge != response_edge + longint'(offsets[index]))
+        fail($sformatf("%s: beat 1 taken at edge %0d with R at edge %0d, so the bench missed its edge", where, end_edge,
+                       response_edge));
+      check_capture(where);
+    end
+
+    // The next burst's first bad beat is captured as usual: DECERR on beat 1 alone, for readers on two ports
+    csr_write(STATUS, 32'h4);
+    settle();
+    node = fresh_node('0, '0);
+    error_plan_code[int'(node)] = 3;
+    error_plan_beat[int'(node)] = 1;
+    push_read(2, node, 0, 0, EXPECT_ERROR);
+    push_read(3, node, 0, 0, EXPECT_ERROR);
+    drain();
+    csr_expect(ERR_NODE, {1'b1, 1'b0, 2'd2, 2'b00, node}, "for the next error");
+    check_capture("next error after a repeated bad beat");
+    check_counters("repeated bad beat");
+    csr_write(STATUS, 32'h4);
+  endtask
+
   // TEST: AXI ERRORS AND STRAY BEATS
   task automatic test_axi_error();
     logic [25:0] node;
@@ -1355,6 +1623,8 @@ module nds_tb;
     longint      hold;
     r_order = R_IN_ORDER;
     r_latency = 3;
+
+    error_repeat_beat();
 
     // SLVERR on beat 0, then a re-read
     settle();
@@ -1756,6 +2026,106 @@ module nds_tb;
       fail($sformatf("STATUS %h after a core reset with an invalidate pending, expected INV_BUSY and ERROR 0", data));
     drain(40000, "after second core reset");
     check_counters("second core reset");
+
+    // First edge of a core reset, with rst_n falling early and late in the cycle after edge e-1
+    r_order = R_IN_ORDER;
+    r_gap_percent = 0;
+    r_latency = 3;
+    for (int port = 0; port < PORTS; port++)
+      ready_percent[port] = 100;
+    core_edge_idle(300);
+    core_edge_busy(300);
+    core_edge_idle(period_ps * 3 / 4);
+    core_edge_busy(period_ps * 3 / 4);
+    check_counters("first edge of a core reset");
+  endtask
+
+  // Idle ports with ENABLE 1, so every rd_req_ready is 1, and each reader offers a new request from edge e.
+  task automatic core_edge_idle(input int after_ps);
+    core_edge_t earlier;
+    core_edge_t seen;
+    longint     target;
+    string      where;
+    where = $sformatf("core reset %0d ps after an idle edge", after_ps);
+    drain_offered(where);
+    settle();
+    target = cycle + 2;
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, fresh_node('0, '0), target, 0, EXPECT_DATA);
+    while (cycle < target)
+      @(posedge clk);
+    earlier = core_edge_sample();
+    #(after_ps * 1ps);
+    core_reset_now(seen);
+    for (int port = 0; port < PORTS; port++)
+      if (earlier.req_ready[port] !== 1'b1 || earlier.req_valid[port] !== 1'b0 || seen.req_valid[port] !== 1'b1)
+        fail($sformatf("%s: port %0d not idle and ready at edge e-1 with a request offered from edge e", where, port));
+    core_edge_check(where, seen);
+    repeat (9) @(posedge clk);
+    core_reset_end();
+    drain_offered(where);
+  endtask
+
+  // An AR waits with axi_arready low and a response is held with rd0_rsp_ready low. From edge e axi_arready and
+  // rd0_rsp_ready are 1, an R beat of a burst in flight is offered and port 1 offers a new request.
+  task automatic core_edge_busy(input int after_ps);
+    core_edge_t  earlier;
+    core_edge_t  seen;
+    logic [25:0] cached;
+    logic [25:0] first;
+    logic [25:0] second;
+    int          waited;
+    string       where;
+    where = $sformatf("core reset %0d ps after a busy edge", after_ps);
+    settle();
+    cached = fresh_node('0, '0);
+    push_read(0, cached, 0, 0, EXPECT_DATA);
+    drain_offered(where);
+
+    settle();
+    ready_percent[0] = 0;
+    push_read(0, cached, 0, 0, EXPECT_DATA);
+    first = fresh_node('0, '0);
+    second = fresh_node(26'hFF, 26'(first[7:0] + 8'd1));
+    hold_node_until[int'(first)] = cycle + 100000;
+    push_read(2, first, 0, 0, EXPECT_DATA);
+    waited = 0;
+    while (!ar_of_node.exists(int'(first))) begin
+      edges(1);
+      if (++waited > 2000)
+        report_hang({where, ": no AR for the first node"});
+    end
+    ar_hold = 1;
+    push_read(3, second, 0, 0, EXPECT_DATA);
+    waited = 0;
+    while (axi_arvalid !== 1'b1 || rsp_valid[0] !== 1'b1) begin
+      edges(1);
+      if (++waited > 2000)
+        report_hang({where, ": no AR waiting and response held"});
+    end
+    edges(4);
+
+    // The memory and the readers change their outputs at edge e-1, the next edge.
+    ar_hold = 0;
+    ready_percent[0] = 100;
+    hold_node_until[int'(first)] = cycle + 1;
+    push_read(1, fresh_node('0, '0), cycle + 1, 0, EXPECT_DATA);
+    @(posedge clk);
+    earlier = core_edge_sample();
+    #(after_ps * 1ps);
+    core_reset_now(seen);
+    if (earlier.arvalid !== 1'b1 || earlier.arready !== 1'b0 || seen.arready !== 1'b1)
+      fail($sformatf("%s: AR not waiting at edge e-1 with axi_arready 1 at edge e", where));
+    if (earlier.rsp_valid[0] !== 1'b1 || earlier.rsp_ready[0] !== 1'b0 || seen.rsp_ready[0] !== 1'b1)
+      fail($sformatf("%s: response not held at edge e-1 with rd0_rsp_ready 1 at edge e", where));
+    if (seen.rvalid !== 1'b1)
+      fail($sformatf("%s: no R beat offered at edge e", where));
+    if (earlier.req_ready[1] !== 1'b1 || seen.req_valid[1] !== 1'b1)
+      fail($sformatf("%s: port 1 not ready at edge e-1 with a request offered from edge e", where));
+    core_edge_check(where, seen);
+    repeat (9) @(posedge clk);
+    core_reset_end();
+    drain_offered(where);
   endtask
 
   // An invalidate that the test completes later.
@@ -1912,6 +2282,161 @@ module nds_tb;
         push_read(port, fresh_node('0, '0), 0, 1, EXPECT_DATA);
     drain();
     check_counters("lite reset end");
+
+    // First edge of a lite reset: the slave idle at either phase of its ready outputs, a read in flight, and a write
+    // or read response held
+    for (int round = 0; round < 4; round++)
+      lite_edge_idle(round);
+    lite_edge_read(1);
+    lite_edge_read(2);
+    lite_edge_held(0);
+    lite_edge_held(1);
+    csr_write(CTRL, 32'h1);
+    settle();
+    for (int port = 0; port < PORTS; port++)
+      push_read(port, fresh_node('0, '0), 0, 0, EXPECT_DATA);
+    drain();
+    check_counters("first edge of a lite reset");
+  endtask
+
+  // Holds the lite reset for ten lite edges from edge e with the master idle and both its ready inputs 1, releases
+  // it, and checks that the access dropped by the reset gets no response.
+  task automatic lite_reset_finish(input string where);
+    settle();
+    lite_awvalid = 0;
+    lite_wvalid = 0;
+    lite_arvalid = 0;
+    lite_bready = 1;
+    lite_rready = 1;
+    repeat (9) @(posedge lite_clock);
+    settle();
+    rst_lite_n = 1;
+    for (int index = 0; index < 8; index++) begin
+      @(posedge lite_clock);
+      if (lite_bvalid !== 1'b0 || lite_rvalid !== 1'b0)
+        fail($sformatf("%s: lite_bvalid %b lite_rvalid %b at lite edge %0d after the release, for an access dropped by the reset",
+                       where, lite_bvalid, lite_rvalid, index));
+    end
+    settle();
+    lite_bready = 0;
+    lite_rready = 0;
+    csr_expect(CTRL, 32'h0, {where, ", after the release"});
+  endtask
+
+  // The slave idle, so its ready outputs may be 1 at edge e-1 or e. A master outside the lite reset offers AW, W and
+  // AR from edge e. The reset falls 300 ps after a lite edge or 300 ps after the clk edge between two lite edges.
+  task automatic lite_edge_idle(input int round);
+    lite_edge_t seen;
+    int         after_ps;
+    string      where;
+    after_ps = round < 2 ? 300 : period_ps + 300;
+    where = $sformatf("lite reset %0d ps after an idle lite edge, round %0d", after_ps, round);
+    repeat (3 + round % 2) @(posedge lite_clock);
+    #(after_ps * 1ps);
+    lite_awvalid = 1;
+    lite_awaddr = BASE_HI;
+    lite_wvalid = 1;
+    lite_wdata = 32'h0000_5A5A;
+    lite_wstrb = 4'hF;
+    lite_arvalid = 1;
+    lite_araddr = CTRL;
+    lite_reset_now(seen);
+    lite_edge_check(where, seen);
+    lite_reset_finish(where);
+  endtask
+
+  // A read in flight with lite_rready 1. Edge e is the first (offset 1) or the second (offset 2) lite edge after the
+  // edge that accepts AR, the second being the earliest at which the response may come.
+  task automatic lite_edge_read(input int offset);
+    lite_edge_t seen;
+    int         waited;
+    string      where;
+    where = $sformatf("lite reset with a read in flight, edge e %0d lite edges after AR", offset);
+    @(posedge lite_clock);
+    settle();
+    lite_arvalid = 1;
+    lite_araddr = STATUS;
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if (lite_arvalid && lite_arready === 1'b1)
+        break;
+      if (++waited > 20) begin
+        fail({where, ": read not accepted"});
+        break;
+      end
+    end
+    #(300ps);
+    lite_arvalid = 0;
+    lite_rready = 1;
+    if (offset == 2) begin
+      @(posedge lite_clock);
+      #(300ps);
+    end
+    lite_reset_now(seen);
+    lite_edge_check(where, seen);
+    lite_reset_finish(where);
+  endtask
+
+  // A write response held by lite_bready at 0 (channel 0) or a read response held by lite_rready at 0 (channel 1).
+  // The master raises the ready with the reset, so edge e would take the response.
+  task automatic lite_edge_held(input int channel);
+    lite_edge_t seen;
+    int         waited;
+    bit         aw_taken;
+    bit         w_taken;
+    bit         ar_taken;
+    string      where;
+    where = channel == 0 ? "lite reset with a write response held" : "lite reset with a read response held";
+    @(posedge lite_clock);
+    settle();
+    if (channel == 0) begin
+      lite_awvalid = 1;
+      lite_awaddr = BASE_LO;
+      lite_wvalid = 1;
+      lite_wdata = 32'h0001_2340;
+      lite_wstrb = 4'hF;
+    end else begin
+      lite_arvalid = 1;
+      lite_araddr = BASE_HI;
+    end
+    waited = 0;
+    while (lite_awvalid || lite_wvalid || lite_arvalid) begin
+      @(posedge lite_clock);
+      aw_taken = lite_awvalid && lite_awready === 1'b1;
+      w_taken = lite_wvalid && lite_wready === 1'b1;
+      ar_taken = lite_arvalid && lite_arready === 1'b1;
+      settle();
+      if (aw_taken)
+        lite_awvalid = 0;
+      if (w_taken)
+        lite_wvalid = 0;
+      if (ar_taken)
+        lite_arvalid = 0;
+      if (++waited > 20) begin
+        fail({where, ": access not accepted"});
+        break;
+      end
+    end
+    waited = 0;
+    forever begin
+      @(posedge lite_clock);
+      if ((channel == 0 ? lite_bvalid : lite_rvalid) === 1'b1)
+        break;
+      if (++waited > 20) begin
+        fail({where, ": no response offered"});
+        break;
+      end
+    end
+    @(posedge lite_clock);
+    if ((channel == 0 ? lite_bvalid : lite_rvalid) !== 1'b1)
+      fail({where, ": response not held at edge e-1"});
+    #(300ps);
+    lite_bready = channel == 0;
+    lite_rready = channel == 1;
+    lite_reset_now(seen);
+    lite_edge_check(where, seen);
+    lite_reset_finish(where);
   endtask
 
   // TEST: INVALIDATE AND ENABLE
