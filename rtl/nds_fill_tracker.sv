@@ -321,7 +321,8 @@ module nds_fill_tracker (
   end
 
   // ERRORS AND EVENTS
-  assign error_event = (beat_live & beat_bad) | beat_stray;
+  // An error occurs at the first bad beat of a burst. A bad beat 1 after a bad beat 0 is no new error.
+  assign error_event = (beat_live & beat_bad & !entry_error[beat_id]) | beat_stray;
   assign error_kind = beat_stray ? 2'd3 : (beat_resp == 2'd2) ? 2'd1 : 2'd2;
   assign error_node = beat_stray ? 26'd0 : entry_node[beat_id];
   assign error_id = beat_id;

@@ -109,6 +109,37 @@ module nds_top (
     .lite_rst_n  (lite_rst_n)
   );
 
+  // HANDSHAKE GATES
+  // Each reset is asserted asynchronously, but the logic takes the synchronized reset at its next clock edge.
+  // Every ready and valid output is therefore its register gated with its domain's synchronized reset, which
+  // falls with the assertion, so that no handshake completes at the first edge of a reset. These are the only
+  // outputs not driven straight from a flop.
+  logic [3:0] rd_req_ready_reg;
+  logic [3:0] rd_rsp_valid_reg;
+  logic       axi_arvalid_reg;
+  logic       axi_rready_reg;
+  logic       lite_awready_reg;
+  logic       lite_wready_reg;
+  logic       lite_bvalid_reg;
+  logic       lite_arready_reg;
+  logic       lite_rvalid_reg;
+
+  assign rd0_req_ready = rd_req_ready_reg[0] & core_rst_n;
+  assign rd1_req_ready = rd_req_ready_reg[1] & core_rst_n;
+  assign rd2_req_ready = rd_req_ready_reg[2] & core_rst_n;
+  assign rd3_req_ready = rd_req_ready_reg[3] & core_rst_n;
+  assign rd0_rsp_valid = rd_rsp_valid_reg[0] & core_rst_n;
+  assign rd1_rsp_valid = rd_rsp_valid_reg[1] & core_rst_n;
+  assign rd2_rsp_valid = rd_rsp_valid_reg[2] & core_rst_n;
+  assign rd3_rsp_valid = rd_rsp_valid_reg[3] & core_rst_n;
+  assign axi_arvalid = axi_arvalid_reg & core_rst_n;
+  assign axi_rready = axi_rready_reg & core_rst_n;
+  assign lite_awready = lite_awready_reg & lite_rst_n;
+  assign lite_wready = lite_wready_reg & lite_rst_n;
+  assign lite_bvalid = lite_bvalid_reg & lite_rst_n;
+  assign lite_arready = lite_arready_reg & lite_rst_n;
+  assign lite_rvalid = lite_rvalid_reg & lite_rst_n;
+
   // PARTITIONS
   logic [3:0]             miss_valid;
   logic [3:0]             miss_ready;
@@ -138,10 +169,10 @@ module nds_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .rd_req_valid   (rd0_req_valid),
-    .rd_req_ready   (rd0_req_ready),
+    .rd_req_ready   (rd_req_ready_reg[0]),
     .rd_req_node    (rd0_req_node),
     .rd_req_tag     (rd0_req_tag),
-    .rd_rsp_valid   (rd0_rsp_valid),
+    .rd_rsp_valid   (rd_rsp_valid_reg[0]),
     .rd_rsp_ready   (rd0_rsp_ready),
     .rd_rsp_node    (rd0_rsp_node),
     .rd_rsp_tag     (rd0_rsp_tag),
@@ -172,10 +203,10 @@ module nds_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .rd_req_valid   (rd1_req_valid),
-    .rd_req_ready   (rd1_req_ready),
+    .rd_req_ready   (rd_req_ready_reg[1]),
     .rd_req_node    (rd1_req_node),
     .rd_req_tag     (rd1_req_tag),
-    .rd_rsp_valid   (rd1_rsp_valid),
+    .rd_rsp_valid   (rd_rsp_valid_reg[1]),
     .rd_rsp_ready   (rd1_rsp_ready),
     .rd_rsp_node    (rd1_rsp_node),
     .rd_rsp_tag     (rd1_rsp_tag),
@@ -206,10 +237,10 @@ module nds_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .rd_req_valid   (rd2_req_valid),
-    .rd_req_ready   (rd2_req_ready),
+    .rd_req_ready   (rd_req_ready_reg[2]),
     .rd_req_node    (rd2_req_node),
     .rd_req_tag     (rd2_req_tag),
-    .rd_rsp_valid   (rd2_rsp_valid),
+    .rd_rsp_valid   (rd_rsp_valid_reg[2]),
     .rd_rsp_ready   (rd2_rsp_ready),
     .rd_rsp_node    (rd2_rsp_node),
     .rd_rsp_tag     (rd2_rsp_tag),
@@ -240,10 +271,10 @@ module nds_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .rd_req_valid   (rd3_req_valid),
-    .rd_req_ready   (rd3_req_ready),
+    .rd_req_ready   (rd_req_ready_reg[3]),
     .rd_req_node    (rd3_req_node),
     .rd_req_tag     (rd3_req_tag),
-    .rd_rsp_valid   (rd3_rsp_valid),
+    .rd_rsp_valid   (rd_rsp_valid_reg[3]),
     .rd_rsp_ready   (rd3_rsp_ready),
     .rd_rsp_node    (rd3_rsp_node),
     .rd_rsp_tag     (rd3_rsp_tag),
@@ -453,7 +484,7 @@ module nds_top (
   nds_axi_rd u_axi_rd (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .axi_arvalid     (axi_arvalid),
+    .axi_arvalid     (axi_arvalid_reg),
     .axi_arready     (axi_arready),
     .axi_araddr      (axi_araddr),
     .axi_arid        (axi_arid),
@@ -461,7 +492,7 @@ module nds_top (
     .axi_arsize      (axi_arsize),
     .axi_arburst     (axi_arburst),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
+    .axi_rready      (axi_rready_reg),
     .axi_rdata       (axi_rdata),
     .axi_rid         (axi_rid),
     .axi_rresp       (axi_rresp),
@@ -545,19 +576,19 @@ module nds_top (
     .lite_clk          (lite_clk),
     .lite_rst_n        (lite_rst_n),
     .lite_awvalid      (lite_awvalid),
-    .lite_awready      (lite_awready),
+    .lite_awready      (lite_awready_reg),
     .lite_awaddr       (lite_awaddr),
     .lite_wvalid       (lite_wvalid),
-    .lite_wready       (lite_wready),
+    .lite_wready       (lite_wready_reg),
     .lite_wdata        (lite_wdata),
     .lite_wstrb        (lite_wstrb),
-    .lite_bvalid       (lite_bvalid),
+    .lite_bvalid       (lite_bvalid_reg),
     .lite_bready       (lite_bready),
     .lite_bresp        (lite_bresp),
     .lite_arvalid      (lite_arvalid),
-    .lite_arready      (lite_arready),
+    .lite_arready      (lite_arready_reg),
     .lite_araddr       (lite_araddr),
-    .lite_rvalid       (lite_rvalid),
+    .lite_rvalid       (lite_rvalid_reg),
     .lite_rready       (lite_rready),
     .lite_rdata        (lite_rdata),
     .lite_rresp        (lite_rresp),
