@@ -2,6 +2,8 @@ set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/targets
 set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/nds_top_func.sdc"}]
+set mode [expr {[string match "*shift*" [file tail $sdc]] ? "shift" : "func"}]
+set part_sdc [expr {[info exists ::env(FLAT_PART_SDC)] ? $::env(FLAT_PART_SDC) : "constraints/nds_part_$mode.sdc"}]
 set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
 # The ECO revision's partition has a layout folder and sign-off run of its own.
 set part_layout [expr {[info exists ::env(FLAT_PART)] ? $::env(FLAT_PART) : "nds_part"}]
@@ -9,7 +11,7 @@ set part_run [expr {[info exists ::env(FLAT_PART_RUN)] ? $::env(FLAT_PART_RUN) :
 set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "nds_top"}]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set corner_process {slow SS typical TT fast FF}
-set corner_check {slow {{max setup}} typical {{max setup} {min hold}} fast {{min hold}}}
+set corner_check {slow {{max setup} {min hold}} typical {{max setup} {min hold}} fast {{min hold}}}
 set crossing_count 10000
 file mkdir $out
 sta::set_thread_count $threads
@@ -75,7 +77,8 @@ foreach {corner process} $corner_process {
       captured [list read_liberty -corner $corner [need_file $lib_dir/asap7sc7p5t_[format $group $vt $process]]]
     }
   }
-  # The fakeram views exist at the typical corner only and serve both corners under the SDC's wider derates.
+  # The fakeram views exist at the typical corner only and serve every corner. Each level's constraints derate
+  # them by 10%, and the partitions' derate is applied after the top's constraints below.
   foreach macro {fakeram7_64x256 fakeram7_64x21 fakeram_256x128 fakeram7_256x32} {
     captured [list read_liberty -corner $corner [need_file $lib_dir/$macro.lib]]
   }
@@ -119,6 +122,22 @@ foreach {corner process} $corner_process {
 set ::clock_tree_built 1
 no_warnings [captured [list read_sdc [need_file $sdc]]] "SDC"
 set_propagated_clock [all_clocks]
+
+# PARTITION MACRO DERATE
+# The top's constraints derate only the top's own macros. The partitions' macros take the derate that the
+# partition's constraints of the same mode give them, line for line.
+set derate_lines {}
+set file [open [need_file $part_sdc]]
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {[string match "set_timing_derate *get_lib_cells*" $line]} { lappend derate_lines $line }
+}
+close $file
+if {![llength $derate_lines]} { stop "no macro derate in $part_sdc" }
+foreach line $derate_lines {
+  no_warnings [captured $line] "partition macro derate"
+}
+puts "FLAT $corner partition macro derate: [llength $derate_lines] lines from $part_sdc"
 
 # In the shift mode the constraints hold scan_en at 1, which reaches the clock gates' test pins, and the
 # timer then passes no edge through a gate: lite_clk and every gated leaf lost their latency (hold read
