@@ -96,10 +96,11 @@ Every west and east pin lies in the middle 97 um of the edge, between the partit
 load at every port.
 
 Each traversal unit abuts the block over its own reader port. ``rd0_`` and ``rd1_`` go straight to the partitions at the north edge
-and ``rd2_`` and ``rd3_`` to those at the south edge, with no logic of the top between the pin and the partition's registers. The
-partitions under ``rd1_`` and ``rd3_`` are mirrored left to right, so the bit order of those ports along the edge is the mirror of
-``rd0_`` and ``rd2_``. The pin order for each edge is delivered with the LEF and must be matched by the traversal units. Each reader
-pin sits where its partition's pin is, so a traversal unit placed against the edge connects by abutment.
+and ``rd2_`` and ``rd3_`` to those at the south edge. Between the pin and the partition's registers the top has only a port buffer on
+each output and the reset gate on ``rdN_req_ready`` and ``rdN_rsp_valid``. The partitions under ``rd1_`` and ``rd3_`` are mirrored
+left to right, so the bit order of those ports along the edge is the mirror of ``rd0_`` and ``rd2_``. The pin order for each edge is
+delivered with the LEF and must be matched by the traversal units. Each reader pin sits where its partition's pin is, so a traversal
+unit placed against the edge connects by abutment.
 
 
 Texture bus
@@ -171,6 +172,8 @@ Hand-off views
 
 The top's registers see a mean clock insertion delay of 440.6 ps at SS and 266.3 ps at FF from the ``clk`` pin, and the port budgets
 count from that mean (sign-off run signoff_release_3). The timing models leave out the exceptions that end at a pin (the functional
-mode's false path to ``scan_out``), so they are tighter than the block there. The SDC files take their port budgets from the mean
+mode's false path to ``scan_out``), so they are tighter than the block there. Every macro has a typical timing view only, with its
+delays derated by 10% up for setup and down for hold, so the setup results at SS and the hold results at FF in the timing reports and
+timing models are estimates resting on typical-only macro views. The SDC files take their port budgets from the mean
 clock arrival at the registers through a helper that the sign-off tool installs (``/opt/signoff/sdc.tcl``); a chip flow without it
 must replace those reference points.

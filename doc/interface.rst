@@ -12,8 +12,11 @@ Ports
 -----
 
 Every port is on ``clk`` unless stated. The budget is the external delay of the port, which leaves the rest of the 943 ps cycle to
-the block. Ports marked "own" have no budget in the specification, and the constraints set one. Every output is driven from a flop.
-Every input goes to a flop first, and the reader inputs go straight to the partition, which registers them.
+the block. Ports marked "own" have no budget in the specification, and the constraints set one. Every output is driven from a flop,
+except that every ready and valid output (``rdN_req_ready``, ``rdN_rsp_valid``, ``axi_arvalid``, ``axi_rready``, ``lite_awready``,
+``lite_wready``, ``lite_bvalid``, ``lite_arready``, ``lite_rvalid``) is its flop ANDed with its domain's synchronized reset, so that it
+falls with the asynchronous assertion of the reset (see Resets). Every input goes to a flop first, and the reader inputs go straight
+to the partition, which registers them.
 
 .. list-table:: Clock, phase and resets
    :header-rows: 1
@@ -331,9 +334,9 @@ Reader ports
 ------------
 
 Each reader port is a request channel and a response channel with the usual valid/ready rules. A request is accepted at a rising edge
-of ``clk`` at which ``rdN_req_valid`` and ``rdN_req_ready`` are both 1. ``rdN_req_ready`` comes from a flop. The port holds a
-two-entry request buffer, so it accepts one request per cycle while its pipeline flows, and lowers ``rdN_req_ready`` when the buffer
-is full. ``rdN_req_ready`` is also 0 while the core domain is in reset, while CTRL.ENABLE is 0 and while an invalidate is pending.
+of ``clk`` at which ``rdN_req_valid`` and ``rdN_req_ready`` are both 1. The port holds a two-entry request buffer, so it accepts
+one request per cycle while its pipeline flows, and lowers ``rdN_req_ready`` when the buffer is full. ``rdN_req_ready`` is also 0
+while the core domain is in reset, while CTRL.ENABLE is 0 and while an invalidate is pending.
 
 Every accepted request gets exactly one response, which carries the request's tag in ``rdN_rsp_tag``. ``rdN_rsp_valid`` stays 1 and
 ``rdN_rsp_node``, ``rdN_rsp_tag`` and ``rdN_rsp_error`` stay stable until a rising edge at which ``rdN_rsp_ready`` is 1.
@@ -373,7 +376,8 @@ sampled 1. The edge that accepts the request is edge 0.
      - 12
      - From the edge at which the partition registers beat 0 of the block to the woken reader's response. The reader was parked on
        the node before beat 0 and is the oldest reader that the block wakes in its partition, no new request is granted in that
-       partition meanwhile, ``rdN_rsp_ready`` is 1. Blocks may come at the highest rate of the fill bus.
+       partition meanwhile, no other entry of that partition is ready when the block wakes its readers, and ``rdN_rsp_ready`` is 1.
+       Blocks may come at the highest rate of the fill bus.
 
 At the top, an R beat 0 accepted at edge r, with beat 1 at edge r+1, reaches the partition's fill registers at edge r+2 (AXI input
 register, fill bus register, partition fill register). The testbench therefore measures from r to the response and subtracts 2. A
@@ -410,7 +414,7 @@ The block reads one 64-byte node block per burst. Every AR transfer has these fi
 
 At most 16 bursts are in flight, one per ID. An ID is used again only after its previous burst has delivered both beats and its block
 has left on the fill bus. No two bursts in flight read the same node, and no two read nodes of one line-cache set (``node[7:0]``).
-``axi_arvalid`` holds its fields stable until ``axi_arready``.
+``axi_arvalid`` holds its fields stable until ``axi_arready``. AR transfers are at least two edges apart.
 
 Beat 0 carries block bits 255:0 and beat 1 bits 511:256. Beats of different IDs may come in any order and interleave freely. The
 master counts the beats of each ID itself and does not use ``axi_rlast``. ``axi_rready`` may be held low for any time, for example while
@@ -448,8 +452,8 @@ The registers sit behind an AXI4-Lite slave on ``lite_clk`` with a 12-bit byte a
 AW and W may come in either order or together. The slave takes one write and one read at a time, and a write and a read may be in
 flight together, in which case their order is free. The slave registers every input at the edge, so each ready output is 1 for at
 most one edge at a time and then 0 for at least one edge while the slave sees whether it was taken. The ready outputs may be 1
-before the matching valid. A response comes at the earliest two ``lite_clk`` edges after its request is accepted. A counter reads as
-it stands at the edge that accepts the read.
+before the matching valid. A response comes at the earliest two ``lite_clk`` edges after its request is accepted. Every register reads
+as the edge that accepts the read leaves it, so a capture or count loaded at that edge is seen.
 
 Byte lane k of ``lite_wdata`` is written only where ``lite_wstrb[k]`` is 1. A write to a read-only register or field is ignored with
 OKAY. A read of an unmapped address returns 0 with RRESP SLVERR (2). A write to an unmapped address is ignored with BRESP SLVERR (2).
@@ -484,7 +488,7 @@ Mapped addresses respond OKAY (0). Bits not listed read 0.
      - STATUS
      - 0
      - IDLE. No request in flight anywhere in the block (every accepted request has left its port, no miss, AXI read or fill is in
-       progress).
+       progress). A request counts from the edge that accepts it to the edge that takes its response.
      - ro
      - live
      - core
@@ -611,18 +615,20 @@ Mapped addresses respond OKAY (0). Bits not listed read 0.
 Offsets 0x018, 0x01C and 0x044 to 0xFFC are unmapped.
 
 The counters are 32 bits wide, wrap, and count on ``clk``, so no event pulse is lost. Several partitions can add to one counter in
-the same cycle. A read returns the value at the ``lite_clk`` edge that accepts it. Events are registered on their way to the counters,
-so a counter lags its port by a few cycles, and the testbench compares counters while STATUS.IDLE reads 1. At that point CNT_FILLS
-equals CNT_LINE_HITS plus CNT_AXI_READS. Every miss parks its reader and every parked reader is granted exactly once, so at that point
-CNT_REPLAYS is at least CNT_MISSES, and exceeds it by the number of readers that parked on a line already decoding or with no line.
+the same cycle. Events are registered on their way to the counters, so an event at the ports (a request accepted, an AR transfer or an
+R beat taken) at edge e is counted at edge e+3, three ``clk`` cycles later. The testbench compares counters while STATUS.IDLE reads 1.
+At that point CNT_FILLS equals CNT_LINE_HITS plus CNT_AXI_READS. Every miss parks its reader and every parked reader is granted
+exactly once, so at that point CNT_REPLAYS is at least CNT_MISSES, and exceeds it by the number of readers that parked on a line
+already decoding or with no line.
 
 The capture is made when an error occurs while ERROR is 0. It sets ERROR and ERR_NODE.VALID together and loads NODE, KIND and ERR_ID.
-An AXI error occurs at the first bad beat of its burst, not at the end of the burst. For a beat taken at edge r (``axi_rvalid`` and
-``axi_rready`` both 1), the capture is loaded at edge r+1, so after an error on beat 0 it is made before beat 1 arrives. KIND is the
-RRESP of that first bad beat minus 1, so SLVERR on beat 0 and DECERR on beat 1 capture KIND 1. A stray beat is captured the same way,
-one edge after it is taken. Writing 1 to ERROR sends a one-cycle clear into the core domain, which clears ERROR
-and VALID and leaves the other captured fields until the next capture. If an error arrives in the same ``clk`` cycle as the clear, the
-error wins and is captured.
+An AXI error occurs at the first bad beat of its burst, not at the end of the burst. A later bad beat of the same burst is no new
+error and leaves the capture, ERROR and KIND unchanged. For a beat taken at edge r (``axi_rvalid`` and ``axi_rready`` both 1), the
+capture is loaded at edge r+1, so after an error on beat 0 it is made before beat 1 arrives. KIND is the RRESP of that first bad beat
+minus 1, so SLVERR on beat 0 and DECERR on beat 1 capture KIND 1. A stray beat is captured the same way, one edge after it is taken.
+Writing 1 to ERROR sends a one-cycle clear into the core domain, which clears ERROR and VALID and leaves the other captured fields
+until the next capture. The clear acts at ``clk`` edge R-1, R being the first ``lite_clk`` edge at which ``lite_bvalid`` is sampled 1
+for the write, and an error whose capture is loaded at that edge wins.
 
 
 Enable, invalidate and node base
@@ -747,7 +753,8 @@ Resets
 texture stages. ``rst_lite_n`` resets the lite domain, which is the AXI4-Lite slave, CTRL.ENABLE and BASE. Each reset is asserted
 asynchronously and released through a two-flop synchronizer on its own clock. The logic uses the synchronized reset synchronously, so
 each reset must be held for at least 8 cycles of its own clock with that clock running (``clk_lite_en`` toggling for ``rst_lite_n``).
-In ``test_mode`` the logic takes its reset straight from the port.
+The ready and valid outputs of a domain are 0 from the asynchronous assertion of its reset, so no handshake completes at the first
+edge after the assertion. In ``test_mode`` the logic takes its reset straight from the port.
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +773,8 @@ In ``test_mode`` the logic takes its reset straight from the port.
    * - AXI4-Lite
      - The slave keeps working. Core-domain fields read their reset values. A write of INVALIDATE or ERROR during the reset is
        answered OKAY and has no effect.
-     - Every ready and valid output is 0, and an access in flight is dropped without a response.
+     - Every ready and valid output is 0, and an access in flight is dropped without a response. A write whose ``lite_bvalid`` has
+       risen has taken effect, and one dropped before that has none.
    * - State after release
      - Every valid flag clear at both levels, pending tables, tracker and queues empty, counters, ERROR, ERR_NODE, ERR_ID and
        INV_BUSY zero, ``base_active`` equal to BASE. ENABLE and BASE are kept.
@@ -807,8 +815,9 @@ The data returned never depends on the order in which requests meet. Only timing
        starts a new burst. Two bursts for one node are never in flight together.
    * - Reads of one partition set (``node[5:0]``)
      - The set has two ways with LRU replacement. A way is held while a reader woken on it has not finished its replay, and a held way
-       is never allocated. A miss takes the LRU way, or the other way if the LRU way is decoding or held. If neither way can be taken,
-       the reader parks with no line and sends no miss. It wakes at the next fill or error fill of that set, or when a replay in that
+       is never allocated. A miss takes the LRU way, or the other way if the LRU way is decoding or held. A hit or an allocation
+       makes its way the most recently used, and fills and error fills leave the order. If neither way can be taken, the reader
+       parks with no line and sends no miss. It wakes at the next fill or error fill of that set, or when a replay in that
        set responds, and then looks up again. Which node is evicted follows LRU and the hold, and the data returned is always that of
        the node asked for.
    * - Misses of different nodes in one line-cache set (``node[7:0]``)
@@ -887,8 +896,8 @@ Partition interface
 -------------------
 
 ``nds_part`` is hardened once and placed four times. Every one of its ports is registered inside the partition. The top registers
-each partition output it uses before use and drives every partition input from a flop, except the reader port, which passes straight
-from the top's pins to the partition.
+each partition output it uses before use and drives every partition input from a flop, except the reader port, which passes from the
+top's pins to the partition through port buffers, and through the reset gate on ``rdN_req_ready`` and ``rdN_rsp_valid`` (section Ports).
 
 .. list-table::
    :header-rows: 1
@@ -963,9 +972,10 @@ Miss request
 ~~~~~~~~~~~~
 
 ``miss_valid``, ``miss_ready`` and ``miss_node`` follow the valid/ready rules and come from a four-entry miss buffer. The top's miss
-arbiter accepts one miss per cycle over the four partitions, round robin. A miss that must wait at the top (frozen entry, set in use
-by another node, tracker full) keeps ``miss_ready`` low for its own partition only. A partition sends at most one miss for a node until
-it has received that node's block, because later reads park on the decoding line.
+arbiter accepts one miss per cycle over the four partitions, round robin, and one every two cycles at most from one partition. A
+miss that must wait at the top (frozen entry, set in use by another node, tracker full) keeps ``miss_ready`` low for its own partition
+only. A partition sends at most one miss for a node until it has received that node's block, because later reads park on the
+decoding line.
 
 Fill bus
 ~~~~~~~~

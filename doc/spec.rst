@@ -77,9 +77,10 @@ Every bank access passes three stages, one cycle each.
 - C, resolve. The node is first matched against the decoding table, and a match parks the reader on that line. Otherwise the tag
   compare counts only ways that are valid and not decoding, with the flags as they stand in this cycle. A hit selects the way and
   writes the response queue. A miss allocates the LRU way, or the other way when the LRU way is decoding or held, even when the
-  other way is invalid. The line's valid flag is cleared, its decoding flag set and its entry written into the decoding table, all in
-  flops at once, and the miss enters the miss buffer while the reader parks on the line. When neither way can be allocated the reader
-  parks with no line and sends no miss.
+  other way is invalid. A hit or an allocation makes its way the most recently used, and fills and error fills leave the order. The
+  line's valid flag is cleared, its decoding flag set and its entry written into the decoding table, all in flops at once, and the
+  miss enters the miss buffer while the reader parks on the line. When neither way can be allocated the reader parks with no line and
+  sends no miss.
 
 A line is held while a pending entry parked on it has been woken and has not finished its replay, that is while the entry is ready
 or its replay is in B or C. A held line is never allocated. The plan lacked this rule, and the partition RTL added it to stop a
@@ -148,7 +149,8 @@ Top
 Miss handling
 ~~~~~~~~~~~~~
 
-The arbiter takes one miss per cycle and handles it in this order.
+The arbiter takes one miss per cycle over the partitions, and one every two cycles at most from one partition, whose next miss waits
+for the outcome of the one in the lookup stage. It handles each miss in this order.
 
 - A valid line whose tag equals the node is a line-cache hit. The block is read from the four data macros and sent to that partition.
 - A tracker entry for the same node whose mask is not frozen takes the miss by OR-ing the partition into its mask. The mask freezes
@@ -331,7 +333,8 @@ Miss buffer
 ~~~~~~~~~~~
 
 A miss-buffer slot is reserved at A and returned in C when the access hits, three cycles later, or when the miss leaves the buffer,
-at the earliest one cycle after C. Four slots keep one grant per cycle going when every access misses and the top accepts at once.
+at the earliest one cycle after C. Four slots keep one grant per cycle going only while the top takes each miss at once. A port whose
+every access misses settles at one grant every two cycles once the four slots are taken (Miss handling).
 
 Hit latency
 ~~~~~~~~~~~
@@ -841,7 +844,8 @@ The B stage gives up those 60 ps, but it is a register driving the macro inputs.
 20-bit compare, select fanout to 768 multiplexers, setup) is estimated at about 880 ps of the 915 ps left after uncertainty, and the
 first placement reports it before any other path. After routing (commit 0c4f8eb) the macros are clocked 56 ps ahead at the slow
 corner and 38 ps at the fast one, the macro inputs keep +27.5 ps of hold at the fast corner with no hold buffer, and the C stage
-has +57.6 ps of setup at the slow corner (flow final stage of the partition).
+has +57.6 ps of setup at the slow corner (flow final stage of the partition). Both margins are estimates resting on typical-only macro
+views, because every macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold.
 
 
 ECO provision

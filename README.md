@@ -40,6 +40,9 @@ top's repair class against its first-pass budget (open, below), and the scan shi
 the top's new delay cells; with the trace mended (commit 8284ff7) the scan shift check passed on both revisions in the
 same build. No `signoff run --release` has been made of release 1.3 yet.
 
+Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
+setup figures at SS and the hold figures at FF in the two tables below are estimates resting on typical-only macro views.
+
 Release 1.3 against release 1.2 (runs `signoff_release_7` and `signoff_release_6`; WNS and worst hold in ps at SS / TT
 / FF, both modes; TNS is 0 everywhere):
 
