@@ -5,10 +5,23 @@
 # cell that was there stays where it is, and only the nets of the new cells lose their wires.
 set db_block [ord::get_db_block]
 
+# At a level that sets routed_read_budgets, the port budgets are read again on the extracted wires, because they
+# count from the register whose arrival lies nearest the mean, chosen when the constraints are read. Read with the
+# stage's first estimate, they left the top's worst hold at FF 5.8 ps better than the final report and sign-off
+# read it, and the round stopped short of a -0.01 ps end at sign-off (run reset_gates_1).
 proc routed_slack {} {
-  global platform
+  global platform routed_read_budgets
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  if {[info exists routed_read_budgets]} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
   return [list [corner_slack max slow] [corner_slack max fast] [corner_slack min slow] [corner_slack min fast]]
+}
+
+proc slew_violations {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators}
+  return [regexp -all {\(VIOLATED\)} $text]
 }
 
 proc cell_state {} {
@@ -79,10 +92,11 @@ proc slow_port_buffers {} {
 
 set slack [routed_slack]
 set slow_buffers [slow_port_buffers]
-puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast), %d planned buffers driving pins over the slew limit" \
-  {*}$slack [llength $slow_buffers]]
+set slew_pins [slew_violations]
+puts [format "ROUTED HOLD before: wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast), %d planned buffers driving pins over the slew limit, %d pins over the slew limit" \
+  {*}$slack [llength $slow_buffers] $slew_pins]
 set round 0
-while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [llength $slow_buffers] > 0) && $round < 2} {
+while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [llength $slow_buffers] > 0 || $slew_pins > 0) && $round < 2} {
   incr round
   set before [cell_state]
 
@@ -102,6 +116,16 @@ while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [ll
   repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves {*}$hold_repair_options
   if {[info exists hold_delay_cells]} {
     set_dont_use $hold_delay_cells
+  }
+
+  # The timing repairs take buffers out of the scan enable's tree, which both modes hold constant, and the repair
+  # on the global routes estimated the merged nets within the slew limit. On the extracted wire one BUFx12f with
+  # 158 scan enable loads of the texture stage read up to 422 ps at SS against 320 (run reset_gates_1). Such nets
+  # are repaired here with the case lifted.
+  if {$slew_pins > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -170,11 +194,15 @@ while {([tcl::mathfunc::min {*}[lrange $slack 2 3]] < $routed_hold_margin || [ll
 
   set slack [routed_slack]
   set slow_buffers [slow_port_buffers]
-  puts [format "ROUTED HOLD round %d: %d cells added or resized, %d nets rerouted; wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast)" \
-    $round [llength $changed] [llength $rerouted] {*}$slack]
+  set slew_pins [slew_violations]
+  puts [format "ROUTED HOLD round %d: %d cells added or resized, %d nets rerouted; wns %.1f ps (slow) %.1f ps (fast), worst hold %.1f ps (slow) %.1f ps (fast), %d pins over the slew limit" \
+    $round [llength $changed] [llength $rerouted] {*}$slack $slew_pins]
 }
 if {[llength $slow_buffers] > 0} {
   error "ROUTED HOLD planned buffers still driving pins over the slew limit: [lmap inst $slow_buffers {$inst getName}]"
+}
+if {$slew_pins > 0} {
+  error "ROUTED HOLD $slew_pins pins still over the slew limit"
 }
 write_db $out/final_hold.odb
 

@@ -161,6 +161,10 @@ set hold_repair_options {}
 # The routed repair aims at this on the flow's extraction, which read the axi_rdata ends 2.4 ps better than sign-off
 # at FF (run area_main_1).
 set routed_hold_margin 6
+# The routed repair reads the port budgets again on the extracted wires (see the final stage). The partition does
+# not yet: there it moved the worst hold at FF from 4.9 to 3.4 ps and added one cell, and the top placed against the
+# changed partition views left 3,488 routing violations (run reset_gates_1).
+set routed_read_budgets 1
 set route_wns_floor -20
 # The kit's delay cells, which the platform's bar on fractional drives keeps from every repair. The hold repair alone
 # may use them. Most of the top's hold cells stand behind tex_in, whose stage 1 registers need about 25 ps more at FF
