@@ -560,3 +560,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,765.6 and 3,666.0
+   * - reset_gates_1 (reset gates and error capture, commit b227a34, with the routed repair of commit 44e4832)
+     - sign-off slack and electrical of the top: PASS with the routed repair of scan enable slew and the top's budgets read on the extracted wires; before it, 101 scan enable pins over the slew limit and hold -0.01 ps at FF
+     - +54.9 (top), sign-off +80.6
+     - 0
+     - +6.1, sign-off +7.0 (SS) +5.9 (TT) +4.6 (FF)
+     - 0 (1,903 before the last reroute)
+     - 0 (3,488 with the partition's budgets read again, not adopted)
+     - 3,670.6 (top)
