@@ -36,33 +36,33 @@ nds_top,bench_cycles,4503
 nds_top,bench_fill_to_wake_max_cycles,12
 nds_top,bench_hit_latency_max_cycles,4
 nds_top,bench_hit_reads_per_kcycle,4000
-nds_top,cell_area_um2,3665.95
+nds_top,cell_area_um2,3671.91
 nds_top,core_area_um2,151669
 nds_top,die_area_um2,152966
-nds_top,excepted_endpoints,2198
+nds_top,excepted_endpoints,2228
 nds_top,exceptions,10
-nds_top,hold_slack_ns,0.001522
+nds_top,hold_slack_ns,0.00458
 nds_top,max_delays_ns,5.943
 nds_top,period_ns,0.943
-nds_top,power_mw,242.164
-nds_top,setup_slack_ns,0.06526
-nds_top,synth_cells,15951
+nds_top,power_mw,242.288
+nds_top,setup_slack_ns,0.080555
+nds_top,synth_cells,16393
 nds_top,timed_endpoints,27562
-nds_top,wire_length_um,653870
+nds_top,wire_length_um,659886
 nds_top_eco,bench_cycles,4503
 nds_top_eco,bench_fill_to_wake_max_cycles,12
 nds_top_eco,bench_hit_latency_max_cycles,4
 nds_top_eco,bench_hit_reads_per_kcycle,4000
-nds_top_eco,cell_area_um2,3665.95
+nds_top_eco,cell_area_um2,3671.91
 nds_top_eco,core_area_um2,151669
 nds_top_eco,die_area_um2,152966
-nds_top_eco,excepted_endpoints,2198
+nds_top_eco,excepted_endpoints,2228
 nds_top_eco,exceptions,10
-nds_top_eco,hold_slack_ns,0.001522
+nds_top_eco,hold_slack_ns,0.00458
 nds_top_eco,max_delays_ns,5.943
 nds_top_eco,period_ns,0.943
-nds_top_eco,power_mw,242.182
-nds_top_eco,setup_slack_ns,0.041369
-nds_top_eco,synth_cells,15951
+nds_top_eco,power_mw,242.305
+nds_top_eco,setup_slack_ns,0.043396
+nds_top_eco,synth_cells,16393
 nds_top_eco,timed_endpoints,27562
-nds_top_eco,wire_length_um,653870
+nds_top_eco,wire_length_um,659886

@@ -18,6 +18,33 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
+Release 1.4 is commit 44e4832 (run `signoff_release_8`). It mends two faults of release 1.3's RTL: a bad beat 1 after a
+bad beat 0 of one burst is no longer captured as a new error, and every ready and valid output of `nds_top` is its
+register ANDed with its domain's synchronized reset, so it falls with a reset's asynchronous assertion. The flat
+timing check now also times hold at SS and gives the partitions' macros their 10% derate, and the routed repair takes
+scan enable nets over the slew limit and reads the top's port budgets again on the extracted wires (run
+`reset_gates_1`). The partition's layout is release 1.3's. One clean `make signoff SIGNOFF_FLAGS=--record` from a
+fresh clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (28), `nds_part_eco` (29), `nds_top` (29)
+and `nds_top_eco` (29) in 93 min 48 s, so both revisions are signed off, with the ECO proof EQUIVALENT, scan shift,
+the four-state check and flat timing passing on both revisions and the ECO stage adding 24 cells. It exited 2 on one
+own check only: the targets are 7 of 8 on each revision, where the cell check fails the top's repair class against
+its first-pass budget (open, below). No `signoff run --release` has been made of release 1.4 yet.
+
+Release 1.4 against release 1.3 (runs `signoff_release_8` and `signoff_release_7`; ps at SS / TT / FF, both modes; TNS
+is 0 everywhere). The partition is the same in both.
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| `nds_top` setup / hold | +65.3 / +182.1 / +241.8; +1.5 / +9.3 / +2.6 | +80.6 / +201.8 / +254.3; +7.0 / +5.9 / +4.6 |
+| `nds_top_eco` setup / hold | +41.4 / +182.1 / +241.8; +1.5 / +9.3 / +2.6 | +43.4 / +201.8 / +254.3; +7.0 / +5.9 / +4.6 |
+| Top shift setup at SS (ns) | +4.29 | +3.87 |
+| Flat timing, base: setup SS, TT; hold SS, TT, FF | +41.2, +170.6; not timed, +9.7, +6.3 | +41.2, +195.6; +12.5, +9.7, +6.3 |
+| Flat timing, ECO: setup SS, TT; hold SS, TT, FF | +29.9, +170.6; not timed, +9.7, +6.4 | +29.9, +193.3; +12.9, +9.7, +6.4 |
+| Port-register window at SS, TT, FF, base (limit 47.15) | -31.6, +22.7, +22.1 | -26.0, -17.3, -18.9 |
+| Top cells placed, hold, repair | 26,742, 982, 4,841 | 26,810, 976, 5,112 |
+| Placed cells, all levels (limit 173,000) | 168,378 | 168,446 |
+| Power at TT, top (mW), base and ECO | 242.16, 242.18 | 242.29, 242.31 |
+
 Release 1.2 is commit bff6ce6, and both of its revisions are **signed off** (run `signoff_release_6`). It is
 release 1.1's design and layout scripts with the flat analysis at TT, the idle check in CI and the own checks run side
 by side. One clean `make signoff` from a fresh clone with an empty build folder gave SIGNOFF PASS for `nds_part` (29),
@@ -41,7 +68,7 @@ the top's new delay cells; with the trace mended (commit 8284ff7) the scan shift
 same build. No `signoff run --release` has been made of release 1.3 yet.
 
 Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
-setup figures at SS and the hold figures at FF in the two tables below are estimates resting on typical-only macro views.
+setup figures at SS and the hold figures at FF in the tables of this section are estimates resting on typical-only macro views.
 
 Release 1.3 against release 1.2 (runs `signoff_release_7` and `signoff_release_6`; WNS and worst hold in ps at SS / TT
 / FF, both modes; TNS is 0 everywhere):
@@ -170,22 +197,35 @@ Closed:
 - The area recovery (release 1.3, `signoff_release_7`): hold cells 750 a partition and 982 at the top (limits 800 and
   1,200), 35,409 and 26,742 placed (168,378 over all levels, limit 173,000), 2 texture bus cells a bit (limit 3), both
   revisions signed off again, and the ECO stage back at 24 added cells with the grant logic kept from the base's repairs.
+- Release 1.4 (`signoff_release_8`): an error is captured at the first bad beat of a burst only, every ready and valid
+  output is 0 from the assertion of its domain's reset, and the flat timing check times hold at SS and derates the
+  partitions' macros by 10%. The bench runs `axi_error`, `reset_core` and `reset_lite` check both faults and failed on
+  release 1.3's RTL. The routed repair takes scan enable nets over the slew limit, and the top's hold in sign-off is
+  back to +7.0 ps at SS and +4.6 ps at FF.
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
   by mode, timing reports per mode and corner, and the partition pin order.
 
 Open:
 
-- Release runs (`signoff run --release`) of release 1.3's four configurations, and a `make signoff` of it that exits 0:
-  its clean run exited 2 on the cell check's repair class and on the scan shift trace mended after it (`signoff_release_7`).
-- The cell check's repair class at the top: 4,841 cells against a budget of 9,988 whose rates (8% of the logic and a
+- Release runs (`signoff run --release`) of release 1.4's four configurations, and a `make signoff` of it that exits 0:
+  its clean run exited 2 on the cell check's repair class alone (`signoff_release_8`).
+- The cell check's repair class at the top: 5,112 cells against a budget of 10,047 whose rates (8% of the logic and a
   repeater every 40 um of long net) were set from the first-pass layouts and count the texture bus's stretches as
   unplanned long nets, so the check's 25% rule fails it. The Specification (section Area targets) lists the top's repair
   groups of more than 200 cells with a planned measure for each; none is taken, and the budget is not yet derived from
   them. The clock tree class's rate also comes from the first-pass layouts.
-- The top's worst hold in sign-off fell from +9.7 ps (at FF, release 1.2) to +1.5 ps at SS and +2.6 ps at FF (release
-  1.3): the routed repair aims at 6 ps on the flow's extraction, which read +7.7 ps at SS and +5.9 ps at FF there.
+- The partition's routed repair still judges hold with the port budgets read at its stage start, which read its worst
+  hold at FF 1.5 ps better than a fresh reading (+4.5 ps in sign-off). With a fresh reading there, the top laid out
+  against the changed partition left 3,488 detailed-routing violations in the middle of the spine on M6, where the
+  texture bus's band crosses it (`reset_gates_1`): the top's detailed routing there depends on small changes of
+  placement.
+- The bench checks each ready and valid output at the first edge of a reset only in its reset scenarios. The reader,
+  memory and lite monitors skip that edge, and the resets at bring-up, between tests and in test mode are not checked
+  there. The placement of an ERROR clear against beat 1 rests on the write-response latency measured on an earlier
+  clear, and a clear against a new error in the same cycle is not tested.
 - CI took 20 min 10 s beside two top sign-off runs (`ci_timing_2`) and 18 min 13 s in CI's own run of commit e8698a5,
-  against the 20-minute aim; the step times on an otherwise idle machine are not yet measured.
+  against the 20-minute aim, and 719 s for commit 44e4832 on the present machine beside the clean run of release 1.4
+  (`signoff_release_8`); the step times on an otherwise idle machine are not yet measured.
 - A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 440.6 ps at SS (461.7 ps in release 1.3). The
   partition's 228 ps behind its pin and about 220 ps to reach the four pins set a floor near 450 ps
   (`runs/nds_top_clock_2.rst`). The port-register window passes with this tree.
@@ -210,7 +250,7 @@ open tools Verilator, Yosys, OpenROAD, OpenSTA and KLayout. `make model` needs D
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: model tests, function sign-off of both levels (bench and coverage, and mutants on the top), the idle check's bench run, synthesis, the partition through global placement with its floorplan check, the placed netlist against the RTL, and the early sign-off of both levels |
-| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off of each, the ECO netlist's proof, then the project's own checks side by side and the hand-off folders (outside CI; 3 h 18 min for release 1.2 from an empty build, run `signoff_release_6`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
+| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off of each, the ECO netlist's proof, then the project's own checks side by side and the hand-off folders (outside CI; 93 min 48 s for release 1.4 from an empty build, run `signoff_release_8`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 | `make synth` | synthesis of both levels and the SLVT check |
 | `make flow-part` | the partition from synthesis to GDS and its views |
 | `make flow-top` | the top from synthesis to GDS, on the partition's views |
