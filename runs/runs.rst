@@ -569,7 +569,7 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0 (3,488 with the partition's budgets read again, not adopted)
      - 3,670.6 (top)
    * - signoff_release_8 (clean make signoff --record of commit 44e4832, release 1.4, in a fresh clone)
-     - make signoff exit 2 in 93 min 48 s: all four whole runs SIGNOFF PASS, ECO proof EQUIVALENT, scan shift, four-state and flat timing (hold at SS included) pass on both revisions; targets 7 of 8 (the top's repair class)
+     - make signoff exit 2 in 93 min 48 s: all four whole runs SIGNOFF PASS (and in a release run of each from the same build), ECO proof EQUIVALENT, scan shift, four-state and flat timing (hold at SS included) pass on both revisions; targets 7 of 8 (the top's repair class)
      - sign-off +22.4 (partition), +80.6 (top), +43.4 (ECO top)
      - 0
      - sign-off +4.5 (partition at FF) and +4.6 (top at FF)

@@ -140,8 +140,18 @@ Cells
 Synthesis gives the top 16,393 cells (15,951 in release 1.3). The partition places 35,409 cells (35,428 in the ECO
 revision), as in release 1.3, and all levels 168,446 (limit 173,000).
 
-Not run
--------
+Release runs
+------------
 
-No ``signoff run --release`` of release 1.4. The partition's routed repair still reads the port budgets of its stage
-start (run reset_gates_1).
+From the same build, after the clean run, ``make -k -j 2 signoff-base signoff-eco SIGNOFF_FLAGS=--release`` (12:36 to
+13:42, 65 min 21 s, exit 0). Each whole run is a release run in its own folder, and each record check compares the
+figures with the renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nds_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS nds_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS nds_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not changed: the partition's routed repair still reads the port budgets of its stage start (run reset_gates_1).

@@ -28,7 +28,8 @@ fresh clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (28)
 and `nds_top_eco` (29) in 93 min 48 s, so both revisions are signed off, with the ECO proof EQUIVALENT, scan shift,
 the four-state check and flat timing passing on both revisions and the ECO stage adding 24 cells. It exited 2 on one
 own check only: the targets are 7 of 8 on each revision, where the cell check fails the top's repair class against
-its first-pass budget (open, below). No `signoff run --release` has been made of release 1.4 yet.
+its first-pass budget (open, below). From the same build, a release run of each of the four configurations
+(`signoff run --release`) gave SIGNOFF PASS with its figures within the record.
 
 Release 1.4 against release 1.3 (runs `signoff_release_8` and `signoff_release_7`; ps at SS / TT / FF, both modes; TNS
 is 0 everywhere). The partition is the same in both.
@@ -207,8 +208,8 @@ Closed:
 
 Open:
 
-- Release runs (`signoff run --release`) of release 1.4's four configurations, and a `make signoff` of it that exits 0:
-  its clean run exited 2 on the cell check's repair class alone (`signoff_release_8`).
+- A `make signoff` of release 1.4 that exits 0: its clean run exited 2 on the cell check's repair class alone
+  (`signoff_release_8`).
 - The cell check's repair class at the top: 5,112 cells against a budget of 10,047 whose rates (8% of the logic and a
   repeater every 40 um of long net) were set from the first-pass layouts and count the texture bus's stretches as
   unplanned long nets, so the check's 25% rule fails it. The Specification (section Area targets) lists the top's repair
