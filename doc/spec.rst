@@ -528,7 +528,8 @@ placed count, as in sign-off's figure, and the total is reported beside the esti
    * - repair cells
      - ``rebuffer*``, ``load_slew*``, ``wire*``, ``max_length*``, ``split*``, ``clone*``, ``remap*``
      - 0.08 for each synthesized cell, and one for every 40 um of each net longer than 100 um (half perimeter of its placed
-       pins)
+       pins); at the top the nets between the texture stages are left out of that term and take the two planned repeaters
+       a bit instead (see Area targets)
    * - placed cells
      - every class above but taps and end caps
      - at most 35,500 in the partition, 31,000 at the top and 173,000 over all levels (see Area targets)
@@ -544,7 +545,7 @@ placed count, as in sign-off's figure, and the total is reported beside the esti
 A patch gate that takes a spare gate keeps the spare's name and stays in the spare class, so the ECO patch class may
 come in under its budget by the spare gates used. The rates of the clock tree and repair classes depend on the layout. They are set
 from the layouts of run signoff_release_1 (the partition of commit 3bb93c4, the top of commit fa4a19b). The long-net term is for the
-buses that cross the top's spine. The hold class, the placed counts and the texture repeaters are held to fixed limits instead, which
+buses that cross the top's spine, except the texture bus, whose repeaters are planned. The hold class, the placed counts and the texture repeaters are held to fixed limits instead, which
 Area targets derives from the causes of each class. A class held to a limit passes at or under it, and the others within 25% of
 their budget either way.
 
@@ -559,14 +560,14 @@ their budget either way.
      - Placed
    * - synthesized logic
      - 31,277 (31,278 less 1 tie cell)
-     - 30,313
-     - 15,949 (15,951 less 2 tie cells)
-     - 15,783
+     - 30,052
+     - 16,391 (16,393 less 2 tie cells)
+     - 15,524
    * - port buffers
      - 350 inputs
-     - 339
+     - 335
      - 4,944 (1,109 inputs, 3,835 outputs)
-     - 4,731
+     - 4,801
    * - taps and end caps
      - 3,661 (1,222 row segments, 60,828 um)
      - 3,622
@@ -576,7 +577,7 @@ their budget either way.
      - 21 (42 constant pins)
      - 18
      - 26 (51 constant pins)
-     - 30
+     - 31
    * - spare cells
      - 50
      - 50
@@ -584,29 +585,29 @@ their budget either way.
      - 0
    * - clock tree
      - 742 (8,908 sinks)
-     - 605
+     - 572
      - 337 (4,046 sinks)
-     - 398
+     - 366
    * - hold cells
      - at most 800
-     - 3,008
+     - 750
      - at most 1,200
-     - 4,903
+     - 976
    * - repair cells
-     - 3,428 (2,502, and 926 on 351 long nets)
-     - 3,327
-     - 9,766 (1,276, and 8,490 on 1,741 long nets)
-     - 10,971
+     - 3,400 (2,502, and 898 on 339 long nets)
+     - 3,632
+     - 6,529 (1,311, 4,162 on 974 long nets, and 1,056 planned texture repeaters)
+     - 5,112
    * - placed cells
      - at most 35,500
-     - 37,660
+     - 35,409
      - at most 31,000
-     - 36,816
+     - 26,810
    * - texture repeaters
      -
      -
      - at most 3 a bit (1,584)
-     - 4,034 (up to 13 on one bit)
+     - 1,056 (2 on every bit)
    * - ECO revision: spare cells
      - 50
      - 46 (4 spare flops became the count's registers)
@@ -619,16 +620,20 @@ their budget either way.
      - 0
    * - ECO revision: placed cells
      - at most 35,500
-     - 37,679
+     - 35,428
      - at most 31,000
-     - 36,816
+     - 26,810
 
-The placed counts are those of the layouts of run signoff_release_4 (commit 49c4d2e), read by the cell check of ``make targets``
-and ``make targets-eco``. All levels place 187,456 cells (ECO revision 187,532), against the limit of 173,000 and the estimate of
-129,000, so the hold class, the placed counts and the texture repeaters miss their limits on these layouts. The top departs furthest from its estimate. Its layout adds 20,865 cells to the 15,951
-synthesized ones: 10,971 repair cells, 4,903 hold cells and 4,731 port buffers, with 398 in the clock tree. Most of them stand on the buses that cross the spine or leave the die, the
-texture bus (7,513 cells with its input hold cells and port buffers), the reader responses (4,618), the AXI4 read data (2,394) and the
-fill bus (2,130), in run cell_classes_1.
+The budgets and counts are those of the layouts of run signoff_release_8 (commit 44e4832), read by the cell check of
+``make targets`` and ``make targets-eco`` as it stands since run cell_budget_1. All levels place 168,446 cells (ECO
+revision 168,522), against the limit of 173,000 and the estimate of 129,000.
+
+The first pass placed far more. Release 1.1 (run signoff_release_4, commit 49c4d2e) placed 187,456 cells, and the hold
+class, the placed counts and the texture repeaters missed their limits. The top departed furthest from its estimate. Its
+layout added 20,865 cells to the 15,951 synthesized ones: 10,971 repair cells, 4,903 hold cells and 4,731 port buffers,
+with 398 in the clock tree. Most of them stood on the buses that cross the spine or leave the die, the texture bus (7,513
+cells with its input hold cells and port buffers), the reader responses (4,618), the AXI4 read data (2,394) and the fill
+bus (2,130), in run cell_classes_1.
 
 Area targets
 ~~~~~~~~~~~~
@@ -732,9 +737,11 @@ groups of more than 200 cells, with the measure planned for each (none is taken 
      - 264
      - the chains' inputs entered nearer each partition's pins (the top's west-edge pins stay)
 
-The repair class's budget keeps its first-pass rates (8% of the logic and a repeater every 40 um of long net), which
-count the texture bus's stretches as unplanned long nets: the recovered top needs under half of it, and the check fails
-the class until the budget is derived from these groups.
+The repair class's budget keeps its first-pass rates (8% of the logic and a repeater every 40 um of long net) for every
+group but the texture bus. The bus's 528 stretches between the stages are planned, so the long-net term leaves them out
+and the budget takes the two repeaters a bit derived above (1,056) in their place. Counted as long nets they would add
+4,574 cells, more than four times the planned repeaters, which is why the first-pass rule gave the recovered top a
+budget of 10,047. The other groups take no measure yet, so the long-net term stands for them.
 
 Power at the workload at TT is reported before and after: 48.8 mW a partition and 245.2 mW at the top in release 1.1 (run
 signoff_release_4). Leakage is under 1% of it in this kit, so no threshold-voltage step is planned.

@@ -576,3 +576,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,765.6 and 3,671.9
+   * - cell_budget_1 (cell check on the layouts of signoff_release_8, no new layout)
+     - top repair class 5,112 against a budget of 6,529 (0.78, was 10,047), with the texture bus's two planned repeaters a bit in place of its long-net term; fails on doubled repair cells and on a frozen netlist with 527 texture bits
+     - as signoff_release_8
+     - 0
+     - as signoff_release_8
+     - 0
+     - 0
+     - 5,765.6 and 3,671.9

@@ -29,8 +29,10 @@ HOLD_PER_REGISTERED_INPUT = 3.5
 HOLD_PER_PASSED_BIT = 0.3
 REPAIR_PER_LOGIC_CELL = 0.08
 # Nets longer than LONG_NET_UM (half perimeter over their placed pins) get a repeater every REPEATER_PITCH_UM.
+# The texture bus is left out of that term, because its repeaters are planned: two a bit cross the spine.
 LONG_NET_UM = 100.0
 REPEATER_PITCH_UM = 40.0
+TEXTURE_PLANNED_REPEATERS_PER_BIT = 2
 
 # AREA TARGETS
 # Fixed limits, derived in the specification's Area section from the causes of each class, not from a layout.
@@ -307,8 +309,9 @@ def budgets(level, masters, ports, instances, layout):
     for port, point in layout["pins"].items():
         if port in nets:
             nets[port].append(point)
+    bus_nets = texture_nets(masters, instances) if level == "nds_top" else set()
     for net, points in nets.items():
-        if net in clock_nets or len(points) < 2:
+        if net in clock_nets or net in bus_nets or len(points) < 2:
             continue
         length = max(x for x, _ in points) - min(x for x, _ in points) + \
             max(y for _, y in points) - min(y for _, y in points)
@@ -323,6 +326,11 @@ def budgets(level, masters, ports, instances, layout):
         "passed bits": passed, "long nets": long_nets, "long-net repeaters": long_repeaters,
         "macros": len(blocks),
     }
+    planned = 0
+    if bus_nets:
+        planned = TEXTURE_PLANNED_REPEATERS_PER_BIT * TEXTURE_BITS
+        figures["texture bus nets"] = len(bus_nets)
+        figures["planned texture repeaters"] = planned
     budget = {
         "synthesized logic": logic,
         "port buffers": port_buffers,
@@ -332,7 +340,7 @@ def budgets(level, masters, ports, instances, layout):
         "clock tree": sinks / SINKS_PER_TREE_BUFFER,
         "hold cells": HOLD_PER_SCAN_HOP * scan_hops + HOLD_PER_REGISTERED_INPUT * registered_inputs
         + HOLD_PER_PASSED_BIT * passed,
-        "repair cells": REPAIR_PER_LOGIC_CELL * logic + long_repeaters,
+        "repair cells": REPAIR_PER_LOGIC_CELL * logic + long_repeaters + planned,
         "macros": len(blocks),
     }
     return budget, figures
@@ -386,46 +394,58 @@ def classify(masters, instances, layout, base_components=None):
 
 
 # TEXTURE BUS
-def texture_repeaters(routed_path, masters, frozen):
-    """Cells that the layout put between the two texture stages, bit by bit: each stage-2 register's D is followed
-    back through cells of one input to the stage-1 register of the same bit. Cells of the frozen netlist (the bus's
-    own inverter) are not counted."""
-    _, instances = read_netlist(routed_path, masters)
+def texture_bits(masters, instances, path):
+    """Each stage-2 register's D followed back through cells of one input to the stage-1 register of the same bit.
+    Gives, bit by bit, the nets on the way and the cells passed."""
     drivers = {}
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
             if pin_direction(masters, master, pin) == "OUTPUT":
                 drivers[net] = name
-    counts = {}
+    bits = {}
     for name, (master, pins) in instances.items():
         capture = TEXTURE_CAPTURE.match(name)
         if not capture or not REGISTER_MASTER.match(master):
             continue
         bit = int(capture.group(1))
         net = pins.get("D")
-        cells = 0
+        nets = []
+        cells = []
         for _ in range(64):
+            nets.append(net)
             driver = drivers.get(net)
             if driver is None:
-                raise Unreadable(f"{routed_path}: texture bit {bit}: no driver of {net}")
+                raise Unreadable(f"{path}: texture bit {bit}: no driver of {net}")
             driver_master, driver_pins = instances[driver]
             launch = TEXTURE_LAUNCH.match(driver)
             if launch and REGISTER_MASTER.match(driver_master):
                 if int(launch.group(1)) != bit:
-                    raise Unreadable(f"{routed_path}: texture bit {bit} comes from {driver}")
+                    raise Unreadable(f"{path}: texture bit {bit} comes from {driver}")
                 break
             inputs = [pin for pin in driver_pins if pin_direction(masters, driver_master, pin) == "INPUT"]
             if len(inputs) != 1:
-                raise Unreadable(f"{routed_path}: texture bit {bit} passes {driver} ({driver_master})")
-            if driver not in frozen:
-                cells += 1
+                raise Unreadable(f"{path}: texture bit {bit} passes {driver} ({driver_master})")
+            cells.append(driver)
             net = driver_pins[inputs[0]]
         else:
-            raise Unreadable(f"{routed_path}: texture bit {bit}: no stage-1 register found")
-        counts[bit] = cells
-    if len(counts) != TEXTURE_BITS:
-        raise Unreadable(f"{routed_path}: {len(counts)} texture stage-2 registers, not {TEXTURE_BITS}")
-    return counts
+            raise Unreadable(f"{path}: texture bit {bit}: no stage-1 register found")
+        bits[bit] = (nets, cells)
+    if len(bits) != TEXTURE_BITS:
+        raise Unreadable(f"{path}: {len(bits)} texture stage-2 registers, not {TEXTURE_BITS}")
+    return bits
+
+
+def texture_nets(masters, instances):
+    """Nets of the frozen netlist between the two texture stages."""
+    return {net for nets, _ in texture_bits(masters, instances, "frozen netlist").values() for net in nets}
+
+
+def texture_repeaters(routed_path, masters, frozen):
+    """Cells that the layout put between the two texture stages, bit by bit. Cells of the frozen netlist (the bus's
+    own inverter) are not counted."""
+    _, instances = read_netlist(routed_path, masters)
+    bits = texture_bits(masters, instances, routed_path)
+    return {bit: sum(1 for cell in cells if cell not in frozen) for bit, (_, cells) in bits.items()}
 
 
 def level_breakdown(level, layout_path, netlist_path, masters, base_layout_path=None, patch_path=None,

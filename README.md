@@ -208,13 +208,12 @@ Closed:
 
 Open:
 
-- A `make signoff` of release 1.4 that exits 0: its clean run exited 2 on the cell check's repair class alone
-  (`signoff_release_8`).
-- The cell check's repair class at the top: 5,112 cells against a budget of 10,047 whose rates (8% of the logic and a
-  repeater every 40 um of long net) were set from the first-pass layouts and count the texture bus's stretches as
-  unplanned long nets, so the check's 25% rule fails it. The Specification (section Area targets) lists the top's repair
-  groups of more than 200 cells with a planned measure for each; none is taken, and the budget is not yet derived from
-  them. The clock tree class's rate also comes from the first-pass layouts.
+- A `make signoff` that exits 0. The clean run of release 1.4 exited 2 on the cell check's repair class alone
+  (`signoff_release_8`): 5,112 cells at the top against a budget of 10,047, whose long-net term counted the texture
+  bus's planned stretches as unplanned long nets. The budget now leaves the bus out of that term and takes its two
+  planned repeaters a bit (run `cell_budget_1`), which gives 6,529 and passes on release 1.4's layouts (0.78), but no
+  clean `make signoff` of that change has run yet. The other repair groups listed in the Specification (section Area
+  targets) take no planned measure and keep the first-pass long-net rate, and so does the clock tree class.
 - The partition's routed repair still judges hold with the port budgets read at its stage start, which read its worst
   hold at FF 1.5 ps better than a fresh reading (+4.5 ps in sign-off). With a fresh reading there, the top laid out
   against the changed partition left 3,488 detailed-routing violations in the middle of the spine on M6, where the
