@@ -337,8 +337,8 @@ requirements, the release 1.1 figures and the kit's technology LEF and Liberty. 
      - The breakdown of run cell_causes_1; the cell check by class on the recovered layouts of commit 681d24b (runs
        area_main_5 and signoff_release_7): 26,742 placed at the top with 982 hold cells (542 behind ``tex_in``),
        35,409 a partition, 168,378 over all levels. The top's repair budget leaves the texture bus out of its long-net
-       term and takes the bus's two planned repeaters a bit (run cell_budget_1): 5,112 cells against 6,529 on the
-       layouts of run signoff_release_8.
+       term and takes the bus's two planned repeaters a bit (run cell_budget_1): 5,112 cells against 6,529 in the
+       clean run signoff_release_9.
    * - R2
      - The plan counted 46,393 cells added by the layout, of which 41,214 hold and repair cells, which leaves no room for the clock
        tree and port buffers. That figure is the placed total less the synthesized count, while the layouts keep only 137,035 of

@@ -117,8 +117,8 @@ Power
 The block's grid ends in M8 and M9 straps, and the block is fed at bumps on a 50 um pitch, each modelled as a 16 um pad on the M9
 straps. The static drop limit of 3% of the supply holds from those pads down to the cells, 2.2% in the top's grid and 0.8% in each
 partition's. The drop in the core's grid above the pads comes on top of it. At the bench's workload the top's
-sign-off run reads 245.2 mW with the partitions' macros at the typical corner, and the drop is 1.41% in the top's
-grid and 0.48% in the partition's (sign-off run signoff_release_3, base revision).
+sign-off run reads 242.3 mW with the partitions' macros at the typical corner, and the drop is 1.48% in the top's
+grid and 0.53% in the partition's (sign-off run signoff_release_9, base revision).
 
 
 Scan
@@ -170,8 +170,8 @@ Hand-off views
      - the partition's pins by edge, layer and position, generated from its routed layout
      - ``pin_order.txt``
 
-The top's registers see a mean clock insertion delay of 440.6 ps at SS and 266.3 ps at FF from the ``clk`` pin, and the port budgets
-count from that mean (sign-off run signoff_release_3). The timing models leave out the exceptions that end at a pin (the functional
+The top's registers see a mean clock insertion delay of 429.9 ps at SS and 263.1 ps at FF from the ``clk`` pin, and the port budgets
+count from that mean (sign-off run signoff_release_9). The timing models leave out the exceptions that end at a pin (the functional
 mode's false path to ``scan_out``), so they are tighter than the block there. Every macro has a typical timing view only, with its
 delays derated by 10% up for setup and down for hold, so the setup results at SS and the hold results at FF in the timing reports and
 timing models are estimates resting on typical-only macro views. The SDC files take their port budgets from the mean

@@ -624,8 +624,8 @@ their budget either way.
      - at most 31,000
      - 26,810
 
-The budgets and counts are those of the layouts of run signoff_release_8 (commit 44e4832), read by the cell check of
-``make targets`` and ``make targets-eco`` as it stands since run cell_budget_1. All levels place 168,446 cells (ECO
+The budgets and counts are those of the layouts of run signoff_release_9 (commit 1e6b7a1), read by the cell check of
+``make targets`` and ``make targets-eco``. They equal those of run signoff_release_8 (release 1.4). All levels place 168,446 cells (ECO
 revision 168,522), against the limit of 173,000 and the estimate of 129,000.
 
 The first pass placed far more. Release 1.1 (run signoff_release_4, commit 49c4d2e) placed 187,456 cells, and the hold
