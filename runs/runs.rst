@@ -585,7 +585,7 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 5,765.6 and 3,671.9
    * - signoff_release_9 (clean make signoff of commit 1e6b7a1, release 1.5, in a fresh clone)
-     - make signoff exit 0 in 102 min 36 s: all four whole runs SIGNOFF PASS with the record check against release 1.4's figures, ECO proof EQUIVALENT, scan shift, four-state, flat timing and targets 8 of 8 pass on both revisions
+     - make signoff exit 0 in 102 min 36 s: all four whole runs SIGNOFF PASS with the record check against release 1.4's figures (and in a release run of each from the same build), ECO proof EQUIVALENT, scan shift, four-state, flat timing and targets 8 of 8 pass on both revisions
      - sign-off +22.4 (partition), +80.6 (top), +43.4 (ECO top)
      - 0
      - sign-off +4.5 (partition at FF) and +4.6 (top at FF)

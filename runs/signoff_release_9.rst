@@ -71,3 +71,17 @@ caught at 96.7% (partition) and 100% (top), control mutants at 100% and 95%.
 
 Not changed: the partition's routed repair still reads the port budgets of its stage start (run reset_gates_1), and
 the top's other repair groups keep the first-pass long-net rate in the budget (run cell_budget_1).
+
+Release runs
+------------
+
+From the same build, after the clean run and beside short bench runs, ``make -k -j 2 signoff-base signoff-eco
+SIGNOFF_FLAGS=--release`` (17:14 to 18:31, 76 min 45 s, exit 0). Each whole run is a release run in its own folder,
+and each record check compares the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS nds_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nds_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS nds_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS nds_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults

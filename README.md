@@ -24,7 +24,8 @@ texture bus out of its long-net term and takes the bus's two planned repeaters a
 `make signoff` from a fresh clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (29), `nds_part_eco`
 (30), `nds_top` (30) and `nds_top_eco` (30), each with its record check passing against release 1.4's figures. The ECO
 proof was EQUIVALENT, and scan shift, the four-state check, flat timing and the targets (8 of 8) passed on both
-revisions. The run exited 0 after 102 min 36 s.
+revisions. The run exited 0 after 102 min 36 s. From the same build, a release run of each of the four
+configurations (`signoff run --release`) gave SIGNOFF PASS with its figures within the record.
 
 Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
 setup figures at SS and the hold figures at FF below are estimates resting on typical-only macro views. All figures in
