@@ -600,3 +600,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - bench_reset_clear_1 (bench: first edge after every reset assertion, ERROR clear against a new error at R-2, R-1 and R)
+     - bench: fails on a clear that wins over a new error, on ungated ready outputs at the resets between tests and in test mode, on a misplaced clear and on a reset shorter than a cycle; passes on RTL at all four configurations
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -8,6 +8,12 @@ module nds_tb;
   logic        clk_lite_en;
   logic        rst_n;
   logic        rst_lite_n;
+  string       core_reset_place;     // where rst_n was last asserted
+  string       lite_reset_place;
+  int          core_reset_falls;
+  int          lite_reset_falls;
+  int          core_first_edges;     // first edges checked
+  int          lite_first_edges;
   real         period_ns;
   int          period_ps;
   logic [31:0] seed;
@@ -189,6 +195,11 @@ module nds_tb;
     $display("SUMMARY test %s seed %0d edges %0d reads %0d responses %0d errors %0d AR %0d", test_name, seed, cycle,
              accepted[0] + accepted[1] + accepted[2] + accepted[3], responded[0] + responded[1] + responded[2] + responded[3],
              count_rsp_error, count_ar);
+    $display("RESETS first edge checked after %0d of %0d assertions of rst_n and %0d of %0d of rst_lite_n",
+             core_first_edges, core_reset_falls, lite_first_edges, lite_reset_falls);
+    if (core_first_edges != core_reset_falls || lite_first_edges != lite_reset_falls || core_reset_falls == 0
+        || lite_reset_falls == 0)
+      fail("the first edge of a reset was not checked");
     if (idle_checkers != 0)
       $display("IDLE %0d partitions: %0d idle edges checked, %0d holds met a ready port, %0d requests accepted at the last edge the hold allows",
                idle_checkers, idle_reports, hold_with_ready, hold_slips);
@@ -265,7 +276,7 @@ module nds_tb;
 
   always @(posedge lite_clock) begin
     if (!rst_lite_n) begin
-      if (lite_reset_edges >= 2) begin
+      if (lite_reset_edges >= 1) begin
         if (lite_awready !== 1'b0 || lite_wready !== 1'b0 || lite_arready !== 1'b0 || lite_bvalid !== 1'b0
             || lite_rvalid !== 1'b0)
           fail($sformatf("AXI4-Lite outputs during lite reset: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -796,14 +807,15 @@ module nds_tb;
 
   // RESETS
 
-  task automatic core_reset(input int length);
-    core_reset_begin();
+  task automatic core_reset(input int length, input string where);
+    core_reset_begin(where);
     repeat (length) @(posedge clk);
     core_reset_end();
   endtask
 
-  task automatic core_reset_begin();
+  task automatic core_reset_begin(input string where);
     settle();
+    core_reset_place = where;
     // Asserted between edges, as an asynchronous reset may be.
     rst_n = 0;
     core_reset_forget();
@@ -839,8 +851,9 @@ module nds_tb;
     core_reset_release = cycle + 1;
   endtask
 
-  task automatic lite_reset(input int length);
+  task automatic lite_reset(input int length, input string where);
     settle();
+    lite_reset_place = where;
     rst_lite_n = 0;
     lite_awvalid = 0;
     lite_wvalid = 0;
@@ -925,18 +938,19 @@ module nds_tb;
   endfunction
 
   // Asserts rst_n now, between edges, and samples edge e.
-  task automatic core_reset_now(output core_edge_t seen);
+  task automatic core_reset_now(input string where, output core_edge_t seen);
+    core_reset_place = where;
     rst_n = 0;
     core_reset_forget();
     @(posedge clk);
     seen = core_edge_sample();
   endtask
 
-  task automatic lite_reset_now(output lite_edge_t seen);
+  task automatic lite_reset_now(input string where);
+    lite_reset_place = where;
     rst_lite_n = 0;
     lite_reset_forget();
     @(posedge lite_clock);
-    seen = lite_edge_sample();
   endtask
 
   function automatic string taken_note(logic valid, logic ready, string what);
@@ -948,39 +962,81 @@ module nds_tb;
   function automatic void core_edge_check(string where, core_edge_t seen);
     for (int port = 0; port < PORTS; port++) begin
       if (seen.req_ready[port] !== 1'b0)
-        fail($sformatf("%s: rd%0d_req_ready %b at the first edge of the core reset, rd%0d_req_valid %b%s", where, port,
+        fail($sformatf("%s: rd%0d_req_ready %b at the first clk edge after rst_n fell, rd%0d_req_valid %b%s", where, port,
                        seen.req_ready[port], port, seen.req_valid[port],
                        taken_note(seen.req_valid[port], seen.req_ready[port], "a request is accepted")));
       if (seen.rsp_valid[port] !== 1'b0)
-        fail($sformatf("%s: rd%0d_rsp_valid %b at the first edge of the core reset, rd%0d_rsp_ready %b%s", where, port,
+        fail($sformatf("%s: rd%0d_rsp_valid %b at the first clk edge after rst_n fell, rd%0d_rsp_ready %b%s", where, port,
                        seen.rsp_valid[port], port, seen.rsp_ready[port],
                        taken_note(seen.rsp_valid[port], seen.rsp_ready[port], "a response is taken")));
     end
     if (seen.arvalid !== 1'b0)
-      fail($sformatf("%s: axi_arvalid %b at the first edge of the core reset, axi_arready %b%s", where, seen.arvalid,
+      fail($sformatf("%s: axi_arvalid %b at the first clk edge after rst_n fell, axi_arready %b%s", where, seen.arvalid,
                      seen.arready, taken_note(seen.arvalid, seen.arready, "an AR transfer completes")));
     if (seen.rready !== 1'b0)
-      fail($sformatf("%s: axi_rready %b at the first edge of the core reset, axi_rvalid %b%s", where, seen.rready,
+      fail($sformatf("%s: axi_rready %b at the first clk edge after rst_n fell, axi_rvalid %b%s", where, seen.rready,
                      seen.rvalid, taken_note(seen.rvalid, seen.rready, "an R beat is taken")));
   endfunction
 
   function automatic void lite_edge_check(string where, lite_edge_t seen);
     if (seen.awready !== 1'b0)
-      fail($sformatf("%s: lite_awready %b at the first edge of the lite reset, lite_awvalid %b%s", where, seen.awready,
-                     seen.awvalid, taken_note(seen.awvalid, seen.awready, "AW is accepted")));
+      fail($sformatf("%s: lite_awready %b at the first lite_clk edge after rst_lite_n fell, lite_awvalid %b%s", where,
+                     seen.awready, seen.awvalid, taken_note(seen.awvalid, seen.awready, "AW is accepted")));
     if (seen.wready !== 1'b0)
-      fail($sformatf("%s: lite_wready %b at the first edge of the lite reset, lite_wvalid %b%s", where, seen.wready,
-                     seen.wvalid, taken_note(seen.wvalid, seen.wready, "W is accepted")));
+      fail($sformatf("%s: lite_wready %b at the first lite_clk edge after rst_lite_n fell, lite_wvalid %b%s", where,
+                     seen.wready, seen.wvalid, taken_note(seen.wvalid, seen.wready, "W is accepted")));
     if (seen.bvalid !== 1'b0)
-      fail($sformatf("%s: lite_bvalid %b at the first edge of the lite reset, lite_bready %b%s", where, seen.bvalid,
-                     seen.bready, taken_note(seen.bvalid, seen.bready, "a write response is taken")));
+      fail($sformatf("%s: lite_bvalid %b at the first lite_clk edge after rst_lite_n fell, lite_bready %b%s", where,
+                     seen.bvalid, seen.bready, taken_note(seen.bvalid, seen.bready, "a write response is taken")));
     if (seen.arready !== 1'b0)
-      fail($sformatf("%s: lite_arready %b at the first edge of the lite reset, lite_arvalid %b%s", where, seen.arready,
-                     seen.arvalid, taken_note(seen.arvalid, seen.arready, "AR is accepted")));
+      fail($sformatf("%s: lite_arready %b at the first lite_clk edge after rst_lite_n fell, lite_arvalid %b%s", where,
+                     seen.arready, seen.arvalid, taken_note(seen.arvalid, seen.arready, "AR is accepted")));
     if (seen.rvalid !== 1'b0)
-      fail($sformatf("%s: lite_rvalid %b at the first edge of the lite reset, lite_rready %b%s", where, seen.rvalid,
-                     seen.rready, taken_note(seen.rvalid, seen.rready, "a read response is taken")));
+      fail($sformatf("%s: lite_rvalid %b at the first lite_clk edge after rst_lite_n fell, lite_rready %b%s", where,
+                     seen.rvalid, seen.rready, taken_note(seen.rvalid, seen.rready, "a read response is taken")));
   endfunction
+
+  // EVERY RESET
+  // The first edge after every assertion of either reset is checked here, bring-up, test mode and the resets
+  // between tests included. A reset released before that edge leaves it unchecked and fails.
+  bit core_first_edge_due;
+  bit lite_first_edge_due;
+
+  always @(negedge rst_n) begin
+    core_reset_falls++;
+    core_first_edge_due = 1;
+  end
+
+  always @(negedge rst_lite_n) begin
+    lite_reset_falls++;
+    lite_first_edge_due = 1;
+  end
+
+  always @(posedge clk) begin
+    if (core_first_edge_due) begin
+      core_first_edge_due = 0;
+      if (rst_n !== 1'b0)
+        fail($sformatf("%s: rst_n rose before the first clk edge after it fell, so that edge was not checked",
+                       core_reset_place));
+      else begin
+        core_edge_check(core_reset_place, core_edge_sample());
+        core_first_edges++;
+      end
+    end
+  end
+
+  always @(posedge lite_clock) begin
+    if (lite_first_edge_due) begin
+      lite_first_edge_due = 0;
+      if (rst_lite_n !== 1'b0)
+        fail($sformatf("%s: rst_lite_n rose before the first lite_clk edge after it fell, so that edge was not checked",
+                       lite_reset_place));
+      else begin
+        lite_edge_check(lite_reset_place, lite_edge_sample());
+        lite_first_edges++;
+      end
+    end
+  end
 
   task automatic bring_up(input logic [47:0] base);
     repeat (12) @(posedge clk);
@@ -1494,21 +1550,25 @@ module nds_tb;
   endtask
 
   // Writes the ERROR clear. R is the first edge at which lite_bvalid is sampled 1 for the write, and the clear acts at
-  // edge R-1. With place set, beat 1 of the node's burst, held until then, is released at the edge that accepts the
+  // edge R-1. With place set, beat 1 of the node's burst, held until then, is released from the edge that accepts the
   // write so that it is taken at edge R + offset, R being predicted from the latency measured on an earlier clear.
   task automatic error_clear_placed(input logic [25:0] node, input bit place, input int offset, input longint latency,
                                     output longint accept_edge, output longint response_edge);
     int ticket;
     accept_edge = -1;
-    if (place && latency + longint'(offset) < 2)
+    if (place && latency + longint'(offset) < 1)
       fail($sformatf("clear against beat 1: beat 1 cannot be released in time for edge R%0s%0d", offset < 0 ? "-" : "+",
                      offset < 0 ? -offset : offset));
     ticket = ++lite_write_tickets;
     lite_write_queue.push_back('{address: STATUS, data: 32'h4, strobe: 4'hF, order: 0});
     while (lite_write_done < ticket) begin
       @(negedge clk);
-      if (accept_edge < 0 && lite_accept_edge == cycle) begin
-        accept_edge = cycle;
+
+      // The master's valids and the slave's readies change only at lite edges, so in the clk cycle before a lite edge
+      // the edge that accepts the write is already known, and beat 1 can still be offered at that edge.
+      if (accept_edge < 0 && cycle % 2 == 1 && lite_write_done == ticket - 1 && (lite_awvalid || lite_wvalid)
+          && (!lite_awvalid || lite_awready === 1'b1) && (!lite_wvalid || lite_wready === 1'b1)) begin
+        accept_edge = cycle + 1;
         if (place)
           hold_beat1_until[int'(node)] = accept_edge + latency + longint'(offset) - 1;
       end
@@ -1516,6 +1576,9 @@ module nds_tb;
     response_edge = lite_response_edge;
     if (accept_edge < 0)
       fail("clear against beat 1: the edge that accepted the write was not seen");
+    else if (lite_accept_edge != accept_edge)
+      fail($sformatf("clear against beat 1: write accepted at edge %0d, expected at edge %0d", lite_accept_edge,
+                     accept_edge));
     if (lite_write_resp !== 2'd0)
       fail($sformatf("write of 4 to STATUS answered BRESP %0d", lite_write_resp));
     else
@@ -1616,6 +1679,143 @@ module nds_tb;
     csr_write(STATUS, 32'h4);
   endtask
 
+  // A clear of ERROR against a new error while ERROR is 1. A bad beat 0 of the first burst sets ERROR. The second
+  // burst, in flight with the first so that its ID differs, has a good beat 0 and its first bad beat on beat 1, held
+  // and released so that its capture is loaded at edge R-1 (the error wins and is captured), R-2 (not captured, then
+  // cleared) or R (captured after the clear).
+  task automatic error_clear_against_error();
+    logic [25:0] first;
+    logic [25:0] second;
+    logic [31:0] data;
+    logic [31:0] errors_counted;
+    longint      accept_edge;
+    longint      response_edge;
+    longint      latency;
+    longint      capture_edge;
+    longint      clear_edge;
+    longint      rsp_errors_before;
+    bit          captured;
+    int          offsets [4];
+    int          first_code;
+    int          second_code;
+    int          waited;
+    string       where;
+    string       outcome;
+    offsets = '{-2, -3, -1, -2};
+    r_order = R_INTERLEAVE;
+    r_gap_percent = 0;
+
+    // Latency of a clear with no traffic
+    error_clear_placed('0, 0, 0, 0, accept_edge, response_edge);
+    latency = response_edge - accept_edge;
+
+    foreach (offsets[index]) begin
+      case (offsets[index])
+        -3: where = "clear against a new error loaded at edge R-2";
+        -2: where = "clear against a new error loaded at edge R-1";
+        default: where = "clear against a new error loaded at edge R";
+      endcase
+      first_code = 2 + index % 2;
+      second_code = 3 - index % 2;
+
+      // Both bursts in flight together
+      csr_write(STATUS, 32'h4);
+      settle();
+      first = fresh_node('0, '0);
+      second = fresh_node(26'hFF, 26'(first[7:0] + 8'd1));
+      error_plan_code[int'(first)] = first_code;
+      error_plan_beat[int'(first)] = 0;
+      error_plan_code[int'(second)] = second_code;
+      error_plan_beat[int'(second)] = 1;
+      hold_node_until[int'(first)] = cycle + 100000;
+      hold_node_until[int'(second)] = cycle + 100000;
+      hold_beat1_until[int'(second)] = cycle + 100000;
+      push_read(0, first, 0, 0, EXPECT_ERROR);
+      push_read(1, second, 0, 0, EXPECT_ERROR);
+      push_read(2, second, 0, 0, EXPECT_ERROR);
+      waited = 0;
+      while (!ar_of_node.exists(int'(first)) || !ar_of_node.exists(int'(second))) begin
+        edges(1);
+        if (++waited > 2000)
+          report_hang({where, ": no AR for both bursts"});
+      end
+      if (ar_id[int'(first)] == ar_id[int'(second)])
+        fail($sformatf("%s: both bursts in flight with ARID %0d", where, ar_id[int'(first)]));
+      settle();
+      hold_node_until[int'(first)] = cycle;
+      hold_node_until[int'(second)] = cycle;
+
+      // First burst answered, beat 0 of the second taken
+      waited = 0;
+      while (node_waiting[int'(first)] != 0 || !beat0_edge.exists(int'(second))) begin
+        edges(1);
+        if (++waited > 2000)
+          report_hang({where, ": first error burst not answered"});
+      end
+      edges(8);
+      if (burst_end_edge(second) >= 0)
+        fail($sformatf("%s: beat 1 of the second burst not held back", where));
+      csr_read(STATUS, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("%s: STATUS %h after the first error, expected ERROR 1", where, data));
+      csr_expect(ERR_NODE, {1'b1, 1'b0, 2'(first_code - 1), 2'b00, first}, {where, ", first error captured"});
+      csr_expect(ERR_ID, {28'd0, ar_id[int'(first)]}, {where, ", first error captured"});
+      csr_read(CNT_AXI_ERRORS, errors_counted);
+      rsp_errors_before = count_rsp_error;
+
+      // Clear placed against beat 1 of the second burst
+      error_clear_placed(second, 1, offsets[index], latency, accept_edge, response_edge);
+      waited = 0;
+      while (burst_end_edge(second) < 0) begin
+        edges(1);
+        if (++waited > 2000)
+          report_hang({where, ": beat 1 never taken"});
+      end
+      capture_edge = bad_beat_edge[int'(second)] + 1;
+      clear_edge = response_edge - 1;
+      if (capture_edge != clear_edge + longint'(offsets[index]) + 2)
+        fail($sformatf("%s: capture loaded at edge %0d with R-1 at edge %0d, so the measured latency %0d did not place it",
+                       where, capture_edge, clear_edge, latency));
+
+      // The model sees the bad beat before the clear, so the expected capture is set here from the two edges.
+      captured = capture_edge >= clear_edge;
+      status_error = captured;
+      beat_capture_valid = captured;
+      if (captured) begin
+        beat_capture_node = second;
+        beat_capture_kind = second_code - 1;
+        beat_capture_id = int'(ar_id[int'(second)]);
+      end
+      drain();
+
+      // ERROR, the capture, the count and the readers
+      csr_read(STATUS, data);
+      if (data[2] !== captured)
+        fail($sformatf("%s: STATUS.ERROR %b, expected %0d (capture at edge %0d, clear at edge %0d)", where, data[2], captured,
+                       capture_edge, clear_edge));
+      if (captured) begin
+        csr_expect(ERR_NODE, {1'b1, 1'b0, 2'(second_code - 1), 2'b00, second}, {where, ", new error captured"});
+        csr_expect(ERR_ID, {28'd0, ar_id[int'(second)]}, {where, ", new error captured"});
+      end else begin
+        csr_expect(ERR_NODE, {1'b0, 1'b0, 2'(first_code - 1), 2'b00, first}, {where, ", first error cleared"});
+        csr_expect(ERR_ID, {28'd0, ar_id[int'(first)]}, {where, ", first error cleared"});
+      end
+      csr_expect(CNT_AXI_ERRORS, errors_counted + 32'd1, {where, ", second burst counted once"});
+      if (count_rsp_error - rsp_errors_before != 2)
+        fail($sformatf("%s: %0d error responses for the two readers of the second burst", where,
+                       count_rsp_error - rsp_errors_before));
+      if (captured)
+        outcome = "new error captured";
+      else
+        outcome = "first error kept with VALID 0";
+      $display("CLEAR AGAINST ERROR capture at edge %0d, clear at edge %0d: expected ERROR %0d, %0s", capture_edge, clear_edge,
+               captured, outcome);
+    end
+    check_counters("clear against a new error");
+    csr_write(STATUS, 32'h4);
+    r_order = R_IN_ORDER;
+  endtask
+
   // TEST: AXI ERRORS AND STRAY BEATS
   task automatic test_axi_error();
     logic [25:0] node;
@@ -1625,6 +1825,7 @@ module nds_tb;
     r_latency = 3;
 
     error_repeat_beat();
+    error_clear_against_error();
 
     // SLVERR on beat 0, then a re-read
     settle();
@@ -1966,7 +2167,7 @@ module nds_tb;
     end
 
     // The lite domain keeps working during the core reset, and every port keeps offering requests through it.
-    core_reset_begin();
+    core_reset_begin("core reset in the middle of a burst");
     reset_start = cycle;
     for (int port = 0; port < PORTS; port++)
       push_read(port, fresh_node('0, '0), 0, 0, EXPECT_DATA);
@@ -2012,7 +2213,7 @@ module nds_tb;
       fail("STATUS.INV_BUSY not 1 with a miss held in memory");
     random_traffic(50, 40, 1, EXPECT_DATA, 0);
     edges(30);
-    core_reset_begin();
+    core_reset_begin("core reset with an invalidate pending");
     reset_start = cycle;
     hold_node_until.delete(int'(node));
     csr_write(STATUS, 32'h4);
@@ -2056,11 +2257,10 @@ module nds_tb;
       @(posedge clk);
     earlier = core_edge_sample();
     #(after_ps * 1ps);
-    core_reset_now(seen);
+    core_reset_now(where, seen);
     for (int port = 0; port < PORTS; port++)
       if (earlier.req_ready[port] !== 1'b1 || earlier.req_valid[port] !== 1'b0 || seen.req_valid[port] !== 1'b1)
         fail($sformatf("%s: port %0d not idle and ready at edge e-1 with a request offered from edge e", where, port));
-    core_edge_check(where, seen);
     repeat (9) @(posedge clk);
     core_reset_end();
     drain_offered(where);
@@ -2113,7 +2313,7 @@ module nds_tb;
     @(posedge clk);
     earlier = core_edge_sample();
     #(after_ps * 1ps);
-    core_reset_now(seen);
+    core_reset_now(where, seen);
     if (earlier.arvalid !== 1'b1 || earlier.arready !== 1'b0 || seen.arready !== 1'b1)
       fail($sformatf("%s: AR not waiting at edge e-1 with axi_arready 1 at edge e", where));
     if (earlier.rsp_valid[0] !== 1'b1 || earlier.rsp_ready[0] !== 1'b0 || seen.rsp_ready[0] !== 1'b1)
@@ -2122,7 +2322,6 @@ module nds_tb;
       fail($sformatf("%s: no R beat offered at edge e", where));
     if (earlier.req_ready[1] !== 1'b1 || seen.req_valid[1] !== 1'b1)
       fail($sformatf("%s: port 1 not ready at edge e-1 with a request offered from edge e", where));
-    core_edge_check(where, seen);
     repeat (9) @(posedge clk);
     core_reset_end();
     drain_offered(where);
@@ -2188,7 +2387,7 @@ module nds_tb;
     repeat (3) @(posedge lite_clock);
     if (lite_bvalid !== 1'b1)
       fail("write response not offered before the lite reset");
-    lite_reset(10);
+    lite_reset(10, "lite reset with a write response offered");
 
     // A read offered from the first cycle after the release is accepted once ARREADY rises.
     lite_arvalid = 1;
@@ -2266,7 +2465,7 @@ module nds_tb;
     edges(40);
     invalidate_start();
     edges(10);
-    lite_reset(9);
+    lite_reset(9, "lite reset with an invalidate pending");
     repeat (4) @(posedge lite_clock);
     csr_read(STATUS, data);
     if (!data[1])
@@ -2326,9 +2525,8 @@ module nds_tb;
   // The slave idle, so its ready outputs may be 1 at edge e-1 or e. A master outside the lite reset offers AW, W and
   // AR from edge e. The reset falls 300 ps after a lite edge or 300 ps after the clk edge between two lite edges.
   task automatic lite_edge_idle(input int round);
-    lite_edge_t seen;
-    int         after_ps;
-    string      where;
+    int    after_ps;
+    string where;
     after_ps = round < 2 ? 300 : period_ps + 300;
     where = $sformatf("lite reset %0d ps after an idle lite edge, round %0d", after_ps, round);
     repeat (3 + round % 2) @(posedge lite_clock);
@@ -2340,17 +2538,15 @@ module nds_tb;
     lite_wstrb = 4'hF;
     lite_arvalid = 1;
     lite_araddr = CTRL;
-    lite_reset_now(seen);
-    lite_edge_check(where, seen);
+    lite_reset_now(where);
     lite_reset_finish(where);
   endtask
 
   // A read in flight with lite_rready 1. Edge e is the first (offset 1) or the second (offset 2) lite edge after the
   // edge that accepts AR, the second being the earliest at which the response may come.
   task automatic lite_edge_read(input int offset);
-    lite_edge_t seen;
-    int         waited;
-    string      where;
+    int    waited;
+    string where;
     where = $sformatf("lite reset with a read in flight, edge e %0d lite edges after AR", offset);
     @(posedge lite_clock);
     settle();
@@ -2373,20 +2569,18 @@ module nds_tb;
       @(posedge lite_clock);
       #(300ps);
     end
-    lite_reset_now(seen);
-    lite_edge_check(where, seen);
+    lite_reset_now(where);
     lite_reset_finish(where);
   endtask
 
   // A write response held by lite_bready at 0 (channel 0) or a read response held by lite_rready at 0 (channel 1).
   // The master raises the ready with the reset, so edge e would take the response.
   task automatic lite_edge_held(input int channel);
-    lite_edge_t seen;
-    int         waited;
-    bit         aw_taken;
-    bit         w_taken;
-    bit         ar_taken;
-    string      where;
+    int    waited;
+    bit    aw_taken;
+    bit    w_taken;
+    bit    ar_taken;
+    string where;
     where = channel == 0 ? "lite reset with a write response held" : "lite reset with a read response held";
     @(posedge lite_clock);
     settle();
@@ -2434,8 +2628,7 @@ module nds_tb;
     #(300ps);
     lite_bready = channel == 0;
     lite_rready = channel == 1;
-    lite_reset_now(seen);
-    lite_edge_check(where, seen);
+    lite_reset_now(where);
     lite_reset_finish(where);
   endtask
 
@@ -2982,8 +3175,8 @@ module nds_tb;
     // Resets taken straight from the ports in test mode, without the shift: the block works as before.
     settle();
     test_mode = 1;
-    core_reset(10);
-    lite_reset(10);
+    core_reset(10, "core reset in test mode");
+    lite_reset(10, "lite reset in test mode");
     repeat (2) @(posedge lite_clock);
     csr_expect(CTRL, 32'h0, "after resets in test mode");
     check_counters("test mode resets", 0, 0, 0);
@@ -3113,6 +3306,12 @@ module nds_tb;
     tex_failures = 0;
     lite_reset_edges = 0;
     lite_release_edges = 0;
+    core_reset_falls = 0;
+    lite_reset_falls = 0;
+    core_first_edges = 0;
+    lite_first_edges = 0;
+    core_first_edge_due = 0;
+    lite_first_edge_due = 0;
     lite_write_tickets = 0;
     lite_read_tickets = 0;
     lite_response_edge = 0;
@@ -3130,6 +3329,8 @@ module nds_tb;
       finish_run();
     // Both resets fall after time 0, so the synchronizers see an asynchronous assertion from any start state.
     #(1ps);
+    core_reset_place = "bring-up";
+    lite_reset_place = "bring-up";
     rst_n = 0;
     rst_lite_n = 0;
     bring_up(random_base());
@@ -3145,7 +3346,7 @@ module nds_tb;
       // Each further test starts from a core reset, so its counters and caches start from zero.
       if (index > 0) begin
         drain();
-        core_reset(10);
+        core_reset(10, {"core reset between tests, before ", names[index]});
         edges(10);
       end
       $display("TEST %s", names[index]);

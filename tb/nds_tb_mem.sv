@@ -155,6 +155,7 @@ module nds_tb_mem (
       error_plan_code_beat1.delete(int'(node));
     end
     ar_address[int'(node)] = araddr;
+    ar_id[int'(node)] = arid;
     burst_record[arid] = burst_history.size();
     burst_history.push_back('{node: node, ar_edge: cycle, done_edge: -1, error: 0, back_to_back: 0});
     count_ar++;

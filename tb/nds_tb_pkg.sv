@@ -149,6 +149,7 @@ package nds_tb_pkg;
   longint beat0_edge [int];          // node -> edge that accepted beat 0 of its last burst
   longint bad_beat_edge [int];       // node -> edge that accepted the first bad beat of its last error burst
   logic [47:0] ar_address [int];     // node -> ARADDR of its last burst
+  logic [3:0]  ar_id [int];          // node -> ARID of its last burst
   bit     beat0_back_to_back [int];
   burst_record_t burst_history [$];
   longint r_accept_first;

@@ -27,6 +27,10 @@ proof was EQUIVALENT, and scan shift, the four-state check, flat timing and the 
 revisions. The run exited 0 after 102 min 36 s. From the same build, a release run of each of the four
 configurations (`signoff run --release`) gave SIGNOFF PASS with its figures within the record.
 
+Since release 1.5 the testbench alone has changed: it checks the first edge after every reset and clears ERROR
+against a new error (run `bench_reset_clear_1`). Release 1.5's sign-off ran the bench before this change, and the
+changed bench has run on RTL only.
+
 Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
 setup figures at SS and the hold figures at FF below are estimates resting on typical-only macro views. All figures in
 the table are from run `signoff_release_9` unless a row names another run. WNS and hold are at the worst end, and TNS
@@ -158,6 +162,9 @@ Closed:
   back to +7.0 ps at SS and +4.6 ps at FF.
 - Release 1.5 (`signoff_release_9`): the cell check's repair budget takes the texture bus's planned repeaters, and a
   clean `make signoff` exits 0 with both revisions signed off and every own check passing.
+- The bench checks every ready and valid output at the first edge after every assertion of either reset, in every
+  run, and the `axi_error` run clears ERROR against a new error whose capture loads at R-2, R-1 and R, failing when
+  the measured latency misplaces it (`bench_reset_clear_1`). It passes on RTL at all four configurations.
 - CI step times: 710 s on an idle machine for commit 1e6b7a1 (`ci_timing_3`), against the 20-minute aim. Beside two
   top sign-off runs on an earlier machine CI took 20 min 10 s (`ci_timing_2`).
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
@@ -174,10 +181,6 @@ Open:
   against the changed partition left 3,488 detailed-routing violations in the middle of the spine on M6, where the
   texture bus's band crosses it (`reset_gates_1`): the top's detailed routing there depends on small changes of
   placement.
-- The bench checks each ready and valid output at the first edge of a reset only in its reset scenarios. The reader,
-  memory and lite monitors skip that edge, and the resets at bring-up, between tests and in test mode are not checked
-  there. The placement of an ERROR clear against beat 1 rests on the write-response latency measured on an earlier
-  clear, and a clear against a new error in the same cycle is not tested.
 - A shorter clock tree was wanted and not reached: the top's registers see a mean insertion of 429.9 ps at SS (461.7 ps in release 1.3, 440.6 ps in release 1.1). The
   partition's 228 ps behind its pin and about 220 ps to reach the four pins set a floor near 450 ps
   (`runs/nds_top_clock_2.rst`). The port-register window passes with this tree.
@@ -187,6 +190,8 @@ Open:
   caught 18 of 20 times there against 20 of 20 with it.
 - One of the ECO's four count flops is on the clock leaf next to the arbiter's (its spare flop's own leaf), because
   moving it onto the arbiter's leaf broke hold at its scan input by 4.7 ps at FF (`runs/eco_1.rst`).
+- The changed bench of run `bench_reset_clear_1` has not run on the routed netlists (sign-off's gate-level
+  simulation).
 - The routed ECO netlist has had no bench run beyond sign-off's gate-level simulation.
 - The base bench has no quiet-set part: run `quiet_set_1` saw it catch mutant 105 in its no-line rounds, but
   nothing in it checks directly that a read of a set leaves a reader parked there with no line asleep.
