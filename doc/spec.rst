@@ -943,10 +943,10 @@ One survivor did change behaviour and now has a test. In the ECO revision's top 
 ``free_replay & entry_valid[i] & !entry_ready[i] & !entry_busy[i]`` of the pending table's wake match to 1 for entry 5
 of ``u_part2``, so that any read of the entry's set in stage C wakes a reader parked there with no line. The base bench
 catches it in its no-line rounds, where a freed entry comes back with a stale tag. Under the revised rule the earlier
-reader's replay is granted inside the stream of new reads, so the ECO bench no longer met that case. The ECO bench's
-same-set test now ends with a quiet-set part: with both ways of a set decoding bursts that are held back and a reader
-parked with no line in entry k (2 to 14, on all four ports), one more read of the set must leave CNT_REPLAYS unchanged.
-It fails on the mutant and passes on the design (run quiet_set_1).
+reader's replay is granted inside the stream of new reads, so the ECO bench no longer met that case. The same-set
+test of both benches ends with a quiet-set part: with both ways of a set decoding bursts that are held back and a
+reader parked with no line in entry k (2 to 14, on all four ports), one more read of the set must leave CNT_REPLAYS
+unchanged. It fails on the mutant in either revision and passes on the design (runs quiet_set_1 and quiet_set_2).
 
 
 RTL freeze

@@ -608,3 +608,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - quiet_set_2 (quiet-set part of the same-set test moved into the base bench; mutant 105's term in all four partitions of the base RTL)
+     - bench: the earlier base bench passes with the entry-5 mutant, the changed bench fails on it (1 error) and on the every-entry mutant (13), and passes on the design at all four configurations
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1324,6 +1324,64 @@ module nds_tb;
     drain();
   endtask
 
+  // A reader parked with no line sleeps until a block is written in its set or a replay there responds, and no other
+  // read of the set wakes it. Both ways of one set on each port decode bursts that are held back, readers park on
+  // them so that the reader with no line takes entry k, and one more read of the set then parks on a decoding line.
+  // No block is written and no replay responds before the bursts are released, so CNT_REPLAYS must not move. The
+  // reader with no line takes every entry from 2 to 14 in turn (entries 0 and 1 hold the two misses, and the last read
+  // needs a free entry), on all four ports at once.
+  task automatic quiet_no_line();
+    logic [25:0] a [PORTS];
+    logic [25:0] b [PORTS];
+    logic [25:0] c [PORTS];
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    longint      release_edge;
+    for (int entry = 2; entry <= 14; entry++) begin
+      settle();
+      release_edge = cycle + 600;
+      for (int port = 0; port < PORTS; port++) begin
+        a[port] = fresh_node('0, '0);
+        b[port] = fresh_node(26'h3F, 26'(a[port][5:0]));
+        c[port] = fresh_node(26'h3F, 26'(a[port][5:0]));
+        hold_node_until[int'(a[port])] = release_edge;
+        hold_node_until[int'(b[port])] = release_edge;
+        push_read(port, a[port], 0, 0, EXPECT_DATA);
+        push_read(port, b[port], 0, 0, EXPECT_DATA);
+        for (int index = 2; index < entry; index++)
+          push_read(port, a[port], 0, 0, EXPECT_DATA);
+        push_read(port, c[port], 0, 0, EXPECT_DATA);
+      end
+      wait_queues_empty("quiet set, parking");
+      csr_read(CNT_REPLAYS, replays_before);
+      for (int port = 0; port < PORTS; port++)
+        push_read(port, a[port], 0, 0, EXPECT_DATA);
+      wait_queues_empty("quiet set, last read");
+      csr_read(CNT_REPLAYS, replays_after);
+      if (cycle >= release_edge)
+        fail($sformatf("quiet set, entry %0d: the bursts were released before CNT_REPLAYS was read", entry));
+      else if (replays_after !== replays_before)
+        fail($sformatf("quiet set, entry %0d: CNT_REPLAYS went from %0d to %0d with no block written and no replay answered",
+                       entry, replays_before, replays_after));
+      drain();
+    end
+    check_counters("quiet set");
+  endtask
+
+  // Waits until every queued read has been accepted, and then for the pipeline to park the last of them.
+  task automatic wait_queues_empty(input string where);
+    int waited;
+    waited = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      while (read_queue[port].size() != 0) begin
+        @(negedge clk);
+        if (++waited > 2000)
+          report_hang(where);
+      end
+    end
+    edges(16);
+  endtask
+
   task automatic test_same_set();
     longint      misses;
     longint      replays;
@@ -1382,6 +1440,7 @@ module nds_tb;
       r_order = R_IN_ORDER;
     end
     check_counters("no line, own hit");
+    quiet_no_line();
     lru_order();
     held_line();
   endtask

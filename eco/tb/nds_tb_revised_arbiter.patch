@@ -1,80 +1,7 @@
-Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's replay expected within the stream, and same_set's quiet_no_line (no read of a set wakes a reader parked there with no line).
---- a/tb/nds_tb.sv	2026-12-21 15:27:37.874327161 +0000
-+++ b/tb/nds_tb.sv	2026-12-21 15:27:37.882325613 +0000
-@@ -1142,6 +1142,64 @@
-     drain();
-   endtask
- 
-+  // A reader parked with no line sleeps until a block is written in its set or a replay there responds, and no other
-+  // read of the set wakes it. Both ways of one set on each port decode bursts that are held back, readers park on
-+  // them so that the reader with no line takes entry k, and one more read of the set then parks on a decoding line.
-+  // No block is written and no replay responds before the bursts are released, so CNT_REPLAYS must not move. The
-+  // reader with no line takes every entry from 2 to 14 in turn (entries 0 and 1 hold the two misses, and the last read
-+  // needs a free entry), on all four ports at once.
-+  task automatic quiet_no_line();
-+    logic [25:0] a [PORTS];
-+    logic [25:0] b [PORTS];
-+    logic [25:0] c [PORTS];
-+    logic [31:0] replays_before;
-+    logic [31:0] replays_after;
-+    longint      release_edge;
-+    for (int entry = 2; entry <= 14; entry++) begin
-+      settle();
-+      release_edge = cycle + 600;
-+      for (int port = 0; port < PORTS; port++) begin
-+        a[port] = fresh_node('0, '0);
-+        b[port] = fresh_node(26'h3F, 26'(a[port][5:0]));
-+        c[port] = fresh_node(26'h3F, 26'(a[port][5:0]));
-+        hold_node_until[int'(a[port])] = release_edge;
-+        hold_node_until[int'(b[port])] = release_edge;
-+        push_read(port, a[port], 0, 0, EXPECT_DATA);
-+        push_read(port, b[port], 0, 0, EXPECT_DATA);
-+        for (int index = 2; index < entry; index++)
-+          push_read(port, a[port], 0, 0, EXPECT_DATA);
-+        push_read(port, c[port], 0, 0, EXPECT_DATA);
-+      end
-+      wait_queues_empty("quiet set, parking");
-+      csr_read(CNT_REPLAYS, replays_before);
-+      for (int port = 0; port < PORTS; port++)
-+        push_read(port, a[port], 0, 0, EXPECT_DATA);
-+      wait_queues_empty("quiet set, last read");
-+      csr_read(CNT_REPLAYS, replays_after);
-+      if (cycle >= release_edge)
-+        fail($sformatf("quiet set, entry %0d: the bursts were released before CNT_REPLAYS was read", entry));
-+      else if (replays_after !== replays_before)
-+        fail($sformatf("quiet set, entry %0d: CNT_REPLAYS went from %0d to %0d with no block written and no replay answered",
-+                       entry, replays_before, replays_after));
-+      drain();
-+    end
-+    check_counters("quiet set");
-+  endtask
-+
-+  // Waits until every queued read has been accepted, and then for the pipeline to park the last of them.
-+  task automatic wait_queues_empty(input string where);
-+    int waited;
-+    waited = 0;
-+    for (int port = 0; port < PORTS; port++) begin
-+      while (read_queue[port].size() != 0) begin
-+        @(negedge clk);
-+        if (++waited > 2000)
-+          report_hang(where);
-+      end
-+    end
-+    edges(16);
-+  endtask
-+
-   task automatic test_same_set();
-     longint      misses;
-     longint      replays;
-@@ -1200,6 +1258,7 @@
-       r_order = R_IN_ORDER;
-     end
-     check_counters("no line, own hit");
-+    quiet_no_line();
-     lru_order();
-     held_line();
-   endtask
-@@ -1259,8 +1318,9 @@
+Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's replay expected within the stream.
+--- a/tb/nds_tb.sv
++++ b/tb/nds_tb.sv
+@@ -1500,8 +1500,9 @@
  
    // Held line with the pending table full. Fifteen readers park on bursts held back, in other sets, and X parks last,
    // in Z's set and in the way that Z does not hold. Four bursts are released, and a stream of hits on Z starts. X's fill
@@ -86,7 +13,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's rep
    task automatic held_line();
      logic [25:0] z;
      logic [25:0] x;
-@@ -1301,8 +1361,8 @@
+@@ -1542,8 +1543,8 @@
      for (int port = 0; port < PORTS; port++) begin
        if (!first_rsp_edge[port].exists(int'(x)) || first_rsp_edge[port][int'(x)] < start + 110)
          fail($sformatf("held line: port %0d answered X before its fill could arrive", port));
@@ -97,7 +24,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's rep
      end
      csr_expect(CNT_MISSES, misses_before + 32'(17 * PORTS), "held line: only the first lookups of the parked nodes, X and Y miss");
      csr_expect(CNT_LINE_HITS, line_hits_before, "held line: X is not read again");
-@@ -2099,9 +2159,15 @@
+@@ -2876,9 +2877,15 @@
    } arb_port_t;
  
    // New reads granted before replay number index of a port, in the order the replays are granted, when a read of
@@ -115,7 +42,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's rep
    endfunction
  
    task automatic arb_round(input string name, input arb_port_t plan [PORTS], input logic [25:0] cached [PORTS][$],
-@@ -2170,6 +2236,9 @@
+@@ -2947,6 +2954,9 @@
        fail($sformatf("%s: the late node's burst was split, so f8 is not known", name));
      $display("ARB %s: beat 0 of L at edge %0d, f8 at edge %0d, M's beat 0 at edge %0d", name, beat0_edge[int'(late)], wake_edge,
               beat0_edge.exists(int'(second)) ? beat0_edge[int'(second)] : -1);
@@ -125,7 +52,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's rep
      for (int port = 0; port < PORTS; port++)
        arb_check(name, port, plan[port], late, second, wake_edge);
    endtask
-@@ -2272,9 +2341,78 @@
+@@ -3049,9 +3059,78 @@
      plan[2] = '{stream: 40, late_readers: 2, second_node: 0, stall_after: -1};
      plan[3] = '{stream: 0, late_readers: 1, second_node: 0, stall_after: -1};
      arb_round("error replays", plan, cached, 1);
@@ -204,7 +131,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's rep
    // TEST: FULL TABLES
    task automatic test_full();
      logic [25:0] node;
-@@ -2482,7 +2620,7 @@
+@@ -3259,7 +3338,7 @@
    bit    test_finished;
  
    function automatic bit known_test(string name);
@@ -213,7 +140,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, held_line's rep
    endfunction
  
    function automatic void split_tests(input string list, output string names [$]);
-@@ -2574,6 +2712,18 @@
+@@ -3351,6 +3430,18 @@
      test_finished = 1;
    end
  

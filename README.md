@@ -28,7 +28,8 @@ revisions. The run exited 0 after 102 min 36 s. From the same build, a release r
 configurations (`signoff run --release`) gave SIGNOFF PASS with its figures within the record.
 
 Since release 1.5 the testbench alone has changed: it checks the first edge after every reset and clears ERROR
-against a new error (run `bench_reset_clear_1`). Release 1.5's sign-off ran the bench before this change, and the
+against a new error (run `bench_reset_clear_1`), and the quiet-set part of the same-set test has moved from the ECO
+bench patch into the base bench (run `quiet_set_2`). Release 1.5's sign-off ran the bench before this change, and the
 changed bench has run on RTL only.
 
 Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
@@ -148,8 +149,8 @@ Closed:
   of each of the four configurations with SIGNOFF PASS from a second clean build of the same commit.
 - The ECO revision's cell check, with a class for the ECO patch (Specification, section Area), and its four-state
   check.
-- Mutant 105 of the ECO top's draw (a term of `u_part2`'s wake match stuck at 1), caught by the ECO bench's
-  quiet-set part (`runs/quiet_set_1.rst`).
+- Mutant 105 of the ECO top's draw (a term of `u_part2`'s wake match stuck at 1), caught by the quiet-set part of
+  the same-set test, which stands in both benches (`quiet_set_1`, `quiet_set_2`).
 - The idle check of each partition runs in CI (`make sim-idle`, run `idle_check_2`), and the flat analysis judges the
   port-register window at TT as well as SS and FF (`window_typical_1`).
 - The area recovery (release 1.3, `signoff_release_7`): hold cells 750 a partition and 982 at the top (limits 800 and
@@ -190,11 +191,9 @@ Open:
   caught 18 of 20 times there against 20 of 20 with it.
 - One of the ECO's four count flops is on the clock leaf next to the arbiter's (its spare flop's own leaf), because
   moving it onto the arbiter's leaf broke hold at its scan input by 4.7 ps at FF (`runs/eco_1.rst`).
-- The changed bench of run `bench_reset_clear_1` has not run on the routed netlists (sign-off's gate-level
+- The changed bench of runs `bench_reset_clear_1` and `quiet_set_2` has not run on the routed netlists (sign-off's gate-level
   simulation).
 - The routed ECO netlist has had no bench run beyond sign-off's gate-level simulation.
-- The base bench has no quiet-set part: run `quiet_set_1` saw it catch mutant 105 in its no-line rounds, but
-  nothing in it checks directly that a read of a set leaves a reader parked there with no line asleep.
 - The locked cell limit of the sign-off configuration is 56,000 for the partition and 34,000 for the top, twice the
   estimates; it binds only as 1.5 times the synthesized size, which both levels meet.
 
