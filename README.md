@@ -18,23 +18,20 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
-Release 1.5 is commit 1e6b7a1 (run `signoff_release_9`), and both revisions are **signed off** with every own check
-passing. It is release 1.4's design and layout. Only the cell check changed: the top's repair budget now leaves the
-texture bus out of its long-net term and takes the bus's two planned repeaters a bit (run `cell_budget_1`). One clean
-`make signoff` from a fresh clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (29), `nds_part_eco`
-(30), `nds_top` (30) and `nds_top_eco` (30), each with its record check passing against release 1.4's figures. The ECO
-proof was EQUIVALENT, and scan shift, the four-state check, flat timing and the targets (8 of 8) passed on both
-revisions. The run exited 0 after 102 min 36 s. From the same build, a release run of each of the four
-configurations (`signoff run --release`) gave SIGNOFF PASS with its figures within the record.
-
-Since release 1.5 the testbench alone has changed: it checks the first edge after every reset and clears ERROR
-against a new error (run `bench_reset_clear_1`), and the quiet-set part of the same-set test has moved from the ECO
-bench patch into the base bench (run `quiet_set_2`). Release 1.5's sign-off ran the bench before this change, and the
-changed bench has run on RTL only.
+Release 1.6 is commit c5ceda2 (run `signoff_release_10`), and both revisions are **signed off** with every own check
+passing. It is release 1.5's design and layout with a stronger testbench: the bench checks the first edge after every
+reset and clears ERROR against a new error (run `bench_reset_clear_1`), and the quiet-set part of the same-set test
+has moved from the ECO bench patch into the base bench (run `quiet_set_2`). One clean `make signoff` from a fresh
+clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (29), `nds_part_eco` (30), `nds_top` (30) and
+`nds_top_eco` (30), each with its record check passing, and the gate-level simulation ran the changed bench on the
+routed netlists. The ECO proof was EQUIVALENT, and scan shift, the four-state check, flat timing and the targets (8 of
+8) passed on both revisions. The run exited 0 after 3 h 36 min. Every figure equals release 1.5's. No release run
+(`signoff run --release`) of this commit was made; release 1.5 (commit 1e6b7a1, run `signoff_release_9`) had one of
+each configuration, with SIGNOFF PASS.
 
 Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
 setup figures at SS and the hold figures at FF below are estimates resting on typical-only macro views. All figures in
-the table are from run `signoff_release_9` unless a row names another run. WNS and hold are at the worst end, and TNS
+the table are from run `signoff_release_10` unless a row names another run. WNS and hold are at the worst end, and TNS
 is 0 at every level, mode and corner.
 
 | Target | Limit | Base | ECO revision | Check |
@@ -66,6 +63,10 @@ is 0 at every level, mode and corner.
 
 ## Earlier releases
 
+- Release 1.5, commit 1e6b7a1 (run `signoff_release_9`): the same design, layout and figures as release 1.6, signed
+  off with the bench before runs `bench_reset_clear_1` and `quiet_set_2`, in a clean `make signoff` and in a release
+  run of each configuration. It changed the cell check alone: the top's repair budget leaves the texture bus out of
+  its long-net term and takes the bus's two planned repeaters a bit (run `cell_budget_1`).
 - Release 1.4, commit 44e4832 (run `signoff_release_8`): the same layout and figures as release 1.5. It mended two
   faults of release 1.3's RTL. A bad beat 1 after a bad beat 0 of one burst is no longer captured as a new error, and
   every ready and valid output of `nds_top` is its register ANDed with its domain's synchronized reset, so it falls
@@ -83,10 +84,10 @@ is 0 at every level, mode and corner.
   the idle check in CI and the own checks side by side. Signed off with every own check passing, and again in a
   second clean build made of release runs. Release 1.1 (commit ac7cffa) signed off the base revision only.
 
-Release 1.5 against release 1.2, the last release before the area recovery (runs `signoff_release_9` and
+Release 1.6 against release 1.2, the last release before the area recovery (runs `signoff_release_10` and
 `signoff_release_6`; ps at SS / TT / FF):
 
-| Figure | Release 1.2 | Release 1.5 |
+| Figure | Release 1.2 | Release 1.6 |
 |---|---|---|
 | Placed cells, partition / top / all levels | 37,660 / 36,816 / 187,456 | 35,409 / 26,810 / 168,446 |
 | Hold cells, partition / top | 3,008 / 4,903 | 750 / 976 |
@@ -103,7 +104,7 @@ The statement of work estimates about 129,000 placed cells. Synthesis of the RTL
 16,393 at the top) with `CHILDREN_PER_CYCLE` at its lower bound of 2 (trial synthesis gave 34,077 cells a partition
 at 3 and 31,278 at 2), and the layout adds cells that the function does not set. The Specification (section Area)
 plans the size class by class, and the cell check of `make targets` holds each class within 25% of its budget, and
-the hold cells and placed counts under the limits of the section Area targets. Release 1.5 (run `signoff_release_9`):
+the hold cells and placed counts under the limits of the section Area targets. Release 1.6 (run `signoff_release_10`):
 
 | Class | Partition placed | Partition budget | Top placed | Top budget |
 |---|---|---|---|---|
@@ -163,11 +164,14 @@ Closed:
   back to +7.0 ps at SS and +4.6 ps at FF.
 - Release 1.5 (`signoff_release_9`): the cell check's repair budget takes the texture bus's planned repeaters, and a
   clean `make signoff` exits 0 with both revisions signed off and every own check passing.
+- Release 1.6 (`signoff_release_10`): the bench changes of runs `bench_reset_clear_1` and `quiet_set_2`, signed off in
+  a clean `make signoff` with the same figures.
 - The bench checks every ready and valid output at the first edge after every assertion of either reset, in every
   run, and the `axi_error` run clears ERROR against a new error whose capture loads at R-2, R-1 and R, failing when
-  the measured latency misplaces it (`bench_reset_clear_1`). It passes on RTL at all four configurations.
+  the measured latency misplaces it (`bench_reset_clear_1`).
 - CI step times: 710 s on an idle machine for commit 1e6b7a1 (`ci_timing_3`), against the 20-minute aim. Beside two
-  top sign-off runs on an earlier machine CI took 20 min 10 s (`ci_timing_2`).
+  top sign-off runs on an earlier machine CI took 20 min 10 s (`ci_timing_2`), and 21 min 0 s for commit c5ceda2
+  beside its clean `make signoff` (`signoff_release_10`).
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
   by mode, timing reports per mode and corner, and the partition pin order.
 
@@ -191,8 +195,6 @@ Open:
   caught 18 of 20 times there against 20 of 20 with it.
 - One of the ECO's four count flops is on the clock leaf next to the arbiter's (its spare flop's own leaf), because
   moving it onto the arbiter's leaf broke hold at its scan input by 4.7 ps at FF (`runs/eco_1.rst`).
-- The changed bench of runs `bench_reset_clear_1` and `quiet_set_2` has not run on the routed netlists (sign-off's gate-level
-  simulation).
 - The routed ECO netlist has had no bench run beyond sign-off's gate-level simulation.
 - The locked cell limit of the sign-off configuration is 56,000 for the partition and 34,000 for the top, twice the
   estimates; it binds only as 1.5 times the synthesized size, which both levels meet.
