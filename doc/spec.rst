@@ -334,7 +334,8 @@ Miss buffer
 
 A miss-buffer slot is reserved at A and returned in C when the access hits, three cycles later, or when the miss leaves the buffer,
 at the earliest one cycle after C. Four slots keep one grant per cycle going only while the top takes each miss at once. A port whose
-every access misses settles at one grant every two cycles once the four slots are taken (Miss handling).
+every access misses is granted at most one every two cycles once the four slots are taken. Misses that merge into blocks in flight
+keep that pace, and misses that need a block of their own settle at one every three cycles, the fill bus's block spacing.
 
 Hit latency
 ~~~~~~~~~~~
