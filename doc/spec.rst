@@ -901,6 +901,10 @@ Verification
 
 The top-level testbench drives the ports of ``nds_top`` and checks every response, AXI4 transfer, register and counter
 against its own model. Sign-off runs it at both levels, the partition as ``u_part0`` to ``u_part3`` inside the top.
+Its AXI4-Lite master turns a write channel's payload to its complement once the channel is taken, so a slave that
+loads AWADDR, WDATA or WSTRB outside the handshake writes the wrong register or value. The ``csr`` run writes in all
+three orders (AW and W offered together, or one offered two ``lite_clk`` edges after the other), checks each BRESP
+and reads the registers back.
 
 The partition bench drives one ``nds_part`` through its own ports with what the Partition interface allows, including
 what the top never sends: misses answered in any order and after any delay, error blocks, fills of nodes that match

@@ -624,3 +624,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - 0
      - 0
      - 5,765.6 and 3,671.9
+   * - lite_payload_1 (bench: the AXI4-Lite master turns a write channel's payload to its complement once the channel is taken)
+     - bench: the earlier bench passes with either write-channel load condition of ``nds_csr`` inverted, the changed bench fails on both (60 and 6 errors) and passes on the design at all four configurations
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -346,13 +346,18 @@ module nds_tb;
         lite_accept_edge = cycle;
       @(negedge clk);
       waited++;
+      // Once a channel is taken its payload turns to the complement, so a slave that loads it after the handshake
+      // writes the wrong register or value.
       if (aw_taken) begin
         aw_done = 1;
         lite_awvalid = 0;
+        lite_awaddr = ~address;
       end
       if (w_taken) begin
         w_done = 1;
         lite_wvalid = 0;
+        lite_wdata = ~data;
+        lite_wstrb = ~strobe;
       end
       if (waited == 2 && order == 1) begin
         lite_wvalid = 1;

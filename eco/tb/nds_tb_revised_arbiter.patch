@@ -1,7 +1,7 @@
 Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's replay expected within the stream.
 --- a/tb/nds_tb.sv
 +++ b/tb/nds_tb.sv
-@@ -1500,8 +1500,9 @@
+@@ -1505,8 +1505,9 @@
  
    // Held line with the pending table full. Fifteen readers park on bursts held back, in other sets, and X parks last,
    // in Z's set and in the way that Z does not hold. Four bursts are released, and a stream of hits on Z starts. X's fill
@@ -13,7 +13,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's
    task automatic held_line();
      logic [25:0] z;
      logic [25:0] x;
-@@ -1542,8 +1543,8 @@
+@@ -1547,8 +1548,8 @@
      for (int port = 0; port < PORTS; port++) begin
        if (!first_rsp_edge[port].exists(int'(x)) || first_rsp_edge[port][int'(x)] < start + 110)
          fail($sformatf("held line: port %0d answered X before its fill could arrive", port));
@@ -24,7 +24,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's
      end
      csr_expect(CNT_MISSES, misses_before + 32'(17 * PORTS), "held line: only the first lookups of the parked nodes, X and Y miss");
      csr_expect(CNT_LINE_HITS, line_hits_before, "held line: X is not read again");
-@@ -2876,9 +2877,15 @@
+@@ -2881,9 +2882,15 @@
    } arb_port_t;
  
    // New reads granted before replay number index of a port, in the order the replays are granted, when a read of
@@ -42,7 +42,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's
    endfunction
  
    task automatic arb_round(input string name, input arb_port_t plan [PORTS], input logic [25:0] cached [PORTS][$],
-@@ -2947,6 +2954,9 @@
+@@ -2952,6 +2959,9 @@
        fail($sformatf("%s: the late node's burst was split, so f8 is not known", name));
      $display("ARB %s: beat 0 of L at edge %0d, f8 at edge %0d, M's beat 0 at edge %0d", name, beat0_edge[int'(late)], wake_edge,
               beat0_edge.exists(int'(second)) ? beat0_edge[int'(second)] : -1);
@@ -52,7 +52,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's
      for (int port = 0; port < PORTS; port++)
        arb_check(name, port, plan[port], late, second, wake_edge);
    endtask
-@@ -3049,9 +3059,78 @@
+@@ -3054,9 +3064,78 @@
      plan[2] = '{stream: 40, late_readers: 2, second_node: 0, stall_after: -1};
      plan[3] = '{stream: 0, late_readers: 1, second_node: 0, stall_after: -1};
      arb_round("error replays", plan, cached, 1);
@@ -131,7 +131,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's
    // TEST: FULL TABLES
    task automatic test_full();
      logic [25:0] node;
-@@ -3259,7 +3338,7 @@
+@@ -3264,7 +3343,7 @@
    bit    test_finished;
  
    function automatic bit known_test(string name);
@@ -140,7 +140,7 @@ Revised bank-arbiter rule: bench runs arb_revised and arb_bound, and held_line's
    endfunction
  
    function automatic void split_tests(input string list, output string names [$]);
-@@ -3351,6 +3430,18 @@
+@@ -3356,6 +3435,18 @@
      test_finished = 1;
    end
  
