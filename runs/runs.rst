@@ -632,3 +632,11 @@ routing's, DRC the detailed router's violations left, area the standard cells' w
      - not run
      - not run
      - not run
+   * - signoff_release_11 (clean make signoff of commit dc1fa81, release 1.7, in a fresh clone)
+     - make signoff exit 0 in 2 h 11 min: all four whole runs SIGNOFF PASS with the record check (lock not applicable in the clone, passing in the working tree), gate-level simulation of the changed bench passing, ECO proof EQUIVALENT, scan shift, four-state, flat timing and targets 8 of 8 pass on both revisions; figures equal to release 1.6's; release runs of all four configurations from the same build SIGNOFF PASS
+     - sign-off +22.4 (partition), +80.6 (top), +43.4 (ECO top)
+     - 0
+     - sign-off +4.5 (partition at FF) and +4.6 (top at FF)
+     - 0
+     - 0
+     - 5,765.6 and 3,671.9

@@ -18,20 +18,21 @@ the north edge under the reader pins, and the unpacker to the east. The routed t
 
 ## Status
 
-Release 1.6 is commit c5ceda2 (run `signoff_release_10`), and both revisions are **signed off** with every own check
-passing. It is release 1.5's design and layout with a stronger testbench: the bench checks the first edge after every
-reset and clears ERROR against a new error (run `bench_reset_clear_1`), and the quiet-set part of the same-set test
-has moved from the ECO bench patch into the base bench (run `quiet_set_2`). One clean `make signoff` from a fresh
-clone with an empty build folder gave **SIGNOFF PASS** for `nds_part` (29), `nds_part_eco` (30), `nds_top` (30) and
-`nds_top_eco` (30), each with its record check passing, and the gate-level simulation ran the changed bench on the
-routed netlists. The ECO proof was EQUIVALENT, and scan shift, the four-state check, flat timing and the targets (8 of
-8) passed on both revisions. The run exited 0 after 3 h 36 min. Every figure equals release 1.5's. No release run
-(`signoff run --release`) of this commit was made; release 1.5 (commit 1e6b7a1, run `signoff_release_9`) had one of
-each configuration, with SIGNOFF PASS.
+Release 1.7 is commit dc1fa81 (run `signoff_release_11`), and both revisions are **signed off** with every own check
+passing. It is release 1.6's design and layout with one change to the testbench: its AXI4-Lite master turns a write
+channel's payload to its complement once the channel is taken, so a slave that loads the address, data or strobes
+after the handshake fails the `csr` run (run `lite_payload_1`). One clean `make signoff` from a fresh clone with an
+empty build folder gave **SIGNOFF PASS** for `nds_part` (28), `nds_part_eco` (29), `nds_top` (29) and `nds_top_eco`
+(29), each with its record check passing, and the gate-level simulation ran the changed bench on the routed netlists.
+The clone had no locked limits beside it, so the lock check was not applicable there; it passed at all four
+configurations in the working tree at the same commit. The ECO proof was EQUIVALENT, and scan shift, the four-state
+check, flat timing and the targets (8 of 8) passed on both revisions. The run exited 0 after 2 h 11 min. Every figure
+equals release 1.6's. A release run (`signoff run --release`) of each configuration from the same build also gave
+SIGNOFF PASS.
 
 Every SRAM macro has a typical timing view only, with its delays derated by 10% up for setup and down for hold, so the
 setup figures at SS and the hold figures at FF below are estimates resting on typical-only macro views. All figures in
-the table are from run `signoff_release_10` unless a row names another run. WNS and hold are at the worst end, and TNS
+the table are from run `signoff_release_11` unless a row names another run. WNS and hold are at the worst end, and TNS
 is 0 at every level, mode and corner.
 
 | Target | Limit | Base | ECO revision | Check |
@@ -63,6 +64,8 @@ is 0 at every level, mode and corner.
 
 ## Earlier releases
 
+- Release 1.6, commit c5ceda2 (run `signoff_release_10`): the same design, layout and figures as release 1.7, signed
+  off in a clean `make signoff` with the bench before run `lite_payload_1`. No release run was made of it.
 - Release 1.5, commit 1e6b7a1 (run `signoff_release_9`): the same design, layout and figures as release 1.6, signed
   off with the bench before runs `bench_reset_clear_1` and `quiet_set_2`, in a clean `make signoff` and in a release
   run of each configuration. It changed the cell check alone: the top's repair budget leaves the texture bus out of
@@ -84,10 +87,10 @@ is 0 at every level, mode and corner.
   the idle check in CI and the own checks side by side. Signed off with every own check passing, and again in a
   second clean build made of release runs. Release 1.1 (commit ac7cffa) signed off the base revision only.
 
-Release 1.6 against release 1.2, the last release before the area recovery (runs `signoff_release_10` and
+Release 1.7 against release 1.2, the last release before the area recovery (runs `signoff_release_11` and
 `signoff_release_6`; ps at SS / TT / FF):
 
-| Figure | Release 1.2 | Release 1.6 |
+| Figure | Release 1.2 | Release 1.7 |
 |---|---|---|
 | Placed cells, partition / top / all levels | 37,660 / 36,816 / 187,456 | 35,409 / 26,810 / 168,446 |
 | Hold cells, partition / top | 3,008 / 4,903 | 750 / 976 |
@@ -104,7 +107,7 @@ The statement of work estimates about 129,000 placed cells. Synthesis of the RTL
 16,393 at the top) with `CHILDREN_PER_CYCLE` at its lower bound of 2 (trial synthesis gave 34,077 cells a partition
 at 3 and 31,278 at 2), and the layout adds cells that the function does not set. The Specification (section Area)
 plans the size class by class, and the cell check of `make targets` holds each class within 25% of its budget, and
-the hold cells and placed counts under the limits of the section Area targets. Release 1.6 (run `signoff_release_10`):
+the hold cells and placed counts under the limits of the section Area targets. Release 1.7 (run `signoff_release_11`):
 
 | Class | Partition placed | Partition budget | Top placed | Top budget |
 |---|---|---|---|---|
@@ -169,9 +172,13 @@ Closed:
 - The bench checks every ready and valid output at the first edge after every assertion of either reset, in every
   run, and the `axi_error` run clears ERROR against a new error whose capture loads at R-2, R-1 and R, failing when
   the measured latency misplaces it (`bench_reset_clear_1`).
+- Release 1.7 (`signoff_release_11`): the bench's AXI4-Lite master turns a write channel's payload to its complement
+  once the channel is taken, and the `csr` run fails with either write-channel load condition of `nds_csr` inverted
+  (`lite_payload_1`), signed off in a clean `make signoff` with the same figures.
 - CI step times: 710 s on an idle machine for commit 1e6b7a1 (`ci_timing_3`), against the 20-minute aim. Beside two
   top sign-off runs on an earlier machine CI took 20 min 10 s (`ci_timing_2`), and 21 min 0 s for commit c5ceda2
-  beside its clean `make signoff` (`signoff_release_10`).
+  beside its clean `make signoff` (`signoff_release_10`), and 900 s for commit dc1fa81 beside its own
+  (`signoff_release_11`).
 - The hand-off folders of both revisions (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
   by mode, timing reports per mode and corner, and the partition pin order.
 
